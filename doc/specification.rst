@@ -1,0 +1,256 @@
+Opacity micromap evaluator
+==========================
+
+The opacity micromap evaluator sits in each of the 96 ray-tracing cores of the GPU. The traversal unit sends it hits on alpha-tested triangles, eight to a cycle, and it returns the opacity state of the micro-triangle that each hit falls in, so that only hits in unknown states reach the any-hit shader. States are kept in a cache of micromap blocks spread over eight bank slices, and missing blocks are fetched from the L1.
+
+The design is built on ASAP7 at 1.1 GHz as a top level, ``omm_eval``, and one hardened partition, the bank slice ``omm_slice``, which is placed eight times (``u_slice_0`` to ``u_slice_7``). Each slice holds one ``fakeram7_128x64`` tag macro and four ``fakeram7_64x256`` data macros, 40 macros in all. The ports and all behaviour visible at them are specified in :doc:`interface`. This document describes how the design meets that interface.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``RAYS_PER_READ``
+     - 8
+     - ray slots in a slice request, and state selects in a slice; 4 is the only other setting
+
+At 8 rays, slot j of a request takes position p of beat b where j = (p + 2b) mod 8. A slot is then a 4:1 choice, and the lanes of one column of a warp's 8 by 4 tile fall in different slots, so two blocks that split a warp by columns are each read in two cycles. At 4 rays, slot j serves the positions whose 8-ray slot is j or j + 4. Every ray slot of a request and of a return carries its own warp number and lane, because the arbiter merges requests of different warps and because below 8 rays a slot serves more than one position.
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - intake
+     - ``omm_intake``
+     - port register, warp framing, configuration decode, drain control, ``hit_ready``
+   * - index lanes (8)
+     - ``omm_index_lane``
+     - micro-triangle index, block address and state offset of one position; registered at the lane
+   * - grouper
+     - ``omm_grouper``
+     - three 32-entry warp tables; each cycle, for each slice with a credit, the oldest pending hit's block and every pending hit of that block that fits a free ray slot
+   * - request crossbar
+     - ``omm_req_xbar``
+     - builds and registers each slice's request toward the slices
+   * - return crossbar
+     - ``omm_ret_xbar``
+     - registers the eight slices' returns and steers each ray's state to its reorder-buffer entry
+   * - reorder buffer
+     - ``omm_rob``
+     - eight warps (32 beats) in flight, indexed by an internal warp number; releases result beats in hit order
+   * - fill arbiter
+     - ``omm_fill_arb``
+     - round-robin of the slices' fill requests onto the fill request port, with the global address and tag
+   * - fill FIFO
+     - ``omm_fill_fifo``
+     - 8 beats from ``fill_clk`` to ``clk`` with Gray pointers, epoch, stale-beat drop, fill link state
+   * - wrappers
+     - ``omm_sync``, ``omm_clock_gate``
+     - two-stage synchronizer, and the kit's integrated clock gate
+
+Three warp tables are needed, not two. Warps arrive every 4 cycles, and a table stays busy from its warp's first beat until its last request issues, which the latency table below puts 10 edges later. With two tables, warp 2 would wait until edge 10 instead of edge 8, which gives one warp every 5 cycles.
+
+``hit_ready`` rises at a warp boundary only when a warp table and a reorder-buffer entry are free, so the four beats of a warp always arrive on consecutive cycles. A gap inside a warp would shift every later stage and break the latency bound.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Function
+   * - request queue and conflict arbiter
+     - ``omm_req_queue``
+     - 12 requests; grants the oldest request not waiting on a fill, with every queued request of the same block whose ray slots are free
+   * - tag memory
+     - ``omm_tag_ram``
+     - wraps ``fakeram7_128x64``: 128 sets, direct mapped, valid bit and 8-bit tag
+   * - data memory
+     - ``omm_data_ram`` (4 copies)
+     - wraps ``fakeram7_64x256``; pair 0 holds sets 0 to 63 and pair 1 sets 64 to 127, the west macro of each pair block bits 255:0 and the east macro bits 511:256
+   * - read register
+     - in ``omm_slice``
+     - 512 bits from the pair that was read
+   * - state selects
+     - ``omm_state_select`` (``RAYS_PER_READ`` copies)
+     - 256-way 2-bit select, or 512-way 1-bit select in two-state format, as a 128-way half beside each macro column and a final 2:1
+   * - miss table
+     - ``omm_miss_table``
+     - 4 entries, one 512-bit staging register for beat assembly, then one write of the pair and the tag
+
+A granted request keeps its queue entry until its tag compare, which frees it on a hit and parks it on a miss. A parked request joins the miss entry of its block, allocates a free entry, or waits for one. When the fill of an entry has been written, the requests parked on it are granted again, ahead of other requests, and read the block. Without the parked state, a request that missed in a cold warp with every miss entry busy would have nowhere to wait, and its warp would never complete. Keeping entries until the compare lengthens the credit loop from the grouper's issue to a freed entry to about eight cycles, which is why the queue holds 12 requests.
+
+The slice is told only its 15-bit local block address, with the interleave bits removed by the top, so all eight copies are identical.
+
+Slice ports
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock, and the core reset from the top's synchronizer
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains
+   * - ``cfg_format``
+     - in
+     - 1
+     - 1 four-state, 0 two-state
+   * - ``walk_start``
+     - in
+     - 1
+     - invalidate all 128 sets
+   * - ``busy``
+     - out
+     - 1
+     - walk in progress, or a queue or miss entry in use
+   * - ``req_valid``, ``req_block``
+     - in
+     - 1, 15
+     - request and its local block address
+   * - ``req_rays``
+     - in
+     - 18R
+     - slot j in bits 18j+17:18j: valid, warp number (3), lane (5), state offset (9)
+   * - ``req_credit``
+     - out
+     - 4
+     - queue entries freed in this cycle
+   * - ``ret_valid``, ``ret_rays``
+     - out
+     - 1, 11R
+     - return; slot j in bits 11j+10:11j: valid, warp number (3), lane (5), state (2)
+   * - ``fill_req_valid``, ``fill_req_ready``
+     - out, in
+     - 1
+     - fill request handshake with the top's one-entry buffer
+   * - ``fill_req_block``, ``fill_req_entry``
+     - out
+     - 15, 2
+     - local block address and miss entry
+   * - ``fill_link_up``
+     - in
+     - 1
+     - the fill link is up
+   * - ``fill_valid``, ``fill_entry``, ``fill_beat``, ``fill_word``
+     - in
+     - 1, 2, 2, 128
+     - fill beat for this slice, on the shared fill bus
+
+Every slice input is registered at the slice edge and every output comes from a register, so each path between the levels is a full-cycle path through the spine.
+
+Latency
+-------
+
+Counted in core clock edges from the edge that accepts a warp's beat 0 to the edge after which its result beat 0 is valid, for a warp whose 32 blocks are resident and spread four to each slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edges
+     - Running total
+   * - intake register, index lane, lane output register
+     - 3
+     - 3
+   * - wait for the warp's last beat (beat 0 only)
+     - 3
+     - 6
+   * - grouper issue, four requests to one slice
+     - 4
+     - 10
+   * - spine to the slice input register
+     - 1
+     - 11
+   * - queue and grant
+     - 1
+     - 12
+   * - macro read (clock to output 0.218 ns, typical view)
+     - 1
+     - 13
+   * - read register
+     - 1
+     - 14
+   * - state select and tag compare to the return register
+     - 1
+     - 15
+   * - spine to the top return register
+     - 1
+     - 16
+   * - reorder-buffer write
+     - 1
+     - 17
+   * - result port register
+     - 1
+     - 18
+
+Two of the 20 allowed edges remain for stages that layout may call for. Throughput is one warp every four cycles: the intake takes one beat a cycle, and each slice does one block read a cycle.
+
+Clocking and reset
+------------------
+
+``core_clk`` (port ``clk``) clocks everything except the fill FIFO's write side, the epoch and the fill reset synchronizer, which ``fill_clk`` clocks. Each clock's tree is built from its own pin in the middle of the south edge.
+
+Both resets are synchronized in their own domain and used synchronously, because the kit's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain. The crossings are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - FIFO write pointer (Gray) to the core, read pointer (Gray) to the fill side
+     - two-stage synchronizers
+   * - FIFO data words
+     - qualified by the synchronized write pointer
+   * - each reset into the other domain, and each side's hold state
+     - two-stage synchronizers
+   * - fill side up, to the core
+     - two-stage synchronizer
+   * - epoch, to the core
+     - qualified by the synchronized fill-side-up signal; the epoch is static while it is high
+
+The FIFO is reset as one unit. Its write side holds while the fill reset or the core reset (synchronized into the fill domain) is active, and its read side holds while the core reset or the fill reset (synchronized into the core domain) is active. A side stops pushing or popping as soon as it holds. It clears its pointer only when it also sees the other side holding, and it leaves the hold only after it has cleared and sees the other side out of hold. Either reset therefore clears both pointers, and neither side restarts until both have left reset. Clearing one pointer while the other side still runs would make the read side see up to 12 beats in an 8-beat FIFO and replay stale beats into the miss tables.
+
+The epoch is a 3-bit counter in the fill domain. It advances when the fill side sees a core reset begin and is cleared by the fill reset. The fill side is up when it has left its hold, and the epoch is then static. The core loads its copy of the epoch when its synchronized copy of "fill side up" rises, and the fill link is up at the core from then on. A core that read the epoch only during its own reset would keep a stale copy after a fill reset alone, tag every resent request with it, and have every answer dropped.
+
+While the fill link is down at the core, no fill request is sent, and every slice returns its sent and assembling miss entries to "to be sent" and discards any partly assembled answer. When the link is up again, the requests are sent with the new epoch. Holding requests back during the fill reset keeps a request from being answered both before and after the reset, which would let the second answer be installed under a reused miss entry.
+
+A core reset alone empties the pipeline, the reorder buffer and the miss tables, walks the 128 tag sets of every slice to invalid (128 cycles) and advances the epoch. A fill reset alone empties the FIFO, clears the epoch and any partly assembled answer in the miss tables, and every outstanding fill request is sent again after it ends. ``hit_ready`` is low while the core domain is in reset, during the tag walk and while a configuration beat drains. ``fill_data_ready`` is low while the fill link is down.
+
+Test
+----
+
+Scan uses the kit's scan flops. Chains never cross a clock domain, so they need no lockup latch, and no chain ends on a synchronizer's first stage. The slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``, declared in its RTL. The top has eight core chains and one fill chain of its own on ``scan_in[8:0]`` and ``scan_out[8:0]``, and takes slice i's chains to ``scan_in[12+4i:9+4i]`` and ``scan_out[12+4i:9+4i]``. In ``shift`` mode ``test_mode`` holds the internal resets inactive and opens every clock gate, and both clocks run at 10 ns.
+
+Power
+-----
+
+The static IR-drop budget of 2.5% a rail is shared as 1.0% in the slice and 1.5% at the top, because the two drops add. For IR analysis each data macro counts 3.5 mW and the tag macro 1.5 mW.
+
+Kit update
+----------
+
+After both levels close, a build-time script derives the updated kit from the installed one: every SLVT flop, latch and clock gate, and the smallest drive of every inverter and buffer, are banned, and wire capacitance rises 10% on M1 to M3 and 6% on M4 to M7, in the layer RC and the extraction rules alike. The ECO runs on the closed slice and top databases. Banned cells are swapped and timing is repaired by sizing and buffering in place, with macros, pins and outline unmoved. The slice's read path and the spine are the paths that the capacitance increase hurts most, so the first closure keeps setup margin there.
