@@ -282,20 +282,20 @@ Fill requests and answers
 
 A slice that misses on a block sends one fill request for it, whatever the number of hits waiting on the block. ``fill_req_addr`` is the block address and ``fill_req_tag`` is {epoch (3), slice (3), miss entry (2)}. ``fill_req_valid`` stays high, with address and tag stable, until the L1 takes the request, with one exception: it drops while the fill link is down (see Resets), and the request is sent again later.
 
-An answer is four beats with the tag of its request, beat numbers 0 to 3 in order, beat k carrying block bits 128k+127:128k. The four beats of an answer are offered with no beat of another answer between them, but cycles with ``fill_data_valid`` low may separate them. Answers to different requests may come in any order. The evaluator keeps ``fill_data_ready`` high except while the fill link is down or its 8-beat buffer is full.
+An answer is four beats with the tag of its request, beat numbers 0 to 3 in order, beat k carrying block bits 128k+127:128k. The four beats of an answer are offered with no beat of another answer between them, but cycles with ``fill_data_valid`` low may separate them. Answers to different requests may come in any order. The evaluator keeps ``fill_data_ready`` high except while the fill side is in reset or in the buffer's reset handshake, and while its 8-beat buffer is full.
 
-The fill domain keeps an epoch, a 3-bit count of core resets that the fill reset clears. A beat whose tag epoch is not the current epoch is taken and dropped. The L1 must answer a request within seven core resets of taking it.
+The fill domain keeps an epoch, a 3-bit count of core resets that the fill reset clears. A beat whose tag epoch is not the current epoch is taken and dropped. The L1 returns the tag unchanged and gives no meaning to its fields. The epoch's value after power-up is not specified. The L1 must answer a request within seven core resets of taking it.
 
 Resets
 ------
 
-Both resets are asserted asynchronously and released in step with their own clocks inside the evaluator. Each must stay low for at least 8 cycles of ``fill_clk`` (10 ns), with both clocks running. At power-up both are asserted.
+Either reset pin may fall and rise at any time. Inside, each reset passes through synchronizers and is used synchronously, so it takes effect in each clock domain within four rising edges of that domain's clock after its pin falls, and until then the ports behave as before. Each reset must stay low for at least 8 cycles of ``fill_clk`` (10 ns), with both clocks running. At power-up both are asserted.
 
 A core reset alone (``rst_n`` low) discards every hit in flight, every result not yet taken, every queued request and every miss entry, returns the configuration registers to their reset values, and advances the epoch by one. The results of hits accepted before the reset are never given. After ``rst_n`` rises, ``hit_ready`` stays low while the tag walk invalidates every set (128 cycles), and ``result_valid`` and ``fill_req_valid`` stay low until a hit needs them. The traversal unit's own port side is reset with the core: it abandons its unanswered hits, and its first beat after the reset is beat 0 of a whole warp or a configuration beat.
 
 A fill reset alone (``fill_rst_n`` low) empties the fill buffer, clears the epoch, and discards every partly received answer. The L1's return path is reset with it and drops every answer that it owes: the L1 must drop the answer to any request that it took before its return path left reset. Hits, results and resident blocks are kept, and hit traffic goes on. From the moment the core sees the fill reset until the fill link is up again, ``fill_req_valid`` is low. Once the link is up, every request still outstanding is sent again, with the new epoch, and the waiting hits complete.
 
-The fill link is up when both domains have left reset and the core holds the current epoch. ``fill_data_ready`` is low while the link is down, so no beat is taken while the logic behind the port is in reset.
+The fill link is up when both domains have left reset and the core holds the current epoch. ``fill_data_ready`` is low from the time the fill side sees either reset until both sides of the buffer have been cleared and left reset, so no beat is taken while the logic behind the port is in reset. A beat taken after that but before the core holds the new epoch is dropped by the epoch rule or belongs to an answer that the L1 no longer owes.
 
 Order where requests meet
 -------------------------

@@ -1,0 +1,149 @@
+Floorplan
+=========
+
+The evaluator is laid out as a top level, ``omm_eval``, that holds eight copies of one hardened bank slice, ``omm_slice``. The slices stand in two rows of four, and all of the top's own logic sits in the band between the rows. Every pin of the top is on its south edge. The arrangement follows the plan (Opacity micromap evaluator: architecture, sections Floorplan, Clocking and Size). This document derives the sizes and margins that the flow in ``flow/`` uses, and ``make check-floorplan`` holds the placed databases to them.
+
+Sizes from the first synthesis
+------------------------------
+
+Both levels were synthesized at full size with ``RAYS_PER_READ`` at 8, at the slow corner, before scan insertion. Cell counts leave out the SRAM macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setting
+     - Cells
+     - Flops
+     - Clock gates
+     - Cell area (um2)
+     - Plan's estimate
+   * - ``omm_slice``
+     - 8 rays
+     - 18,889
+     - 3,929
+     - 17
+     - 2,562
+     - 22,000
+   * - ``omm_slice``
+     - 4 rays
+     - 12,837
+     - 2,877
+     - 17
+     - 1,781
+     -
+   * - ``omm_eval``
+     - 8 rays
+     - see the run table
+     -
+     -
+     -
+     - 18,000
+
+The slice came out 14% under the plan's estimate at 8 rays, and 42% under at 4 rays. The count by hand in the plan (12,000) left out the select trees' balancing and the return path. Nothing was added to close the gap. The swap to scan flops (``SDFH``, 0.0729 um2 larger than ``DFFHQN`` each) adds 286 um2 to the slice, so the slice holds about 2,830 um2 of cells when its floorplan is made.
+
+Slice
+-----
+
+The slice's pin edge is its south edge, which faces the band at the top. The four data macros (``fakeram7_64x256``, 33.25 by 46.8 um, pins on the left edge on M4) stand in two columns against the west and east edges of the core, two to a column, with their pin edges towards the centre. The west column is mirrored (``MY``) and the east column is unrotated (``R0``). The west column holds ``u_west`` of both pairs, which is the low 256 bits of each block, and the east column holds ``u_east``. Pair 0 sits nearer the pin edge. The columns are pushed to the north edge, so that a strip the full width of the core is left along the pin edge for the input registers, the request queue and the miss table. The tag macro (``fakeram7_128x64``) is centred on that strip, 5.4 um above the core's south edge, so that a few rows of input registers fit below it. M5 and M6 pass over the macros, which block only M1 to M4, so the pins behind the tag macro reach it on M5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - Halo, east and west of a macro
+     - 2.16 um (40 sites)
+     - room for the hold buffers on the fakeram inputs, about five an input, and the M4 pin escapes
+   * - Halo, north and south of a macro
+     - 1.62 um (6 rows)
+     - keeps the rows clear of the macro edge; the two macros of a column stand 3.24 um apart
+   * - Core margin
+     - 1.08 um on each side
+     - pin access on the die edge
+   * - Area kept out (macros and halos, within the core)
+     - 7,637 um2
+     -
+   * - Core
+     - 111.456 by 114.21 um (12,729 um2)
+     - 2,830 um2 of cells at 54% of the 5,235 um2 left
+   * - Die
+     - 113.616 by 116.37 um
+     - the width follows from the top's 1.6:1 outline (below)
+
+The core area is the cell area at the start, divided by 0.54, plus the area that the macros and their halos take. The shape then comes from the top. With four slices and three channels across the top and two slices and the band down it, a 1.6:1 outline gives a slice width of 0.8 times its height plus about 19 um. Solving that with the area above gives 113.6 by 117.7 um. The height was then cut by 1.35 um (five rows) so that the measured utilization at the floorplan is 54.0% rather than 52.5%, and the top's band took up the difference.
+
+The slice routes on M1 to M6. Its grid has rails on M1 and M2, straps on M5 (2.16 um pitch over the macros' M4 supply) and M6 (5.4 um pitch), and its supply pins are the M6 straps, which the top lands on from M8.
+
+Slice pin order
+~~~~~~~~~~~~~~~
+
+All 421 pins are on M5 along the south edge, spread evenly between 2 um inside the core's west and east edges, in the order of ``flow/omm_slice/pin_order.txt``. From west to east the groups are the test pins, the fill beat and its 128-bit word, the fill request, the walk, format and link levels, the clock and reset, the request, the credits and busy, and the return. The order is the same in both rows of the top, because the mirror about the x axis keeps west on the west.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every data port of the slice is registered on the top's side of the spine and, except the fill word's fan-out, close to the pins on the slice's side, so each crosses the band in one full cycle. The cycle is shared as follows, at the slow corner with the 27 ps setup uncertainty, counting from the mean clock arrival of each level's registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top's share
+     - Slice's share
+   * - Top register to slice input register
+     - 540 ps: clock to output of the request register (about 70 ps) and the spine's buffered wire to the farthest slice, about 215 um (about 150 ps), with the rest as margin for the top's routing
+     - 342 ps: pin to register, including the fill word's fan-out to the staging register and the setup time
+   * - Slice output register to top register
+     - 540 ps: the spine back to the return crossbar's register and its setup time
+     - 342 ps: clock to output and the output buffer, measured at about 130 ps at placement
+
+So the slice's configuration takes an input and output delay of 540 ps (``input_ns`` and ``output_ns`` upper bounds in ``signoff/omm_slice.toml``). The least input delay, 40 ps, is the least clock to output of a top register at the fast corner (about 20 ps) plus one spine repeater. Outputs take 0 ps as their least delay. The slice's own clock insertion is not in these budgets: the top's tree must bring each slice's registers to the same mean arrival as its own registers that face the slice.
+
+Top
+---
+
+The top is a 1.6:1 rectangle, 493.344 by 308.34 um. The slices stand in two rows of four, 10.8 um apart in each row, 3.24 um from the west and east die edges. The north row is unrotated, and the south row is mirrored about the x axis (``MX``) so that its pin edges face the band too. Each slice is then one spine stage from the crossbars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - South margin
+     - 8.1 um
+     - pins on the die edge and the rows for the port buffers
+   * - South row
+     - 8.1 to 124.47 um
+     - ``u_slice_4`` to ``u_slice_7``, west to east
+   * - Band
+     - 124.47 to 188.73 um (64.26 um)
+     - at least 60 um for the spine (below)
+   * - North row
+     - 188.73 to 305.1 um
+     - ``u_slice_0`` to ``u_slice_3``, west to east
+   * - North margin
+     - 3.24 um
+     -
+   * - Channels between slices
+     - 10.8 um, no cells
+     - at most 12 um; they carry only the wires that cross a row
+   * - Halo around a slice
+     - 1.08 um
+     -
+
+The band's height is set by the spine. At the cut beside the crossbars about 1,350 nets run east or west: each slice has about 285 nets of its own and the 128-bit fill word is shared. They run on M4 (20.8 tracks a micron) and M6 (15.6 tracks a micron). With M6 partly taken by supply straps and the local wiring of the band's cells, about 60% of those tracks can carry the spine, which gives 1,350 / (36.5 x 0.6), or 62 um. The band is 64.26 um, which is what the 1.6:1 outline leaves once the slices are fixed.
+
+The top routes signals on M1 to M7. The hit and result nets run north from their pins on M7 across the south row of slices, which block only M1 to M6. The grid has rails on M1 and M2 and straps on M5 and M6 in the band, with M8 and M9 straps (1.6 um wide, 21.6 um pitch) over the whole die. Each slice's M6 supply pins are taken up to the M8 straps that cross it. The evaluator is fed from the grid above through its M9 straps.
+
+Top pin order
+~~~~~~~~~~~~~
+
+All 901 pins are on M7 on the south edge, in the order of ``flow/omm_eval/pin_order.txt``, which ``flow/omm_eval/pin_order.tcl`` writes. Hit position p takes its 64 hit bits and then its 16 result bits, in bit order, and positions 0 to 7 run west to east. Positions 0 to 3 share the edge west of the middle channel (59.2 um each) and positions 4 to 7 the edge from the middle channel to 407 um (37.5 um each). The clock, the core reset and the hit and result handshakes sit in 6 um at the middle channel, so that the port registers' clock insertion stays short. The fill ports, the fill clock and reset, and the test pins take the east end from 410 um. The fill clock and its reset stand with the fill ports rather than in the middle, because only the fill path at the east end uses them.
+
+Placement guidance
+------------------
+
+No regions or fences are used. With every pin fixed, the placer puts each index lane over its position's pins and the fill path at the east end by connectivity alone. The channels between slices carry placement blockages so that they stay plain.

@@ -1,0 +1,35 @@
+Integration notes
+=================
+
+These notes are for the team that places ``omm_eval`` in the ray-tracing core. The port behaviour is specified in :doc:`interface`, the floorplan and pin order in :doc:`floorplan`.
+
+Neighbours
+----------
+
+The traversal unit sits next to the south edge, beside the hit and result pins, and drives the hit port with at most 360 ps of its own delay after the core clock edge. It takes the result port within 410 ps of the edge. The L1 is farther away: it sees the fill request port 455 ps after the edge and drives the fill data port 625 ps after the fill clock edge. These are the budgets that the evaluator is closed against.
+
+The traversal unit must keep the warp framing of the hit port: four beats on consecutive cycles once beat 0 is taken, and configuration beats only between warps. After a core reset it abandons unanswered hits and starts again with beat 0 of a whole warp or with a configuration beat.
+
+The L1 must drop the answers to every request that it took before its return path left the fill reset, must send the four beats of an answer without another answer's beats between them, and must answer a request within seven core resets of taking it.
+
+Clocks and resets
+-----------------
+
+``clk`` carries the 1.1 GHz core clock and ``fill_clk`` the 800 MHz fill clock, which has no phase relation to the core clock. Both pins are in the middle of the south edge, and each clock's tree starts there. In scan shift both clocks run at 100 MHz.
+
+``rst_n`` and ``fill_rst_n`` are active low and may be asserted asynchronously. Each must stay low for at least 10 ns (8 fill clock cycles) with both clocks running, and both must be asserted at power-up. Either reset may be pulsed alone during traffic.
+
+Test
+----
+
+``test_mode`` and ``scan_en`` must be held at 0 in functional use. The 41 scan chains are listed in :doc:`specification` (Test). Chain 8 belongs to the fill clock and the others to the core clock.
+
+Power
+-----
+
+The evaluator is fed from the GPU's grid through its own M9 straps. The feed points and the drop budget (1.5% at the top on top of 1.0% in each slice) are given in :doc:`floorplan`.
+
+Hand-off
+--------
+
+``make handoff`` builds the views that integration needs: the GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the SPEF, and the SDC of each mode, for the top and for the slice.
