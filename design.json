@@ -63,6 +63,8 @@
       "+test=config",
       "+test=core_reset",
       "+test=fill_reset",
+      "+test=replay",
+      "+test=fill_link",
       "+test=backpressure",
       "+test=random_1 +seed=1",
       "+test=random_2 +seed=2"

@@ -125,31 +125,31 @@ Counterexamples
 Each counterexample is stated as a testbench case. Cycle numbers count core clock cycles from the first request.
 
 Request stranded on a miss entry written in its compare cycle (``no_replay``)
-   Found in the pipeline model with no replay: with the compare reading the miss table registered at the start of the cycle, a request joins the entry that is written in the same cycle. The write releases only the requests parked before it, so the request waits on a free entry forever and the queue never drains (invariant "parked on a live entry of its own block"). Stimulus on a cold set: cycle 1, request X0 for block B, slot 0. Cycle 2, request X1 for B, slot 1. X0 misses in cycle 4 and its fill request goes out. Cycle 6, request X2 for B, slot 0, granted in cycle 7. Beats 0 to 3 of B arrive in cycles 5 to 8, the fill write is in cycle 9, and X2 compares in cycle 9. The test sweeps the arrival of the last beat over the six cycles around X2's compare and checks that every hit on B is answered. Resolved by rule 9.
+   Found in the pipeline model with no replay: with the compare reading the miss table registered at the start of the cycle, a request joins the entry that is written in the same cycle. The write releases only the requests parked before it, so the request waits on a free entry forever and the queue never drains (invariant "parked on a live entry of its own block"). Stimulus on a cold set: cycle 1, request X0 for block B, slot 0. Cycle 2, request X1 for B, slot 1. X0 misses in cycle 4 and its fill request goes out. Cycle 6, request X2 for B, slot 0, granted in cycle 7. Beats 0 to 3 of B arrive in cycles 5 to 8, the fill write is in cycle 9, and X2 compares in cycle 9. The test sweeps the arrival of the last beat over the six cycles around X2's compare and checks that every hit on B is answered. Resolved by rule 9. Covered by the replay run.
 
 Repeated replay by other blocks' writes (``replay_any``)
    With replay after any write to the set, a request for block C in flight while fills of A and then B (same set) are written is replayed twice and then misses, three non-hit compares. Nothing is lost, but each write of a busy set sends the requests in flight around again. Stimulus: misses on A and B outstanding, a request for C issued so that its compare follows the write of A, and again after the write of B. Rule 9 limits replay to the request's own block, and with it no request compares without a hit more than twice at this size.
 
 Waiting request spins (``waiter_spins``)
-   A request that found every miss entry busy and is granted again at once misses every cycle until an entry frees, taking the tag port each time. Stimulus: misses on as many distinct blocks of one slice as there are miss entries, answers held back, then one more miss on another block. The testbench counts tag reads while the answers are held. Resolved by rule 10, as the plan intends.
+   A request that found every miss entry busy and is granted again at once misses every cycle until an entry frees, taking the tag port each time. Stimulus: misses on as many distinct blocks of one slice as there are miss entries, answers held back, then one more miss on another block. The testbench counts tag reads while the answers are held. Resolved by rule 10, as the plan intends. Covered by the replay run.
 
 Phantom beat from a stale hold view (``round_trip``)
-   Found in the messages model when a reset may be released as soon as the other domain has sampled it. At power-up ``rst_n`` is released before the core has sampled ``fill_rst_n`` low, so the read hold drops for a moment and the fill side samples it low. The write side then leaves hold on that stale sample after ``fill_rst_n`` rises, and its copy of the read hold is later left high from the same episode. After the link is up and one request is answered with beat 0 in the FIFO, a second ``fill_rst_n`` makes the write side clear at once on the stale copy while the read side is still running, and the read side pops a beat that was never written. Stimulus: assert ``fill_rst_n`` a few core cycles before ``rst_n`` rises at power-up, release it at the minimum width, send one miss, and assert ``fill_rst_n`` again at the minimum width within three ``fill_clk`` cycles of beat 0. The testbench checks that no beat is delivered after the second reset and that the miss is sent again. Resolved by rule 1.
+   Found in the messages model when a reset may be released as soon as the other domain has sampled it. At power-up ``rst_n`` is released before the core has sampled ``fill_rst_n`` low, so the read hold drops for a moment and the fill side samples it low. The write side then leaves hold on that stale sample after ``fill_rst_n`` rises, and its copy of the read hold is later left high from the same episode. After the link is up and one request is answered with beat 0 in the FIFO, a second ``fill_rst_n`` makes the write side clear at once on the stale copy while the read side is still running, and the read side pops a beat that was never written. Stimulus: assert ``fill_rst_n`` a few core cycles before ``rst_n`` rises at power-up, release it at the minimum width, send one miss, and assert ``fill_rst_n`` again at the minimum width within three ``fill_clk`` cycles of beat 0. The testbench checks that no beat is delivered after the second reset and that the miss is sent again. Resolved by rule 1. Covered by the fill_link run.
 
 Phantom beat from a stale write pointer (``pointer_zero``)
-   With rule 1 but without rule 2, the core samples the write pointer (one beat pushed) after the fill reset is asserted, both sides clear, and the read side leaves hold with its copy of the write pointer still at one, so it pops an unwritten slot. Stimulus: one answer's beat 0 taken, and ``fill_rst_n`` asserted for the minimum width before the core pops it. The check is that no beat is delivered after the reset until the resent request is answered. Resolved by rule 2.
+   With rule 1 but without rule 2, the core samples the write pointer (one beat pushed) after the fill reset is asserted, both sides clear, and the read side leaves hold with its copy of the write pointer still at one, so it pops an unwritten slot. Stimulus: one answer's beat 0 taken, and ``fill_rst_n`` asserted for the minimum width before the core pops it. The check is that no beat is delivered after the reset until the resent request is answered. Resolved by rule 2. Covered by the fill_link run.
 
 FIFO cleared without the handshake (``clear_early``)
-   A side that clears its pointer on entering hold, without seeing the other side in hold, lets the other side read a pointer that went back to zero. This is the design review's third finding, reproduced in 22 events. It is covered by the same stimulus as the two cases above, with the reset asserted in the opposite domain as well.
+   A side that clears its pointer on entering hold, without seeing the other side in hold, lets the other side read a pointer that went back to zero. This is the design review's third finding, reproduced in 22 events. It is covered by the same stimulus as the two cases above, with the reset asserted in the opposite domain as well. Covered by the fill_link run.
 
 Answer to a request taken during a fill reset (``l1_keeps``)
-   The core sends a fill request after ``fill_rst_n`` falls and before it sees the reset. An L1 that keeps this request answers it after the reset with epoch 0, which is current again, and the beat arrives for an entry that is waiting to be resent. Stimulus: a miss whose fill request is offered in the first two core cycles after ``fill_rst_n`` falls, with ``fill_req_ready`` high. The testbench's L1 must drop it, and the check is that the request is sent again after the link comes up and the hit completes. Resolved by the contract (rule 6).
+   The core sends a fill request after ``fill_rst_n`` falls and before it sees the reset. An L1 that keeps this request answers it after the reset with epoch 0, which is current again, and the beat arrives for an entry that is waiting to be resent. Stimulus: a miss whose fill request is offered in the first two core cycles after ``fill_rst_n`` falls, with ``fill_req_ready`` high. The testbench's L1 must drop it, and the check is that the request is sent again after the link comes up and the hit completes. Resolved by the contract (rule 6). Covered by the fill_link run.
 
 Request kept in the top's buffer across a fill reset (``buffer_kept``)
-   With ``fill_req_ready`` low, a request waits in the top's buffer when the fill reset begins. The slice returns its entry to "to be sent", the buffer keeps the request, and after the reset the L1 takes both the old request and the resent one, so two answers come for one entry. Stimulus: ``fill_req_ready`` held low, one miss, ``fill_rst_n`` asserted and released at the minimum width, then ``fill_req_ready`` high. The check is exactly one fill request for that block after the link comes up. Resolved by rule 5.
+   With ``fill_req_ready`` low, a request waits in the top's buffer when the fill reset begins. The slice returns its entry to "to be sent", the buffer keeps the request, and after the reset the L1 takes both the old request and the resent one, so two answers come for one entry. Stimulus: ``fill_req_ready`` held low, one miss, ``fill_rst_n`` asserted and released at the minimum width, then ``fill_req_ready`` high. The check is exactly one fill request for that block after the link comes up. Resolved by rule 5. Covered by the fill_link run.
 
 Answer owed across a full epoch (``epoch_wrap``)
-   An L1 that answers after as many core resets as the epoch counts (8 in the design, 3 in the model) delivers an answer whose epoch is current again, and its beats reach a free miss entry. Stimulus: one miss taken by the L1, eight ``rst_n`` pulses of minimum width, then the answer. This breaks the contract, so the testbench case answers after seven resets and checks that the answer is dropped. Resolved by the contract (rule 7).
+   An L1 that answers after as many core resets as the epoch counts (8 in the design, 3 in the model) delivers an answer whose epoch is current again, and its beats reach a free miss entry. Stimulus: one miss taken by the L1, eight ``rst_n`` pulses of minimum width, then the answer. This breaks the contract, so the testbench case answers after seven resets and checks that the answer is dropped. Resolved by the contract (rule 7). Covered by the core_reset run.
 
 Open points
 -----------

@@ -20,11 +20,32 @@ OP_MEASURE_START = 7
 OP_MEASURE_STOP = 8
 OP_CHECK_FILLS = 9
 OP_ABANDON_BEAT = 10
+OP_L1_HOLD = 11
+OP_L1_REQUEST_READY = 12
+OP_WAIT_L1 = 13
+OP_CHECK_KEPT = 14
+OP_POWER_UP = 15
 
-# reset options, in the argument of a reset item
+# reset options, in the low 16 bits of a reset item's argument; the length is above them
 WAIT_FILL_BEAT = 1 << 0
 WAIT_REQUEST_VALID = 1 << 1
 WAIT_OUTSTANDING = 1 << 2
+MINIMUM_WIDTH = 1 << 3
+FILL_RESET_BEFORE_RISE = 1 << 6
+
+
+def beat_delay(fill_cycles):
+    return fill_cycles << 4
+
+
+def overlap(core_cycles):
+    return FILL_RESET_BEFORE_RISE | core_cycles << 8
+
+
+# L1 controls
+RELEASE = 4
+STALE_FIRST = 1 << 3
+WITH_ONE_HELD = 1 << 8
 
 # measurement windows, named in the argument of a measure item
 FIGURES = ["batch_cycles", "same_block_batch_cycles", "column_batch_cycles", "quad_batch_cycles",
@@ -130,22 +151,43 @@ class Program:
         if self.config.apply(beat):
             self.invalidate()
 
-    def drain(self, check=True):
+    def drain(self, check=True, count=None):
         self.item(OP_DRAIN)
         self.carry(self.close_window())
         known = check and self.carried is not None
-        self.item(OP_CHECK_FILLS, self.carried if known else UNKNOWN_COUNT)
+        if count is not None:
+            self.item(OP_CHECK_FILLS, count)
+        else:
+            self.item(OP_CHECK_FILLS, self.carried if known else UNKNOWN_COUNT)
         self.carried = 0
 
+    def check_fills(self, count=UNKNOWN_COUNT):
+        self.item(OP_CHECK_FILLS, count)
+
     def core_reset(self, options=0, length=10):
-        self.item(OP_CORE_RESET, options | length << 8)
+        self.item(OP_CORE_RESET, options | length << 16)
         self.forget_window()
         self.invalidate()
         self.config.reset()
+        if options & FILL_RESET_BEFORE_RISE:
+            self.window_known = False
 
     def fill_reset(self, options=0, length=10):
-        self.item(OP_FILL_RESET, options | length << 8)
+        self.item(OP_FILL_RESET, options | length << 16)
         self.window_known = False
+
+    # the bench's L1: hold answers before a beat (RELEASE lets all through), after a delay in core cycles
+    def hold(self, beats, delay=0, options=0):
+        self.item(OP_L1_HOLD, beats | options | delay << 8)
+
+    def request_ready(self, percent):
+        self.item(OP_L1_REQUEST_READY, percent)
+
+    def wait_l1(self, owed, options=0):
+        self.item(OP_WAIT_L1, owed | options)
+
+    def check_kept(self, edges):
+        self.item(OP_CHECK_KEPT, sum(1 << e for e in edges))
 
     def measure(self, figure):
         self.item(OP_MEASURE_START, FIGURES.index(figure))
@@ -254,7 +296,8 @@ def quad_warp(program, blocks):
     return program.warp_on([blocks[(b // 2) * 4 + p // 2] for b in range(4) for p in range(8)])
 
 
-def power_up(program):
+def power_up(program, fill_reset_lead=0):
+    program.item(OP_POWER_UP, fill_reset_lead)
     program.idle(4)
 
 
@@ -503,6 +546,20 @@ def core_reset(folder):
     for n in range(3):
         program.warp_on(spread(program, pool))
     program.drain(check=False)
+
+    # epoch_wrap: an answer owed across seven core resets is offered to a live entry and dropped
+    for slice_number in (2, 6):
+        program.hold(0)
+        program.warp_on([address_for(slice_number, 0x0E00, 0)] * 32)
+        program.wait_l1(1)
+        for _ in range(7):
+            program.core_reset(MINIMUM_WIDTH)
+            program.idle(20)
+        program.check_fills()
+        program.warp_on([address_for(slice_number, 0x0E01, 0)] * 32)
+        program.wait_l1(1)
+        program.hold(RELEASE, options=STALE_FIRST)
+        program.drain(count=1)
     program.end()
     program.write(folder)
 
@@ -536,6 +593,118 @@ def fill_reset(folder):
     program.drain(check=False)
     program.warp_on(spread(program, pool))
     program.drain(check=False)
+    program.end()
+    program.write(folder)
+
+
+def slot_positions(slot):
+    """the position in each beat that feeds ray slot `slot` at 8 rays a read"""
+    return [8 * b + (slot - 2 * b) % 8 for b in range(4)]
+
+
+def replay(folder):
+    program = Program("replay", 109)
+    power_up(program)
+
+    # no_replay: the last beat of a block arrives around the compare of a later request for it
+    for delay in range(28):
+        block = address_for(delay % 8, 0x0A00 | delay, 0)
+        first = [None] * 32
+        first[slot_positions(0)[0]] = block
+        first[slot_positions(1)[1]] = block
+        program.hold(3)
+        program.warp_on(first)
+        program.wait_l1(1, WITH_ONE_HELD)
+        program.hold(RELEASE, delay=delay)
+        later = [None] * 32
+        for n in slot_positions(0) + slot_positions(1):
+            later[n] = block
+        program.warp_on(later)
+        program.drain(count=1)
+
+    # waiter_spins: five misses in one slice with its four miss entries held, and resident hits behind them
+    for slice_number in (5, 2):
+        resident = [address_for(slice_number, 0x0B00 | n, 0) for n in range(4)]
+        warm(program, [resident])
+        missing = [address_for(slice_number, 0x0B10 | n, 0) for n in range(5)]
+        program.hold(0)
+        first = missing + [None] * 3 + [program.rng.choice(resident) for _ in range(24)]
+        program.warp_on(first)
+        program.warp_on([program.rng.choice(resident) for _ in range(32)])
+        program.wait_l1(4)
+        program.idle(300)
+        program.check_fills(4)
+        program.hold(RELEASE)
+        program.drain(count=1)
+    program.end()
+    program.write(folder)
+
+
+def fill_link(folder):
+    program = Program("fill_link", 110)
+    power_up(program, fill_reset_lead=2)
+    cold = iter(range(128))
+
+    def cold_block(slice_number=None):
+        n = next(cold)
+        return address_for(n % 8 if slice_number is None else slice_number, 0x0C00 | n, 0)
+
+    # round_trip and pointer_zero: a fill reset just after beat 0 of an answer is taken
+    def fill_reset_after_beat_0(delay):
+        program.hold(1)
+        program.warp_on([cold_block()] * 32)
+        program.fill_reset(WAIT_FILL_BEAT | MINIMUM_WIDTH | beat_delay(delay))
+        program.check_fills(1)
+        program.hold(RELEASE)
+        program.drain(count=1)
+
+    # clear_early: the same with a core reset, and the rest of the stale answer offered to a live entry
+    def core_reset_after_beat_0(delay):
+        block = cold_block()
+        program.hold(1)
+        program.warp_on([block] * 32)
+        program.core_reset(WAIT_FILL_BEAT | MINIMUM_WIDTH | beat_delay(delay))
+        program.check_fills()
+        program.warp_on([cold_block(ref.slice_of(block, 0))] * 32)
+        program.wait_l1(1)
+        program.hold(RELEASE, options=STALE_FIRST)
+        program.drain(count=1)
+
+    fill_reset_after_beat_0(1)
+    program.core_reset(length=10)
+    for delay in range(4):
+        fill_reset_after_beat_0(delay)
+        core_reset_after_beat_0(delay)
+    for lead in range(1, 5):
+        program.core_reset(overlap(lead))
+        program.idle(20)
+        fill_reset_after_beat_0(lead - 1)
+
+    # l1_keeps: the fill reset falls around the first offer of a request
+    for lead in range(20):
+        program.hold(0)
+        program.warp_on([cold_block()] * 32)
+        program.idle(lead)
+        program.fill_reset(MINIMUM_WIDTH)
+        program.check_fills()
+        program.hold(RELEASE)
+        program.drain(count=1)
+    program.check_kept([1, 2])
+
+    # buffer_kept: a request waiting on fill_req_ready when the fill reset falls
+    for wait in (0, 6, 30):
+        program.request_ready(0)
+        program.hold(0)
+        program.warp_on([cold_block()] * 32)
+        program.idle(wait)
+        program.fill_reset(WAIT_REQUEST_VALID | MINIMUM_WIDTH)
+        program.check_fills(0)
+        program.idle(40)
+        program.request_ready(100)
+        program.idle(150)
+        program.check_fills(1)
+        program.hold(RELEASE)
+        program.drain(count=0)
     program.end()
     program.write(folder)
 
@@ -646,6 +815,8 @@ def main():
     config(folder)
     core_reset(folder)
     fill_reset(folder)
+    replay(folder)
+    fill_link(folder)
     backpressure(folder)
     random_mix(folder, 1)
     random_mix(folder, 2)

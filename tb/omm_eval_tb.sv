@@ -25,11 +25,21 @@ module omm_eval_tb;
   localparam logic [3:0] OP_MEASURE_STOP = 4'd8;
   localparam logic [3:0] OP_CHECK_FILLS = 4'd9;
   localparam logic [3:0] OP_ABANDON_BEAT = 4'd10;
+  localparam logic [3:0] OP_L1_HOLD = 4'd11;
+  localparam logic [3:0] OP_L1_REQUEST_READY = 4'd12;
+  localparam logic [3:0] OP_WAIT_L1 = 4'd13;
+  localparam logic [3:0] OP_CHECK_KEPT = 4'd14;
+  localparam logic [3:0] OP_POWER_UP = 4'd15;
 
   localparam int WAIT_FILL_BEAT = 1;
   localparam int WAIT_REQUEST_VALID = 2;
   localparam int WAIT_OUTSTANDING = 4;
+  localparam int MINIMUM_WIDTH = 8;
+  localparam int FILL_RESET_BEFORE_RISE = 64;
   localparam int UNKNOWN_COUNT = 1 << 27;
+
+  // fill cycles after both resets are high by which the buffer handshake must have ended
+  localparam int FILL_SETTLE_CYCLES = 24;
 
   // ports
   logic clk;
@@ -192,6 +202,7 @@ module omm_eval_tb;
   int reset_fall_cycle;
   int fill_reset_fall_cycle;
   int fill_reset_fall_fill_cycle;
+  realtime fill_reset_fall_time;
   int core_reset_fall_fill_cycle;
   int progress_cycle;
   bit traversal_busy;
@@ -232,6 +243,15 @@ module omm_eval_tb;
   int fifo_reset_beats;
   bit fill_beat_event;
   int last_fill_take_cycle;
+  int hold_beats;
+  bit stale_first;
+  int kept_offsets;
+  bit request_was_valid;
+  int fill_settle_cycle;
+  int beats_since_clear;
+  bit ready_waiting;
+  int ready_wait_start;
+  int ready_wait_max;
 
   bit result_hold;
   logic [127:0] result_held;
@@ -254,6 +274,8 @@ module omm_eval_tb;
     bit needed;
     logic [1:0] interleave;
     logic [EXPECT_BITS-1:0] line;
+    if ($isunknown({address, tag}))
+      fail($sformatf("fill request with unknown address 0x%05x or tag 0x%02x", address, tag));
     needed = 0;
     interleave = 0;
     foreach (pending[i]) begin
@@ -275,6 +297,9 @@ module omm_eval_tb;
       note($sformatf("epoch after power-up is %0d", epoch));
     end else if (tag[7:5] != epoch)
       fail($sformatf("fill request tag 0x%02x carries epoch %0d, expected %0d", tag, tag[7:5], epoch));
+  endtask
+
+  task automatic check_not_owed(logic [17:0] address, logic [7:0] tag);
     foreach (owed[i])
       if (!owed[i].stale && (owed[i].address == address || owed[i].tag == tag))
         fail($sformatf("fill request 0x%05x tag 0x%02x while 0x%05x tag 0x%02x is still owed",
@@ -294,6 +319,8 @@ module omm_eval_tb;
     progress_cycle = core_cycle;
     if (!fill_rst_n) begin
       requests_in_fill_reset++;
+      if (!request_was_valid && core_cycle - fill_reset_fall_cycle < 31)
+        kept_offsets |= 1 << (core_cycle - fill_reset_fall_cycle);
       return;
     end
     if (!rst_n) begin
@@ -301,7 +328,7 @@ module omm_eval_tb;
       owed.push_back(entry);
       return;
     end
-    check_request(fill_req_addr, fill_req_tag);
+    check_not_owed(fill_req_addr, fill_req_tag);
     owed.push_back(entry);
     requests_since_check++;
     requests_total++;
@@ -337,6 +364,8 @@ module omm_eval_tb;
       result_hold = 0;
       request_hold = 0;
     end else begin
+      if ($isunknown(result_valid ? result_data : 128'b0))
+        fail($sformatf("result_data unknown while result_valid is high: 0x%032x", result_data));
       // hit port
       if (beat_in_warp > 0 && !hit_ready)
         fail($sformatf("hit_ready low at beat %0d of a warp", beat_in_warp));
@@ -415,12 +444,16 @@ module omm_eval_tb;
       end
       if (!fill_rst_n && core_cycle > fill_reset_fall_cycle + 4 && fill_req_valid)
         fail("fill_req_valid high during a fill reset");
+      if (fill_req_valid && fill_rst_n)
+        check_request(fill_req_addr, fill_req_tag);
       if (fill_req_valid && fill_req_ready)
         take_request();
       request_hold = fill_req_valid && !fill_req_ready;
       request_held_address = fill_req_addr;
       request_held_tag = fill_req_tag;
     end
+
+    request_was_valid = fill_req_valid;
 
     #(DRIVE_NS);
     result_ready = rst_n && chance(result_ready_pct);
@@ -431,7 +464,11 @@ module omm_eval_tb;
   task automatic pick_answer();
     int choices[$];
     int pick;
+    int stale_choice;
     bit matched;
+    stale_choice = -1;
+    if (hold_beats == 0)
+      return;
     foreach (owed[i]) begin
       if (owed[i].stale) begin
         matched = 0;
@@ -444,6 +481,12 @@ module omm_eval_tb;
       end else if (int'(owed[i].ready_at) <= fill_cycle)
         choices.push_back(i);
     end
+    if (stale_first)
+      foreach (choices[i])
+        if (owed[choices[i]].stale && stale_choice < 0)
+          stale_choice = choices[i];
+    if (stale_choice >= 0)
+      choices = '{stale_choice};
     if (choices.size() == 0)
       return;
     pick = choices[random_below(choices.size())];
@@ -467,12 +510,21 @@ module omm_eval_tb;
         fail("fill_data_ready high during a core reset");
       if ($isunknown(fill_data_ready) && powered)
         fail("fill_data_ready unknown after reset");
+      if (rst_n && powered && fill_cycle > fill_settle_cycle && beats_since_clear < 8 && !fill_data_ready)
+        fail($sformatf("fill_data_ready low %0d fill cycles after the resets with %0d beats taken since",
+                       fill_cycle - fill_settle_cycle + FILL_SETTLE_CYCLES, beats_since_clear));
+      if (ready_waiting && fill_data_ready) begin
+        ready_waiting = 0;
+        if (fill_cycle - ready_wait_start > ready_wait_max)
+          ready_wait_max = fill_cycle - ready_wait_start;
+      end
       if (probe_pending) begin
         probe_pending = 0;
         if (fill_data_ready)
           fail("fill_data_ready high in the first fill cycle after the fill reset");
       end else if (answer_active && fill_data_valid && fill_data_ready) begin
         beats_taken++;
+        beats_since_clear++;
         fill_beat_event = 1;
         last_fill_take_cycle = fill_cycle;
         progress_cycle = core_cycle;
@@ -493,7 +545,7 @@ module omm_eval_tb;
 
     #(DRIVE_NS);
     if (!fill_rst_n || probe_pending) begin
-    end else if (answer_active && answer_gap == 0) begin
+    end else if (answer_active && answer_gap == 0 && answer_beat < hold_beats) begin
       fill_data_valid = 1;
       fill_data_tag = active.tag;
       fill_data_beat = 2'(answer_beat);
@@ -586,15 +638,31 @@ module omm_eval_tb;
         @(posedge fill_clk);
         #(0.05);
       end while (!fill_beat_event && core_cycle - start < 3000);
-      if (!fill_beat_event)
+      if (!fill_beat_event && random_run)
         note($sformatf("reset at line %0d found no fill beat", line));
+      else if (!fill_beat_event)
+        fail($sformatf("reset at line %0d found no fill beat", line));
+      repeat ((options >> 4) & 3) @(posedge fill_clk);
       #(0.01 * random_below(40));
     end else
       #(0.01 * random_below(60));
   endtask
 
-  task automatic core_reset(int options, int length);
-    wait_for(options);
+  // at least 8 fill cycles (10 ns) whatever the edge count, exactly 10 ns at the minimum width
+  task automatic hold_reset(int options, int length);
+    realtime fall;
+    fall = $realtime;
+    if ((options & MINIMUM_WIDTH) != 0)
+      #(8.0 * fill_period_ns);
+    else begin
+      repeat (length) @(posedge fill_clk);
+      #(0.01 * random_below(100));
+      if ($realtime - fall < 8.0 * fill_period_ns)
+        #(8.0 * fill_period_ns - ($realtime - fall));
+    end
+  endtask
+
+  task automatic assert_core_reset();
     if (fill_cycle - last_fill_take_cycle <= 1)
       fifo_reset_beats++;
     rst_n = 0;
@@ -603,6 +671,7 @@ module omm_eval_tb;
     reset_fall_cycle = core_cycle;
     core_reset_fall_fill_cycle = fill_cycle;
     core_resets++;
+    beats_since_clear = 0;
     pending.delete();
     head_seen = 0;
     offered_total = accepted_total;
@@ -618,14 +687,15 @@ module omm_eval_tb;
       active.stale = 1;
     if (epoch_known)
       epoch = epoch + 1;
-    repeat (length) @(posedge fill_clk);
-    #(0.01 * random_below(100));
-    rst_n = 1;
-    hit_ready_low_until = core_cycle + 128;
   endtask
 
-  task automatic fill_reset(int options, int length);
-    wait_for(options);
+  task automatic release_core_reset();
+    rst_n = 1;
+    hit_ready_low_until = core_cycle + 128;
+    start_settle();
+  endtask
+
+  task automatic assert_fill_reset();
     if (fill_cycle - last_fill_take_cycle <= 1)
       fifo_reset_beats++;
     if (answer_active)
@@ -638,19 +708,93 @@ module omm_eval_tb;
     fill_reset_fall_cycle = core_cycle;
     fill_reset_fall_fill_cycle = fill_cycle;
     fill_resets++;
+    fill_reset_fall_time = $realtime;
+    beats_since_clear = 0;
     owed.delete();
     answer_active = 0;
     fill_data_valid = 0;
     epoch = 0;
     epoch_known = 1;
-    repeat (length) @(posedge fill_clk);
-    #(0.01 * random_below(100));
+  endtask
+
+  task automatic release_fill_reset();
     fill_rst_n = 1;
+    start_settle();
     probe_pending = 1;
     fill_data_valid = 1;
     fill_data_tag = {3'd0, probe_tag[4:0]};
     fill_data_beat = 0;
     fill_data_word = ~block_beat(18'(random_below(1 << 18)), 0);
+  endtask
+
+  task automatic start_settle();
+    fill_settle_cycle = fill_cycle + FILL_SETTLE_CYCLES;
+    ready_waiting = 1;
+    ready_wait_start = fill_cycle;
+  endtask
+
+  task automatic core_reset(int options, int length);
+    real overlap;
+    wait_for(options);
+    assert_core_reset();
+    if ((options & FILL_RESET_BEFORE_RISE) != 0) begin
+      // the fill reset falls a few core cycles before rst_n rises, both at the minimum width
+      overlap = period_ns * ((options >> 8) & 15);
+      #(8.0 * fill_period_ns - overlap);
+      assert_fill_reset();
+      #(overlap);
+      release_core_reset();
+      #(8.0 * fill_period_ns - overlap);
+      release_fill_reset();
+    end else begin
+      hold_reset(options, length);
+      release_core_reset();
+    end
+  endtask
+
+  task automatic fill_reset(int options, int length);
+    wait_for(options);
+    assert_fill_reset();
+    hold_reset(options, length);
+    release_fill_reset();
+  endtask
+
+  // answers held before a beat, released after a delay
+  task automatic set_hold(int arg);
+    int beats;
+    int delay;
+    beats = arg & 7;
+    delay = (arg >> 8) & 255;
+    stale_first = (arg & 8) != 0;
+    if (delay == 0)
+      hold_beats = beats;
+    else
+      fork
+        begin
+          repeat (delay) @(posedge clk);
+          hold_beats = beats;
+        end
+      join_none
+  endtask
+
+  function automatic bit l1_ready(int arg);
+    if (current_owed() < (arg & 255))
+      return 0;
+    if ((arg & 256) != 0 && !(answer_active && answer_beat >= hold_beats))
+      return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_l1(int arg);
+    int start;
+    start = core_cycle;
+    while (!l1_ready(arg) && core_cycle - start < 3000) begin
+      @(posedge clk);
+      #(DRIVE_NS);
+    end
+    if (!l1_ready(arg))
+      fail($sformatf("line %0d: the L1 did not reach %0d answers owed%s", line, arg & 255,
+                     (arg & 256) != 0 ? " with one held" : ""));
   endtask
 
   task automatic finish_run();
@@ -665,6 +809,8 @@ module omm_eval_tb;
     if (core_resets > 0 || fill_resets > 0)
       note($sformatf("%0d stale answers offered (%0d beats taken), %0d requests taken during a fill reset, %0d resets right after a fill beat",
                      stale_answers_sent, stale_beats_taken, requests_in_fill_reset, fifo_reset_beats));
+    note($sformatf("fill_data_ready rose at most %0d fill cycles after the later reset rose (allowance %0d)",
+                   ready_wait_max, FILL_SETTLE_CYCLES));
     if (latency_count > 0)
       $display("FIGURE latency_cycles %0d", latency_max);
     if (!finished) begin
@@ -738,9 +884,13 @@ module omm_eval_tb;
         hit_gap_pct = 10;
         answer_delay_max = 40;
       end
-      "core_reset", "fill_reset": begin
+      "core_reset", "fill_reset", "fill_link": begin
         answer_delay_min = 10;
         answer_delay_max = 60;
+      end
+      "replay": begin
+        answer_delay_min = 0;
+        answer_delay_max = 20;
       end
       "backpressure": begin
         result_ready_pct = 50;
@@ -761,7 +911,7 @@ module omm_eval_tb;
       program_items[i] = '0;
     $readmemh($sformatf("tests/cases/%s.prog.hex", case_name), program_items);
     $readmemh($sformatf("tests/cases/%s.expect.hex", case_name), expected);
-    if (program_items[0][543:540] != OP_IDLE)
+    if (program_items[0][543:540] != OP_POWER_UP)
       fail($sformatf("case file tests/cases/%s.prog.hex missing or unreadable", case_name));
 
     // power-up with both resets asserted
@@ -806,6 +956,14 @@ module omm_eval_tb;
     stale_beats_taken = 0;
     fifo_reset_beats = 0;
     last_fill_take_cycle = -10;
+    hold_beats = 4;
+    stale_first = 0;
+    kept_offsets = 0;
+    request_was_valid = 0;
+    fill_settle_cycle = 1 << 30;
+    beats_since_clear = 0;
+    ready_waiting = 0;
+    ready_wait_max = 0;
     result_hold = 0;
     request_hold = 0;
     line = 0;
@@ -814,11 +972,23 @@ module omm_eval_tb;
     repeat (12) @(posedge fill_clk);
     #(0.3);
     fill_rst_n = 1;
-    repeat (3) @(posedge clk);
-    #(0.25);
-    rst_n = 1;
+    if (program_items[0][539:512] == 0) begin
+      repeat (3) @(posedge clk);
+      #(0.25);
+      release_core_reset();
+    end else begin
+      // fill_rst_n falls again a few core cycles before rst_n rises, then rises at the minimum width
+      repeat (20) @(posedge clk);
+      #(0.25);
+      assert_fill_reset();
+      epoch_known = 0;
+      powered = 1;
+      repeat (int'(program_items[0][539:512])) @(posedge clk);
+      release_core_reset();
+      #(8.0 * fill_period_ns - ($realtime - fill_reset_fall_time));
+      release_fill_reset();
+    end
     powered = 1;
-    hit_ready_low_until = core_cycle + 128;
 
     forever begin
       item = program_items[line];
@@ -848,11 +1018,11 @@ module omm_eval_tb;
           line++;
         end
         OP_CORE_RESET: begin
-          core_reset(arg & 255, arg >> 8);
+          core_reset(arg & 16'hFFFF, arg >> 16);
           line++;
         end
         OP_FILL_RESET: begin
-          fill_reset(arg & 255, arg >> 8);
+          fill_reset(arg & 16'hFFFF, arg >> 16);
           line++;
         end
         OP_MEASURE_START: begin
@@ -870,6 +1040,29 @@ module omm_eval_tb;
             fail($sformatf("%0d fill requests since the last check, expected %0d (line %0d)",
                            requests_since_check, arg, line));
           requests_since_check = 0;
+          line++;
+        end
+        OP_L1_HOLD: begin
+          set_hold(arg);
+          line++;
+        end
+        OP_L1_REQUEST_READY: begin
+          request_ready_pct = arg;
+          line++;
+        end
+        OP_WAIT_L1: begin
+          wait_l1(arg);
+          line++;
+        end
+        OP_CHECK_KEPT: begin
+          if ((kept_offsets & arg) != arg)
+            fail($sformatf("requests first offered at core edges 0x%0x after a fill reset fell were taken during it, expected 0x%0x (line %0d)",
+                           kept_offsets, arg, line));
+          line++;
+        end
+        OP_POWER_UP: begin
+          if (line != 0)
+            fail($sformatf("case file: power-up item at line %0d", line));
           line++;
         end
         OP_END:
