@@ -1,6 +1,7 @@
 {
   "top": "omm_eval",
   "files": [
+    "rtl/omm_pkg.sv",
     "rtl/omm_sync.sv",
     "rtl/omm_reset_sync.sv",
     "rtl/omm_clock_gate.sv",

@@ -1,6 +1,7 @@
 {
   "top": "omm_slice",
   "files": [
+    "rtl/omm_pkg.sv",
     "rtl/omm_clock_gate.sv",
     "rtl/omm_tag_ram.sv",
     "rtl/omm_data_ram.sv",

@@ -1,6 +1,4 @@
-module omm_eval #(
-  parameter int RAYS_PER_READ = 8
-) (
+module omm_eval (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         fill_clk,
@@ -26,6 +24,8 @@ module omm_eval #(
   input  logic [40:0]  scan_in,
   output logic [40:0]  scan_out
 );
+
+  localparam int RAYS_PER_READ = omm_pkg::RAYS_PER_READ;
 
   localparam int SLOTS = RAYS_PER_READ;
 
@@ -137,10 +137,10 @@ module omm_eval #(
   logic [31:0]  req_credit;
   logic [7:0]   issue_slice;
   logic [119:0] issue_block;
-  logic [95:0]  issue_entry;
-  logic [287:0] entry_slice;
-  logic [863:0] entry_offset;
-  logic [8:0]   table_warp;
+  logic [31:0]  issue_entry;
+  logic [95:0]  entry_slice;
+  logic [287:0] entry_offset;
+  logic [2:0]   issue_warp;
 
   omm_grouper #(.RAYS_PER_READ(RAYS_PER_READ)) u_grouper (
     .clk          (clk),
@@ -161,7 +161,7 @@ module omm_eval #(
     .issue_entry  (issue_entry),
     .entry_slice  (entry_slice),
     .entry_offset (entry_offset),
-    .table_warp   (table_warp)
+    .issue_warp   (issue_warp)
   );
 
   // request crossbar
@@ -178,7 +178,7 @@ module omm_eval #(
     .issue_entry (issue_entry),
     .entry_slice (entry_slice),
     .entry_offset(entry_offset),
-    .table_warp  (table_warp),
+    .issue_warp  (issue_warp),
     .req_valid   (req_valid),
     .req_block   (req_block),
     .req_rays    (req_rays)
@@ -242,7 +242,7 @@ module omm_eval #(
 
   assign slices_busy = |slice_busy;
 
-  omm_slice #(.RAYS_PER_READ(RAYS_PER_READ)) u_slice_0 (
+  omm_slice u_slice_0 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -269,7 +269,7 @@ module omm_eval #(
     .fill_word     (fill_beat_word)
   );
 
-  omm_slice #(.RAYS_PER_READ(RAYS_PER_READ)) u_slice_1 (
+  omm_slice u_slice_1 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -296,7 +296,7 @@ module omm_eval #(
     .fill_word     (fill_beat_word)
   );
 
-  omm_slice #(.RAYS_PER_READ(RAYS_PER_READ)) u_slice_2 (
+  omm_slice u_slice_2 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -323,7 +323,7 @@ module omm_eval #(
     .fill_word     (fill_beat_word)
   );
 
-  omm_slice #(.RAYS_PER_READ(RAYS_PER_READ)) u_slice_3 (
+  omm_slice u_slice_3 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -350,7 +350,7 @@ module omm_eval #(
     .fill_word     (fill_beat_word)
   );
 
-  omm_slice #(.RAYS_PER_READ(RAYS_PER_READ)) u_slice_4 (
+  omm_slice u_slice_4 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -377,7 +377,7 @@ module omm_eval #(
     .fill_word     (fill_beat_word)
   );
 
-  omm_slice #(.RAYS_PER_READ(RAYS_PER_READ)) u_slice_5 (
+  omm_slice u_slice_5 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -404,7 +404,7 @@ module omm_eval #(
     .fill_word     (fill_beat_word)
   );
 
-  omm_slice #(.RAYS_PER_READ(RAYS_PER_READ)) u_slice_6 (
+  omm_slice u_slice_6 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),
@@ -431,7 +431,7 @@ module omm_eval #(
     .fill_word     (fill_beat_word)
   );
 
-  omm_slice #(.RAYS_PER_READ(RAYS_PER_READ)) u_slice_7 (
+  omm_slice u_slice_7 (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_mode     (test_mode),

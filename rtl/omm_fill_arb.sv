@@ -50,8 +50,10 @@ module omm_fill_arb (
   assign taken          = fill_req_valid & fill_req_ready;
   assign send           = link_up & any_held & (~offered | taken);
 
+  // a fill reset seen at the core empties the buffers at once, since the slices
+  // will send every outstanding request again once the link is up
   always_ff @(posedge clk) begin
-    if (!rst_n || !link_up) begin
+    if (!rst_n || !fill_rst_n || !link_up) begin
       held <= 8'd0;
     end
     else begin
@@ -98,7 +100,7 @@ module omm_fill_arb (
       fill_req_addr  <= 18'd0;
       fill_req_tag   <= 8'd0;
     end
-    else if (!link_up) begin
+    else if (!fill_rst_n || !link_up) begin
       offered <= 1'b0;
     end
     else if (send) begin

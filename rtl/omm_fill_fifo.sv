@@ -24,13 +24,12 @@ module omm_fill_fifo (
   logic [3:0] read_gray;
   logic [3:0] write_gray_core;
   logic [3:0] read_gray_fill;
-  logic       write_hold_q;
-  logic       read_hold_q;
-  logic       write_hold_core;
-  logic       read_hold_fill;
+  logic       write_cleared;
+  logic       read_stopped;
+  logic       write_cleared_core;
+  logic       read_stopped_fill;
   logic       fill_up;
   logic       fill_up_core;
-  logic       link_up_fill;
 
   omm_sync #(.WIDTH(4)) u_write_gray_sync (
     .clk(clk),
@@ -44,16 +43,16 @@ module omm_fill_fifo (
     .q  (read_gray_fill)
   );
 
-  omm_sync u_write_hold_sync (
+  omm_sync u_write_cleared_sync (
     .clk(clk),
-    .d  (write_hold_q),
-    .q  (write_hold_core)
+    .d  (write_cleared),
+    .q  (write_cleared_core)
   );
 
-  omm_sync u_read_hold_sync (
+  omm_sync u_read_stopped_sync (
     .clk(fill_clk),
-    .d  (read_hold_q),
-    .q  (read_hold_fill)
+    .d  (read_stopped),
+    .q  (read_stopped_fill)
   );
 
   omm_sync u_fill_up_sync (
@@ -62,40 +61,33 @@ module omm_fill_fifo (
     .q  (fill_up_core)
   );
 
-  omm_sync u_link_up_sync (
-    .clk(fill_clk),
-    .d  (link_up),
-    .q  (link_up_fill)
-  );
-
   // write side hold
-  // a side stops at once, clears its pointer once the other side is seen in hold,
-  // and runs again only when cleared with the other side seen out of hold
+  // either reset stops both sides; the write side clears once it sees the read side
+  // stopped, and runs again only after the read side has seen it cleared, cleared
+  // too and left its hold, so the handshake has gone round both synchronizers
   logic write_hold;
   logic write_stopped;
-  logic write_cleared;
   logic write_run;
   logic write_clear;
   logic write_resume;
 
   assign write_hold   = ~fill_rst_n | ~core_rst_n_fill;
   assign write_run    = ~write_hold & ~write_stopped;
-  assign write_clear  = (write_hold | write_stopped) & read_hold_fill;
-  assign write_resume = write_stopped & write_cleared & ~write_hold & ~read_hold_fill;
+  assign write_clear  = (write_hold | write_stopped) & read_stopped_fill;
+  assign write_resume = write_stopped & write_cleared & ~write_hold & ~read_stopped_fill & (read_gray_fill == 4'd0);
 
   always_ff @(posedge fill_clk) begin
-    write_hold_q <= write_hold;
     if (write_hold) begin
       write_stopped <= 1'b1;
     end
     else if (write_resume) begin
       write_stopped <= 1'b0;
     end
-    if (write_clear) begin
-      write_cleared <= 1'b1;
-    end
-    else if (write_resume) begin
+    if (write_resume) begin
       write_cleared <= 1'b0;
+    end
+    else if (write_clear) begin
+      write_cleared <= 1'b1;
     end
   end
 
@@ -155,7 +147,7 @@ module omm_fill_fifo (
   end
 
   always_ff @(posedge fill_clk) begin
-    ready_q <= write_run & link_up_fill & ((write_pointer_next - read_pointer_fill) != 4'd8);
+    ready_q <= write_run & ((write_pointer_next - read_pointer_fill) != 4'd8);
   end
 
   for (genvar i = 0; i < 8; i++) begin : g_store
@@ -174,8 +166,10 @@ module omm_fill_fifo (
   end
 
   // read side hold
+  // the read side clears once the write side is seen cleared, and leaves its hold
+  // when that is still seen and the write pointer's copy reads zero; the copy is
+  // not used while stopped, since the jump to zero may cross several bits at once
   logic read_hold;
-  logic read_stopped;
   logic read_cleared;
   logic read_run;
   logic read_clear;
@@ -183,22 +177,21 @@ module omm_fill_fifo (
 
   assign read_hold   = ~rst_n | ~fill_rst_n_core;
   assign read_run    = ~read_hold & ~read_stopped;
-  assign read_clear  = (read_hold | read_stopped) & write_hold_core;
-  assign read_resume = read_stopped & read_cleared & ~read_hold & ~write_hold_core;
+  assign read_clear  = (read_hold | read_stopped) & write_cleared_core;
+  assign read_resume = read_stopped & read_cleared & ~read_hold & write_cleared_core & (write_gray_core == 4'd0);
 
   always_ff @(posedge clk) begin
-    read_hold_q <= read_hold;
     if (read_hold) begin
       read_stopped <= 1'b1;
     end
     else if (read_resume) begin
       read_stopped <= 1'b0;
     end
-    if (read_clear) begin
-      read_cleared <= 1'b1;
-    end
-    else if (read_resume) begin
+    if (read_resume) begin
       read_cleared <= 1'b0;
+    end
+    else if (read_clear) begin
+      read_cleared <= 1'b1;
     end
   end
 

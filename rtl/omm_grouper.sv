@@ -1,5 +1,5 @@
 module omm_grouper #(
-  parameter int RAYS_PER_READ = 8
+  parameter int RAYS_PER_READ = omm_pkg::RAYS_PER_READ
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,27 +16,24 @@ module omm_grouper #(
   output logic [2:0]   table_release,
   output logic [7:0]   issue_slice,
   output logic [119:0] issue_block,
-  output logic [95:0]  issue_entry,
-  output logic [287:0] entry_slice,
-  output logic [863:0] entry_offset,
-  output logic [8:0]   table_warp
+  output logic [31:0]  issue_entry,
+  output logic [95:0]  entry_slice,
+  output logic [287:0] entry_offset,
+  output logic [2:0]   issue_warp
 );
 
-  localparam int ENTRIES = 96;
-
-  // entry q = 32 * table + 8 * beat + position; its ray slot is fixed by position and beat
-  function automatic int slot_of(input int q);
-    return ((q % 8) + 2 * ((q % 32) / 8)) % RAYS_PER_READ;
+  // entry e = 8 * beat + position of the issuing table; its ray slot is fixed by position and beat
+  function automatic int slot_of(input int e);
+    return ((e % 8) + 2 * (e / 8)) % RAYS_PER_READ;
   endfunction
 
   // warp tables
-  logic [ENTRIES-1:0][2:0]  entry_slice_q;
-  logic [ENTRIES-1:0][14:0] entry_local_q;
-  logic [ENTRIES-1:0][8:0]  entry_offset_q;
-  logic [95:0] pending;
-  logic [2:0][2:0]          warp_of;
-  logic [2:0]  complete;
-  logic [2:0][2:0]          older;
+  logic [95:0][2:0]  table_slice;
+  logic [95:0][14:0] table_local;
+  logic [95:0][8:0]  table_offset;
+  logic [95:0]       pending;
+  logic [2:0][2:0]   warp_of;
+  logic [2:0]        complete;
 
   for (genvar t = 0; t < 3; t++) begin : g_table
     for (genvar b = 0; b < 4; b++) begin : g_beat
@@ -54,19 +51,107 @@ module omm_grouper #(
 
       always_ff @(posedge beat_clk) begin
         for (int p = 0; p < 8; p++) begin
-          entry_slice_q[32 * t + 8 * b + p]  <= lane_slice[3 * p +: 3];
-          entry_local_q[32 * t + 8 * b + p]  <= lane_local[15 * p +: 15];
-          entry_offset_q[32 * t + 8 * b + p] <= lane_offset[9 * p +: 9];
+          table_slice[32 * t + 8 * b + p]  <= lane_slice[3 * p +: 3];
+          table_local[32 * t + 8 * b + p]  <= lane_local[15 * p +: 15];
+          table_offset[32 * t + 8 * b + p] <= lane_offset[9 * p +: 9];
         end
       end
     end
   end
 
+  // first block of each slice in each table, in lane order, kept as the beats are written
+  logic [7:0]       beat_has;
+  logic [7:0][14:0] beat_first;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      beat_has[s]   = 1'b0;
+      beat_first[s] = 15'd0;
+      for (int p = 7; p >= 0; p--) begin
+        if (lane_lookup[p] && lane_slice[3 * p +: 3] == s) begin
+          beat_has[s]   = 1'b1;
+          beat_first[s] = lane_local[15 * p +: 15];
+        end
+      end
+    end
+  end
+
+  logic [2:0][7:0]       first_valid;
+  logic [2:0][7:0][14:0] first_block;
+
+  for (genvar t = 0; t < 3; t++) begin : g_first
+    for (genvar s = 0; s < 8; s++) begin : g_slice
+      logic write;
+      logic first_clk;
+
+      assign write = lane_valid & (lane_table == t) & beat_has[s] & ((lane_beat == 2'd0) | ~first_valid[t][s]);
+
+      omm_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (write),
+        .test_enable(test_mode),
+        .gated_clk  (first_clk)
+      );
+
+      always_ff @(posedge first_clk) begin
+        first_block[t][s] <= beat_first[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      first_valid <= '0;
+    end
+    else if (lane_valid) begin
+      first_valid[lane_table] <= beat_has | ((lane_beat == 2'd0) ? 8'd0 : first_valid[lane_table]);
+    end
+  end
+
+  // issuing table: the head of the rotation, once it is loaded
+  logic [1:0] head;
+  logic [1:0] head_next;
+  logic [2:0] head_select;
+  logic       active;
+
+  assign head_next = (head == 2'd2) ? 2'd0 : head + 2'd1;
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      head_select[t] = active & (head == t);
+    end
+  end
+
+  // view of the issuing table
+  logic [31:0]       view_pending;
+  logic [31:0][2:0]  view_slice;
+  logic [31:0][14:0] view_local;
+  logic [31:0][8:0]  view_offset;
+  logic [31:0][7:0]  view_slice_hot;
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      view_pending[e] = 1'b0;
+      view_slice[e]   = 3'd0;
+      view_local[e]   = 15'd0;
+      view_offset[e]  = 9'd0;
+      for (int t = 0; t < 3; t++) begin
+        view_pending[e] = view_pending[e] | (head_select[t] & pending[32 * t + e]);
+        view_slice[e]   = view_slice[e] | ({3{head_select[t]}} & table_slice[32 * t + e]);
+        view_local[e]   = view_local[e] | ({15{head_select[t]}} & table_local[32 * t + e]);
+        view_offset[e]  = view_offset[e] | ({9{head_select[t]}} & table_offset[32 * t + e]);
+      end
+      for (int s = 0; s < 8; s++) begin
+        view_slice_hot[e][s] = view_slice[e] == s;
+      end
+    end
+  end
+
   // chosen block of each slice, and its credits
-  logic [7:0]  chosen_valid;
+  logic [7:0]       chosen_valid;
   logic [7:0][14:0] chosen_block;
   logic [7:0][3:0]  credit;
-  logic [7:0]  credit_ok;
+  logic [7:0]       credit_ok;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
@@ -75,63 +160,59 @@ module omm_grouper #(
     end
   end
 
-  // entries of the chosen blocks
-  logic [95:0] match;
-  logic [95:0] ready;
+  // pending hits of the chosen blocks, one a ray slot, the oldest first
+  logic [31:0] match;
+  logic [31:0] ready;
+  logic [31:0] blocked;
 
   always_comb begin
-    for (int q = 0; q < ENTRIES; q++) begin
-      match[q] = pending[q] & chosen_valid[entry_slice_q[q]] & (entry_local_q[q] == chosen_block[entry_slice_q[q]]);
-      ready[q] = match[q] & credit_ok[entry_slice_q[q]];
+    for (int e = 0; e < 32; e++) begin
+      match[e] = view_pending[e] & chosen_valid[view_slice[e]] & (view_local[e] == chosen_block[view_slice[e]]);
+      ready[e] = match[e] & credit_ok[view_slice[e]];
+    end
+    for (int e = 0; e < 32; e++) begin
+      blocked[e] = 1'b0;
+      for (int r = 0; r < e; r++) begin
+        if (slot_of(r) == slot_of(e)) begin
+          blocked[e] = blocked[e] | (ready[r] & (view_slice[r] == view_slice[e]));
+        end
+      end
+      issue_entry[e] = ready[e] & ~blocked[e];
     end
   end
 
-  // one entry a ray slot: the oldest ready entry of the same slice and slot
-  localparam int SHARE = 8 / RAYS_PER_READ;
-
-  logic [95:0] ready_in  [8];
-  logic [95:0] blocked   [8];
-  logic [2:0]  slot_busy [8][RAYS_PER_READ];
-
-  for (genvar sl = 0; sl < 8; sl++) begin : g_slot_pick
-    always_comb begin
-      for (int q = 0; q < ENTRIES; q++) begin
-        ready_in[sl][q] = ready[q] & (entry_slice_q[q] == sl);
-      end
-      for (int j = 0; j < RAYS_PER_READ; j++) begin
-        for (int t = 0; t < 3; t++) begin
-          slot_busy[sl][j][t] = 1'b0;
-          for (int e = 0; e < 32; e++) begin
-            if (slot_of(e) == j) begin
-              slot_busy[sl][j][t] = slot_busy[sl][j][t] | ready_in[sl][32 * t + e];
-            end
-          end
-        end
-      end
-      for (int q = 0; q < ENTRIES; q++) begin
-        blocked[sl][q] = 1'b0;
-        for (int u = 0; u < 3; u++) begin
-          if (u != q / 32) begin
-            blocked[sl][q] = blocked[sl][q] | (slot_busy[sl][slot_of(q)][u] & older[u][q / 32]);
-          end
-        end
-        for (int r = 32 * (q / 32); r < q; r++) begin
-          if (slot_of(r) == slot_of(q)) begin
-            blocked[sl][q] = blocked[sl][q] | ready_in[sl][r];
-          end
-        end
-      end
-    end
-  end
+  // next block of each slice: the oldest pending hit outside the chosen block
+  logic [7:0][31:0] member;
+  logic [7:0][31:0] candidate;
+  logic [7:0][31:0] lower;
+  logic [7:0]       next_valid;
+  logic [7:0][14:0] next_block;
+  logic [7:0]       keep;
 
   always_comb begin
-    for (int q = 0; q < ENTRIES; q++) begin
-      issue_entry[q] = ready[q] & ~blocked[entry_slice_q[q]][q];
+    for (int s = 0; s < 8; s++) begin
+      for (int e = 0; e < 32; e++) begin
+        member[s][e]    = view_slice_hot[e][s];
+        candidate[s][e] = view_pending[e] & ~match[e] & member[s][e];
+      end
+      lower[s][0] = 1'b0;
+      for (int e = 1; e < 32; e++) begin
+        lower[s][e] = lower[s][e - 1] | candidate[s][e - 1];
+      end
+      next_valid[s] = |candidate[s];
+      next_block[s] = 15'd0;
+      for (int e = 0; e < 32; e++) begin
+        next_block[s] = next_block[s] | ({15{candidate[s][e] & ~lower[s][e]}} & view_local[e]);
+      end
+      keep[s] = |(match & ~issue_entry & member[s]);
     end
   end
 
-  // eligible tables: the whole warp is written by the time a chosen block reaches the compare
+  // table switch: the head is done once its last pending hit issues
+  logic       done;
   logic [2:0] eligible;
+  logic       load;
+  logic [1:0] load_table;
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
@@ -139,108 +220,87 @@ module omm_grouper #(
     end
   end
 
-  // next block of each slice: the oldest pending entry outside the block being issued
-  logic [31:0] candidate [8][3];
-  logic [31:0] lower     [8][3];
-  logic [31:0] first     [8][3];
-  logic [2:0]  present   [8];
-  logic [2:0]  oldest    [8];
-  logic [7:0]  next_valid;
-  logic [14:0] next_block [8];
+  assign done       = active & ~|(view_pending & ~issue_entry);
+  assign load_table = active ? head_next : head;
+  assign load       = (done | ~active) & eligible[load_table];
+
+  // first blocks of the table being loaded, with its last beat if that is being written now
+  logic [7:0]       load_valid;
+  logic [7:0][14:0] load_block;
+  logic             load_bypass;
+
+  assign load_bypass = lane_valid & (lane_table == load_table);
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      for (int t = 0; t < 3; t++) begin
-        for (int e = 0; e < 32; e++) begin
-          candidate[s][t][e] = pending[32 * t + e] & ~match[32 * t + e] & eligible[t] & (entry_slice_q[32 * t + e] == s);
-        end
-        lower[s][t][0] = 1'b0;
-        for (int e = 1; e < 32; e++) begin
-          lower[s][t][e] = lower[s][t][e - 1] | candidate[s][t][e - 1];
-        end
-        first[s][t]   = candidate[s][t] & ~lower[s][t];
-        present[s][t] = |candidate[s][t];
+      if (first_valid[load_table][s]) begin
+        load_valid[s] = 1'b1;
+        load_block[s] = first_block[load_table][s];
       end
-
-      for (int t = 0; t < 3; t++) begin
-        oldest[s][t] = present[s][t];
-        for (int u = 0; u < 3; u++) begin
-          if (u != t && present[s][u] && older[u][t]) begin
-            oldest[s][t] = 1'b0;
-          end
-        end
-      end
-
-      next_valid[s] = |present[s];
-      next_block[s] = 15'd0;
-      for (int t = 0; t < 3; t++) begin
-        for (int e = 0; e < 32; e++) begin
-          if (oldest[s][t] && first[s][t][e]) begin
-            next_block[s] = next_block[s] | entry_local_q[32 * t + e];
-          end
-        end
+      else begin
+        load_valid[s] = load_bypass & beat_has[s];
+        load_block[s] = beat_first[s];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      chosen_valid <= 8'd0;
+      head          <= 2'd0;
+      active        <= 1'b0;
+      complete      <= 3'd0;
+      table_release <= 3'd0;
+      chosen_valid  <= 8'd0;
+      pending       <= 96'd0;
       for (int s = 0; s < 8; s++) begin
         credit[s] <= 4'd12;
       end
     end
     else begin
+      for (int t = 0; t < 3; t++) begin
+        table_release[t] <= done & (head == t);
+      end
+      if (done) begin
+        head            <= head_next;
+        complete[head]  <= 1'b0;
+      end
+      if (done || !active) begin
+        active <= load;
+      end
+      if (lane_valid && lane_beat == 2'd3) begin
+        complete[lane_table] <= 1'b1;
+      end
+
       for (int s = 0; s < 8; s++) begin
-        if (issue_slice[s] || !chosen_valid[s]) begin
+        if (load) begin
+          chosen_valid[s] <= load_valid[s];
+        end
+        else if (issue_slice[s] && !keep[s]) begin
           chosen_valid[s] <= next_valid[s];
         end
         credit[s] <= credit[s] - {3'd0, issue_slice[s]} + req_credit[4 * s +: 4];
+      end
+
+      for (int e = 0; e < 32; e++) begin
+        if (issue_entry[e]) begin
+          pending[32 * head + e] <= 1'b0;
+        end
+      end
+      if (lane_valid) begin
+        for (int p = 0; p < 8; p++) begin
+          pending[32 * lane_table + 8 * lane_beat + p] <= lane_lookup[p];
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
-      if (issue_slice[s] || !chosen_valid[s]) begin
+      if (load) begin
+        chosen_block[s] <= load_block[s];
+      end
+      else if (issue_slice[s] && !keep[s]) begin
         chosen_block[s] <= next_block[s];
-      end
-    end
-  end
-
-  // pending hits, table age and release
-  // a table is released in the cycle after its last issue, so that with three tables
-  // the intake can take a warp every four cycles
-  always_comb begin
-    for (int t = 0; t < 3; t++) begin
-      table_release[t] = complete[t] & ~|pending[32 * t +: 32];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      pending  <= 96'd0;
-      complete <= 3'd0;
-      for (int t = 0; t < 3; t++) begin
-        older[t] <= 3'd0;
-      end
-    end
-    else begin
-      pending  <= pending & ~issue_entry;
-      complete <= complete & ~table_release;
-      if (lane_valid) begin
-        for (int p = 0; p < 8; p++) begin
-          pending[32 * lane_table + 8 * lane_beat + p] <= lane_lookup[p];
-        end
-        if (lane_beat == 2'd3) begin
-          complete[lane_table] <= 1'b1;
-        end
-        if (lane_beat == 2'd0) begin
-          for (int t = 0; t < 3; t++) begin
-            older[t][lane_table] <= (t != lane_table);
-            older[lane_table][t] <= 1'b0;
-          end
-        end
       end
     end
   end
@@ -251,18 +311,16 @@ module omm_grouper #(
     end
   end
 
-  // table contents toward the request crossbar
+  // issuing table toward the request crossbar
   always_comb begin
-    for (int q = 0; q < ENTRIES; q++) begin
-      entry_slice[3 * q +: 3]  = entry_slice_q[q];
-      entry_offset[9 * q +: 9] = entry_offset_q[q];
+    for (int e = 0; e < 32; e++) begin
+      entry_slice[3 * e +: 3]  = view_slice[e];
+      entry_offset[9 * e +: 9] = view_offset[e];
     end
     for (int s = 0; s < 8; s++) begin
       issue_block[15 * s +: 15] = chosen_block[s];
     end
-    for (int t = 0; t < 3; t++) begin
-      table_warp[3 * t +: 3] = warp_of[t];
-    end
+    issue_warp = warp_of[head];
   end
 
 endmodule

@@ -38,9 +38,8 @@ module omm_intake (
   assign accept_config = accept & hit_config & (beat_count == 2'd0);
   assign accept_hit    = accept & ~accept_config;
 
-  // warp framing and allocation
+  // warp framing, and tables allocated in rotation
   logic [2:0] table_busy;
-  logic [2:0] table_free_first;
   logic [1:0] table_next;
   logic [2:0] warp_next;
   logic [3:0] warps_held;
@@ -50,27 +49,11 @@ module omm_intake (
 
   assign warp_start = accept_hit & (beat_count == 2'd0);
 
-  always_comb begin
-    table_free_first = 3'd0;
-    table_next       = 2'd0;
-    if (!table_busy[0]) begin
-      table_free_first = 3'b001;
-      table_next       = 2'd0;
-    end
-    else if (!table_busy[1]) begin
-      table_free_first = 3'b010;
-      table_next       = 2'd1;
-    end
-    else if (!table_busy[2]) begin
-      table_free_first = 3'b100;
-      table_next       = 2'd2;
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count  <= 2'd0;
       table_busy  <= 3'd0;
+      table_next  <= 2'd0;
       warp_next   <= 3'd0;
       warps_held  <= 4'd0;
       warp_table  <= 2'd0;
@@ -80,14 +63,13 @@ module omm_intake (
       if (accept_hit) begin
         beat_count <= beat_count + 2'd1;
       end
+      table_busy <= table_busy & ~table_release;
       if (warp_start) begin
-        table_busy  <= (table_busy & ~table_release) | table_free_first;
-        warp_table  <= table_next;
-        warp_number <= warp_next;
-        warp_next   <= warp_next + 3'd1;
-      end
-      else begin
-        table_busy <= table_busy & ~table_release;
+        table_busy[table_next] <= 1'b1;
+        table_next             <= (table_next == 2'd2) ? 2'd0 : table_next + 2'd1;
+        warp_table             <= table_next;
+        warp_number            <= warp_next;
+        warp_next              <= warp_next + 3'd1;
       end
       if (warp_start && !warp_release) begin
         warps_held <= warps_held + 4'd1;
@@ -162,13 +144,17 @@ module omm_intake (
     end
   end
 
-  // hit_ready: high across a warp once beat 0 is taken, and at a warp
-  // boundary only when a warp table and a reorder-buffer entry are free
+  // hit_ready: high across a warp once beat 0 is taken, and at a warp boundary
+  // when a warp table and a reorder-buffer entry are free
+  // a configuration beat needs no room, so one seen waiting raises hit_ready for
+  // the next cycle; this relies on the beat staying offered until it is taken
   logic room;
+  logic config_waiting;
   logic idle_next;
 
-  assign room      = ~&(table_busy & ~table_release) & (warps_held != 4'd8);
-  assign idle_next = ((mode == IDLE) & ~accept_config) | ((mode == DRAIN) & apply & ~apply_walk) | walk_done;
+  assign room           = ~(table_busy[table_next] & ~table_release[table_next]) & (warps_held != 4'd8);
+  assign config_waiting = hit_valid & hit_config & ~hit_ready & (beat_count == 2'd0);
+  assign idle_next      = ((mode == IDLE) & ~accept_config) | ((mode == DRAIN) & apply & ~apply_walk) | walk_done;
 
   logic ready_q;
 
@@ -180,7 +166,7 @@ module omm_intake (
       ready_q <= 1'b1;
     end
     else begin
-      ready_q <= idle_next & room;
+      ready_q <= idle_next & (room | config_waiting);
     end
   end
 

@@ -1,15 +1,15 @@
 module omm_req_xbar #(
-  parameter int RAYS_PER_READ = 8
+  parameter int RAYS_PER_READ = omm_pkg::RAYS_PER_READ
 ) (
   input  logic                            clk,
   input  logic                            rst_n,
   input  logic                            test_mode,
   input  logic [7:0]                      issue_slice,
   input  logic [119:0]                    issue_block,
-  input  logic [95:0]                     issue_entry,
-  input  logic [287:0]                    entry_slice,
-  input  logic [863:0]                    entry_offset,
-  input  logic [8:0]                      table_warp,
+  input  logic [31:0]                     issue_entry,
+  input  logic [95:0]                     entry_slice,
+  input  logic [287:0]                    entry_offset,
+  input  logic [2:0]                      issue_warp,
   output logic [7:0]                      req_valid,
   output logic [119:0]                    req_block,
   output logic [8*18*RAYS_PER_READ-1:0]   req_rays
@@ -17,20 +17,22 @@ module omm_req_xbar #(
 
   localparam int SLOTS = RAYS_PER_READ;
 
-  function automatic int slot_of(input int q);
-    return ((q % 8) + 2 * ((q % 32) / 8)) % RAYS_PER_READ;
+  function automatic int slot_of(input int e);
+    return ((e % 8) + 2 * (e / 8)) % RAYS_PER_READ;
   endfunction
 
-  // ray slots of each slice's request
+  // ray slots of each slice's request; the grouper issues at most one entry a slot and slice
+  logic [7:0][31:0]         issue_to;
   logic [7:0][18*SLOTS-1:0] rays;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
+      for (int e = 0; e < 32; e++) begin
+        issue_to[s][e] = issue_entry[e] & (entry_slice[3 * e +: 3] == s);
+      end
       rays[s] = '0;
-      for (int q = 0; q < 96; q++) begin
-        if (issue_entry[q] && entry_slice[3 * q +: 3] == s) begin
-          rays[s][18 * slot_of(q) +: 18] = rays[s][18 * slot_of(q) +: 18] | {1'b1, table_warp[3 * (q / 32) +: 3], 5'(q % 32), entry_offset[9 * q +: 9]};
-        end
+      for (int e = 0; e < 32; e++) begin
+        rays[s][18 * slot_of(e) +: 18] = rays[s][18 * slot_of(e) +: 18] | ({18{issue_to[s][e]}} & {1'b1, issue_warp, 5'(e), entry_offset[9 * e +: 9]});
       end
     end
   end
@@ -56,8 +58,8 @@ module omm_req_xbar #(
     );
 
     always_ff @(posedge slice_clk) begin
-      req_block[15 * s +: 15]                   <= issue_block[15 * s +: 15];
-      req_rays[18 * SLOTS * s +: 18 * SLOTS]    <= rays[s];
+      req_block[15 * s +: 15]                <= issue_block[15 * s +: 15];
+      req_rays[18 * SLOTS * s +: 18 * SLOTS] <= rays[s];
     end
   end
 

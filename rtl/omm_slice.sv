@@ -1,5 +1,5 @@
 module omm_slice #(
-  parameter int RAYS_PER_READ = 8
+  parameter int RAYS_PER_READ = omm_pkg::RAYS_PER_READ
 ) (
   input  logic                          clk,
   input  logic                          rst_n,

@@ -1,9 +1,3 @@
-`ifdef OMM_RAYS_PER_READ
-`define OMM_EVAL_PARAMETERS #(.RAYS_PER_READ(`OMM_RAYS_PER_READ))
-`else
-`define OMM_EVAL_PARAMETERS
-`endif
-
 module omm_eval_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -67,7 +61,7 @@ module omm_eval_tb;
   logic [40:0] scan_in;
   logic [40:0] scan_out;
 
-  omm_eval `OMM_EVAL_PARAMETERS dut (
+  omm_eval dut (
     .clk(clk),
     .rst_n(rst_n),
     .fill_clk(fill_clk),
