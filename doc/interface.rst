@@ -177,6 +177,8 @@ A warp is four hit beats on consecutive cycles, beats 0 to 3, and position p of 
 Configuration beats
 -------------------
 
+Every port is a valid/ready handshake: a beat that is offered stays offered, with its data stable, until it is taken, except where Resets says otherwise.
+
 A beat with ``hit_config`` high is a configuration beat. It may be offered only at a warp boundary. Every configuration beat first drains the evaluator: it takes effect once every accepted hit has been answered at the result port and no fill is outstanding. ``hit_ready`` stays low until then.
 
 .. list-table::

@@ -37,7 +37,7 @@ Top level
      - micro-triangle index, block address and state offset of one position; registered at the lane
    * - grouper
      - ``omm_grouper``
-     - three 32-entry warp tables; each cycle, for each slice with a credit, the oldest pending hit's block and every pending hit of that block that fits a free ray slot
+     - three 32-entry warp tables filled in turn; the oldest complete table issues, and each cycle, for each slice with a credit, it sends the oldest pending hit's block with every pending hit of that block that fits a free ray slot
    * - request crossbar
      - ``omm_req_xbar``
      - builds and registers each slice's request toward the slices
@@ -58,6 +58,8 @@ Top level
      - two-stage synchronizer, and the kit's integrated clock gate
 
 Three warp tables are needed, not two. Warps arrive every 4 cycles, and a table stays busy from its warp's first beat until its last request issues, which the latency table below puts 10 edges later. With two tables, warp 2 would wait until edge 10 instead of edge 8, which gives one warp every 5 cycles.
+
+Only one table issues at a time, so the selection and compare logic spans 32 entries rather than 96. A slice keeps its chosen block until every pending hit of that block has been sent, and the first block of each slice in the next table is recorded as its beats are written, so the next table issues in the cycle after the last request of the current one. A warp whose blocks are spread evenly, four to a slice, then takes 4 cycles, and so does a warp whose 32 hits share one block. A warp with more blocks in one slice takes as many cycles as that slice has requests to send, because the other slices wait for the next table. Issuing from every table at once would recover those cycles for about 19,000 more cells, so it was not done.
 
 ``hit_ready`` rises at a warp boundary only when a warp table and a reorder-buffer entry are free, so the four beats of a warp always arrive on consecutive cycles. A gap inside a warp would shift every later stage and break the latency bound.
 
@@ -90,6 +92,8 @@ Slice
      - 4 entries, one 512-bit staging register for beat assembly, then one write of the pair and the tag
 
 A granted request keeps its queue entry until its tag compare, which frees it on a hit and parks it on a miss. A parked request joins the miss entry of its block, allocates a free entry, or waits for one. When the fill of an entry has been written, the requests parked on it are granted again, ahead of other requests, and read the block. Without the parked state, a request that missed in a cold warp with every miss entry busy would have nowhere to wait, and its warp would never complete. Keeping entries until the compare lengthens the credit loop from the grouper's issue to a freed entry to about eight cycles, which is why the queue holds 12 requests.
+
+A request whose own block is written by a fill between its tag read and its compare, the compare cycle included, is replayed: it returns to the queue instead of counting as a miss, so that it neither joins an entry that has just been written nor asks for the block again. A write of another block in its set does not replay it, because its miss is then real. A request that finds every miss entry busy waits, and is not granted again until an entry frees. Released requests are granted oldest first, ahead of other requests. These rules come from the model checks in :doc:`model_checking`.
 
 The slice is told only its 15-bit local block address, with the interleave bits removed by the top, so all eight copies are identical.
 
@@ -232,13 +236,15 @@ Both resets are synchronized in their own domain and used synchronously, because
    * - epoch, to the core
      - qualified by the synchronized fill-side-up signal; the epoch is static while it is high
 
-The FIFO is reset as one unit. Its write side holds while the fill reset or the core reset (synchronized into the fill domain) is active, and its read side holds while the core reset or the fill reset (synchronized into the core domain) is active. A side stops pushing or popping as soon as it holds. It clears its pointer only when it also sees the other side holding, and it leaves the hold only after it has cleared and sees the other side out of hold. Either reset therefore clears both pointers, and neither side restarts until both have left reset. Clearing one pointer while the other side still runs would make the read side see up to 12 beats in an 8-beat FIFO and replay stale beats into the miss tables.
+The FIFO is reset as one unit. Its write side holds while the fill reset or the core reset (synchronized into the fill domain) is active, and its read side holds while the core reset or the fill reset (synchronized into the core domain) is active. A side stops pushing or popping as soon as it holds. The read side publishes that it has stopped, and the write side clears its pointer only when it sees that, and then publishes that it has cleared. The read side clears its pointer only while it sees the write side cleared. The read side resumes once its own reset has ended, it sees the write side cleared and its copy of the write pointer reads zero. The write side resumes only after it sees the read side running again and its copy of the read pointer reads zero. Either reset therefore clears both pointers, and neither side restarts until both have cleared and each direction's synchronizer has shown it. Clearing one pointer while the other side still runs would make the read side see up to 12 beats in an 8-beat FIFO and replay stale beats into the miss tables. A Gray pointer that jumps to zero at a clear can change several bits at once, so each side ignores its copy of the other pointer while it holds.
 
-The epoch is a 3-bit counter in the fill domain. It advances when the fill side sees a core reset begin and is cleared by the fill reset. The fill side is up when it has left its hold, and the epoch is then static. The core loads its copy of the epoch when its synchronized copy of "fill side up" rises, and the fill link is up at the core from then on. A core that read the epoch only during its own reset would keep a stale copy after a fill reset alone, tag every resent request with it, and have every answer dropped.
+Every synchronizer is two flops deep. The handshake waits on levels, not on time, so the length of a reset matters only in that both domains must see it. The minimum of 10 ns is eight fill clock cycles and eleven core clock cycles, where two of the receiving clock would do.
 
-While the fill link is down at the core, no fill request is sent, and every slice returns its sent and assembling miss entries to "to be sent" and discards any partly assembled answer. When the link is up again, the requests are sent with the new epoch. Holding requests back during the fill reset keeps a request from being answered both before and after the reset, which would let the second answer be installed under a reused miss entry.
+The epoch is a 3-bit counter in the fill domain. It advances when the fill side sees a core reset begin and is cleared by the fill reset. The fill side is up when it has left its hold, and the epoch is then static. The core loads its copy of the epoch in the first cycle in which its read side runs and its synchronized copy of "fill side up" is high, and the fill link is up at the core from then on. A core that read the epoch only during its own reset would keep a stale copy after a fill reset alone, tag every resent request with it, and have every answer dropped.
 
-A core reset alone empties the pipeline, the reorder buffer and the miss tables, walks the 128 tag sets of every slice to invalid (128 cycles) and advances the epoch. A fill reset alone empties the FIFO, clears the epoch and any partly assembled answer in the miss tables, and every outstanding fill request is sent again after it ends. ``hit_ready`` is low while the core domain is in reset, during the tag walk and while a configuration beat drains. ``fill_data_ready`` is low while the fill link is down.
+While the fill link is down at the core, no fill request is sent, the top's per-slice fill request buffers and the port's pending request are emptied, and every slice returns its sent miss entries to "to be sent". A partly assembled answer is overwritten by the resent answer, whose beats start again at beat 0. When the link is up again, the requests are sent with the new epoch. Holding requests back during the fill reset keeps a request from being answered both before and after the reset, which would let the second answer be installed under a reused miss entry.
+
+A core reset alone empties the pipeline, the reorder buffer and the miss tables, walks the 128 tag sets of every slice to invalid (128 cycles) and advances the epoch. A fill reset alone empties the FIFO, clears the epoch and any partly assembled answer in the miss tables, and every outstanding fill request is sent again after it ends. ``hit_ready`` is low while the core domain is in reset, during the tag walk and while a configuration beat drains. ``fill_data_ready`` is high while the FIFO's write side runs and the FIFO has room.
 
 Test
 ----
