@@ -16,7 +16,7 @@ Its unit tests (``python3 -m pytest tests/model``) check hand-worked indices at 
 Stimulus and expected results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``model/gen_cases.py`` writes two files for each run into ``tests/cases/``. The program file holds one item a line: the power-up order, a hit beat, a configuration beat, an idle gap, a drain, a core or fill reset with the traffic condition at which to assert it and its width, a measurement window, a check of the number of fill requests since the last check, a setting of the bench's L1 (answers held before a given beat or released after a delay, stale answers first, ``fill_req_ready`` rate), a wait for a number of answers owed, or a check that requests were taken during a fill reset. The expected file holds, for each hit beat in program order, the result beat, the block address of each position that needs a lookup, and the interleave in force.
+``model/gen_cases.py`` writes two files for each run into ``tests/cases/``. The program file holds one item a line: the power-up order, a hit beat, a configuration beat, an idle gap, a drain, a core or fill reset with the traffic condition at which to assert it and its width, a measurement window with an optional bound in cycles a warp, a check of the number of fill requests since the last check, a setting of the bench's L1 (answers held before a given beat or released after a delay, one block's answer kept back, stale answers first, ``fill_req_ready`` rate), a wait for a number of answers owed, or a check that requests were taken during a fill reset. The expected file holds, for each hit beat in program order, the result beat, the block address of each position that needs a lookup, and the interleave in force.
 
 The result of a hit depends only on the hit, the configuration in force when it is accepted, and the block contents, which are a fixed function of the address. It does not depend on timing, on what is resident, or on resets of the fill side. All expected results can therefore be precomputed, and the bench holds no second model of the index. A core reset is an item of the program, so the generator returns the configuration to its reset values at that point, and the bench discards the expected results of every beat accepted before it. The generator also keeps a direct-mapped model of the 128 sets of each slice and gives the exact number of fill requests between two drains wherever no two blocks of the window share a set and no reset intervenes. This count shows that resident blocks stay resident, that invalidation empties the cache, and that a block is requested once whatever the number of hits waiting on it.
 
@@ -25,7 +25,7 @@ Behaviour of the neighbours
 
 The traversal unit offers the four beats of a warp on consecutive cycles and a configuration beat only between warps, holds ``hit_valid`` until a beat is taken, and takes result beats with ``result_ready`` at a rate set by the run. At a core reset it drops ``hit_valid`` and ``result_ready`` and abandons its hits, and it offers its next beat in the first cycle after the reset ends.
 
-The L1 takes fill requests at a rate set by the run and answers each after a random delay, picking at random among the answers that are due, so answers come out of order, with random gaps between beats in some runs. At a fill reset it drops every answer that it owes, including a partly sent one, and drops every request that it takes while ``fill_rst_n`` is low. Directed cases can make it hold every answer before a given beat, release the hold a set number of core cycles later, and offer stale answers before live ones. In the first fill cycle after the fill reset ends it offers a beat with the new epoch and the slice and miss entry of an answer it has just dropped, which must not be taken. A core reset does not reset the L1: the answers it owes then carry an old epoch, and it delivers them late, each as soon as a request of the current epoch holds the same slice and miss entry, so that a beat taken in error would overwrite a live miss entry. It answers within six core resets, or within seven in the ``epoch_wrap`` case, where it holds one answer across seven resets.
+The L1 takes fill requests at a rate set by the run and answers each after a random delay, picking at random among the answers that are due, so answers come out of order, with random gaps between beats in some runs. At a fill reset it drops every answer that it owes, including a partly sent one, and drops every request that it takes while ``fill_rst_n`` is low. Directed cases can make it hold every answer before a given beat, release the hold a set number of core cycles later, keep back the answer for one block while the others go out, and offer stale answers before live ones. In the first fill cycle after the fill reset ends it offers a beat with the new epoch and the slice and miss entry of an answer it has just dropped, which must not be taken. A core reset does not reset the L1: the answers it owes then carry an old epoch, and it delivers them late, each as soon as a request of the current epoch holds the same slice and miss entry, so that a beat taken in error would overwrite a live miss entry. It answers within six core resets, or within seven in the ``epoch_wrap`` case, where it holds one answer across seven resets.
 
 Every reset stays low for at least 10 ns whatever its edge count, and exactly 10 ns where a case asks for the minimum width. A reset can wait for a fill beat to be taken and then fall up to three fill cycles later. A core reset can also take a fill reset with it that falls a set number of core cycles before ``rst_n`` rises, both at the minimum width. The power-up order of the ``fill_link`` run releases ``fill_rst_n``, asserts it again two core cycles before ``rst_n`` rises, and releases it 10 ns after it fell.
 
@@ -55,6 +55,8 @@ Checks
      - no request names a block or a tag that the L1 still owes an answer for in the current epoch
    * - fill count
      - the number of fill requests between two drains equals the model's count, where the model knows it
+   * - same-block throughput
+     - in ``same_block``, eight warps whose 32 hits share one resident block of one slice are accepted at no more than 4 cycles a warp, for each slice
    * - core reset
      - ``hit_ready``, ``result_valid`` and ``fill_req_valid`` are low after the fourth core edge after ``rst_n`` falls until it rises
    * - fill reset
@@ -85,10 +87,10 @@ Each run is selected by ``+test=NAME``. The random runs are ``+test=random_N`` (
      - 8 warps warm 256 blocks, 32 in each slice, then 200 warps back to back, each with four distinct resident blocks in every slice and no fill; prints ``batch_cycles`` and ``latency_cycles``; gives the activity for power
      - 6, 13, 16
    * - ``same_block``
-     - a cold warp whose 32 hits share one block (one request), then 40 resident warps of one block each; prints ``same_block_batch_cycles``
+     - a cold warp whose 32 hits share one block (one request), then 40 resident warps of one block each; prints ``same_block_batch_cycles``; then, for each slice, eight warps on one resident block of that slice, each window held to 4 cycles a warp
      -
    * - ``misses``
-     - a cold cache with six warps of 32 distinct blocks back to back, filling every miss table and queue; two warps missing on one block; three warps of misses in one slice; blocks that share a set and evict each other; column-shaped and 2 by 2 block patterns in one slice (``column_batch_cycles``, ``quad_batch_cycles``); empty positions, hits outside the triangle and above the level limit
+     - a cold cache with six warps of 32 distinct blocks back to back, filling every miss table and queue; two warps missing on one block; three warps of misses in one slice; blocks that share a set and evict each other; column-shaped and 2 by 2 block patterns in one slice (``column_batch_cycles``, ``quad_batch_cycles``); ``queue_reuse``: in each slice, 32 warps of 2 to 12 hits on twelve blocks in four sets, so that blocks evict each other, requests wait for a miss entry and resident hits queue behind released reads; empty positions, hits outside the triangle and above the level limit
      - 1, 5, 12, 13
    * - ``config``
      - every command with traffic before and after: format both ways, level limits 5, 0, 15, 12, 13 and 1 with hits at every level, each interleave followed by blocks that alias the blocks cached under the old one, invalidation, and commands 0, 5, 6 and 7 with random fields; configuration beats back to back and with gaps; random backpressure
@@ -100,7 +102,7 @@ Each run is selected by ``+test=NAME``. The random runs are ``+test=random_N`` (
      - a core reset first, so the epoch is not 0; fill resets with misses outstanding and a fill beat just taken, and with a request being offered, so that a request is taken during the reset and must be sent again; a fill beat offered in the first cycle after each reset
      - 3, 4, 14, 15
    * - ``replay``
-     - ``no_replay``: 28 cold blocks, each missed by two hits (ray slots 0 and 1) whose answer is held before beat 3, then a warp with eight more hits of the block while beat 3 is released 0 to 27 core cycles after that warp is offered, so that the fill write falls before, inside and after the later hits' tag read and compare; exactly one fill request a block. ``waiter_spins``: in slices 5 and 2, five misses on cold blocks and resident hits behind them with every answer held for 300 cycles; exactly four requests while held (one per miss entry, no fifth), exactly one more after the release, every hit answered
+     - ``no_replay``: in each slice, 28 cold blocks, each missed by two hits (ray slots 0 and 1) whose answer is held before beat 3, then a warp with eight more hits of the block while beat 3 is released 0 to 27 core cycles after that warp is offered, so that the fill write falls before, inside and after the later hits' tag read and compare, and the later hits arrive as the parked request is granted again; exactly one fill request a block. ``no_replay_deep``: the same, with six requests of another cold block, whose answer is kept back, queued ahead of the later warp, so that its requests take queue entries 7 to 10; exactly two fill requests a case. ``waiter_spins``: in each slice, five misses on cold blocks and resident hits behind them with every answer held for 300 cycles; exactly four requests while held (one per miss entry, no fifth), exactly one more after the release, every hit answered. ``waiter_kept``: the same, but only the first miss's answer is then kept back; the fifth block must be requested within 300 cycles from a miss entry that another answer freed
      -
    * - ``fill_link``
      - ``round_trip``: the power-up order above, then a miss whose answer is held after beat 0 and a fill reset of minimum width one fill cycle after beat 0 is taken; again after core resets that take a fill reset with them 1 to 4 core cycles before ``rst_n`` rises. ``pointer_zero``: the same with the fill reset 0 to 3 fill cycles after beat 0. ``clear_early``: a core reset of minimum width 0 to 3 fill cycles after beat 0, then a miss in the same slice that the rest of the stale answer is offered to. ``l1_keeps``: fill resets of minimum width 0 to 19 core cycles after a cold warp, with ``fill_req_ready`` high and answers held. ``buffer_kept``: ``fill_req_ready`` low, a miss, a fill reset of minimum width while the request waits, then ready high. Each case checks one request before the reset where one was taken, exactly one after it, and every hit answered with the block's data
@@ -138,7 +140,7 @@ Each counterexample of :doc:`model_checking` has a directed case. The bench sees
      - only extra compares, which the ports do not show
    * - ``waiter_spins``
      - ``replay``
-     - tag reads are not visible; the case checks that no request goes out beyond the four miss entries while answers are held, that the fifth goes out after the release, and that the resident hits queued behind the waiting miss complete
+     - tag reads are not visible; the case checks that no request goes out beyond the four miss entries while answers are held, that the fifth goes out after the release, and that the resident hits queued behind the waiting miss complete; ``waiter_kept`` checks that the waiting miss takes whichever entry frees first
    * - ``round_trip``, ``pointer_zero``
      - ``fill_link``
      - a beat popped from an unwritten or uncleared slot gives wrong states or a block written too early; a request not sent again stops the run
@@ -157,7 +159,13 @@ Each counterexample of :doc:`model_checking` has a directed case. The bench sees
 
 Each new check was seen to fail on a bad input, with copies of the bench and cases under the build folder: an allowance of 2 fill cycles for ``fill_data_ready``, an L1 that keeps requests taken during a fill reset (caught in ``fill_link`` by "one request a block"), and the ``epoch_wrap`` case with eight resets instead of seven, where the answer's epoch is current again and the new miss returns the old block's states. A build-folder copy of the RTL without the replay of a request whose block is written between its tag read and its compare fails ``replay`` (two fill requests for one block), while ``misses`` and ``random_1`` pass on it. The ``waiter_spins`` case has not been seen to fail.
 
+The cases of the sign-off mutation check's survivors were tried the same way, each on a build-folder copy of the RTL with the mutant applied by hand to the named slice: ``replay`` fails with the replay of ``omm_req_queue`` dropped in slice 6 (a hit stranded on a freed miss entry), with the ready bit of entry 0 inverted in the follower's slot-clash check in slice 0 (two requests with a common ray slot read together, hits left unanswered), and with ``miss_full`` of slice 4 stuck low (``waiter_kept`` sees no fifth request). In the sign-off check the replay mutant changes the state of one queue entry only, which the earlier case, draining after every block and so using the lowest entries, never reached; ``no_replay_deep`` catches it there, run with the sign-off check's own build of the mutants. The bound on the per-slice same-block windows fails when set to 3 cycles.
+
 Limits of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
+
+Merging in the slice's request queue shows at the ports only as timing, and only for requests of different warps, because the grouper already puts every hit of one block in a warp that fits a free ray slot into one request, and a later request of that block in the same warp shares a slot with it. A request that misses a merge costs one read a warp, while each warp holds the result port for four beats, so results of the later warps are not delayed: the mutants that clear the same-block relation of a queue entry written below an older one, or keep it stale for entry 2, pass every run. Reaching a stale relation between two requests that are ready in the same cycle was tried with the ``queue_reuse`` traffic and not reached.
+
+Two more mutants cannot be seen at the ports. One drops a bit of the OR in the return crossbar that joins the answers of several slices to one result field, but each field is answered by the one slice that holds its block, so at most one term is ever non-zero; a build-folder copy that reports two slices answering one field in one cycle printed nothing in any run. The other lets a miss entry take a new block in the cycle in which a fill is written to it, which needs a fill write to a free entry; the epoch and the rule of one answer a request exclude that, and the same copy saw none.
 
 The bench checks ``fill_data_ready`` only until 8 beats have been taken after a reset, because it cannot see how many the core has popped. It does not check that ``hit_ready`` rises as soon as there is room, or that the tag walk after a reset ends within about 128 cycles, except through the progress watchdog and the throughput figure. In ``l1_keeps`` a request first offered two core cycles after ``fill_rst_n`` falls does not occur, because the design has dropped ``fill_req_valid`` by then; the interface would allow it up to the fourth edge. The epoch after power-up, when both resets are asserted together, is learnt from the first request rather than checked. Scan chains and ``test_mode`` are held at 0 and are covered by the scan shift simulation, not here.

@@ -45,6 +45,7 @@ def overlap(core_cycles):
 # L1 controls
 RELEASE = 4
 STALE_FIRST = 1 << 3
+KEEP = 1 << 4
 WITH_ONE_HELD = 1 << 8
 
 # measurement windows, named in the argument of a measure item
@@ -176,9 +177,13 @@ class Program:
         self.item(OP_FILL_RESET, options | length << 16)
         self.window_known = False
 
-    # the bench's L1: hold answers before a beat (RELEASE lets all through), after a delay in core cycles
-    def hold(self, beats, delay=0, options=0):
-        self.item(OP_L1_HOLD, beats | options | delay << 8)
+    # the bench's L1: hold answers before a beat (RELEASE lets all through), after a delay in core cycles;
+    # kept is a block whose answer stays back until the next hold item
+    def hold(self, beats, delay=0, options=0, kept=None):
+        if kept is None:
+            self.item(OP_L1_HOLD, beats | options | delay << 8)
+        else:
+            self.item(OP_L1_HOLD, beats | options | KEEP | delay << 8, kept)
 
     def request_ready(self, percent):
         self.item(OP_L1_REQUEST_READY, percent)
@@ -189,8 +194,8 @@ class Program:
     def check_kept(self, edges):
         self.item(OP_CHECK_KEPT, sum(1 << e for e in edges))
 
-    def measure(self, figure):
-        self.item(OP_MEASURE_START, FIGURES.index(figure))
+    def measure(self, figure, bound=0):
+        self.item(OP_MEASURE_START, FIGURES.index(figure) | bound << 8)
 
     def measure_stop(self):
         self.item(OP_MEASURE_STOP)
@@ -328,6 +333,14 @@ def same_block(folder):
         program.warp_on([blocks[n % len(blocks)]] * 32)
     program.measure_stop()
     program.drain()
+
+    # one resident block a warp in one slice takes 4 cycles a warp at eight rays a read, in every slice
+    for slice_number in range(8):
+        program.measure("same_block_batch_cycles", bound=4)
+        for n in range(8):
+            program.warp_on([pool[slice_number][n % 2]] * 32)
+        program.measure_stop()
+        program.drain()
     for n in range(8):
         program.warp_on([blocks[n % 3]] * 32)
     program.drain()
@@ -388,6 +401,17 @@ def misses(folder):
         quad_warp(program, program.rng.sample(quad_blocks, 8))
     program.measure_stop()
     program.drain()
+
+    # queue reuse: twelve blocks in four sets of one slice evict each other, so reads are released and
+    # requests wait for a miss entry while others queue behind them, in every slice
+    for slice_number in range(8):
+        churn = [address_for(slice_number, 0x0D00 | high << 7 | n, 0) for high in range(4) for n in range(3)]
+        for n in range(32):
+            addresses = [None] * 32
+            for k in program.rng.sample(range(32), program.rng.randint(2, 12)):
+                addresses[k] = program.rng.choice(churn)
+            program.warp_on(addresses)
+        program.drain()
 
     # empty positions, hits outside the triangle and above the limit
     for n in range(6):
@@ -606,9 +630,10 @@ def replay(folder):
     program = Program("replay", 109)
     power_up(program)
 
-    # no_replay: the last beat of a block arrives around the compare of a later request for it
-    for delay in range(28):
-        block = address_for(delay % 8, 0x0A00 | delay, 0)
+    # no_replay: the last beat of a block arrives around the compare of a later request for it, in every slice
+    for n in range(28 * 8):
+        delay = n // 8
+        block = address_for(n % 8, 0x0A00 | delay, 0)
         first = [None] * 32
         first[slot_positions(0)[0]] = block
         first[slot_positions(1)[1]] = block
@@ -622,20 +647,56 @@ def replay(folder):
         program.warp_on(later)
         program.drain(count=1)
 
-    # waiter_spins: five misses in one slice with its four miss entries held, and resident hits behind them
-    for slice_number in (5, 2):
+    # the same with six requests of a block whose answer is kept back ahead of them, so that the later
+    # requests take queue entries 7 to 10
+    for n in range(28 * 8):
+        delay = n // 8
+        block = address_for(n % 8, 0x0A20 | delay, 0)
+        filler = address_for(n % 8, 0x0A40 | delay, 0)
+        first = [None] * 32
+        first[slot_positions(0)[0]] = block
+        first[slot_positions(1)[1]] = block
+        for position in slot_positions(2):
+            first[position] = filler
+        second = [None] * 32
+        for position in slot_positions(2)[:2]:
+            second[position] = filler
+        program.hold(3, kept=filler)
+        program.warp_on(first)
+        program.warp_on(second)
+        program.wait_l1(1, WITH_ONE_HELD)
+        program.hold(RELEASE, delay=delay, kept=filler)
+        later = [None] * 32
+        for position in slot_positions(0) + slot_positions(1):
+            later[position] = block
+        program.warp_on(later)
+        program.idle(60)
+        program.hold(RELEASE)
+        program.drain(count=2)
+
+    # waiter_spins: five misses in one slice with its four miss entries held, and resident hits behind them;
+    # then the same with only the first miss's answer kept back, so the fifth must take another freed entry
+    for slice_number in range(8):
         resident = [address_for(slice_number, 0x0B00 | n, 0) for n in range(4)]
         warm(program, [resident])
-        missing = [address_for(slice_number, 0x0B10 | n, 0) for n in range(5)]
-        program.hold(0)
-        first = missing + [None] * 3 + [program.rng.choice(resident) for _ in range(24)]
-        program.warp_on(first)
-        program.warp_on([program.rng.choice(resident) for _ in range(32)])
-        program.wait_l1(4)
-        program.idle(300)
-        program.check_fills(4)
-        program.hold(RELEASE)
-        program.drain(count=1)
+        for round_number in range(2):
+            missing = [address_for(slice_number, 0x0B10 | 8 * round_number | n, 0) for n in range(5)]
+            program.hold(0)
+            first = missing + [None] * 3 + [program.rng.choice(resident) for _ in range(24)]
+            program.warp_on(first)
+            program.warp_on([program.rng.choice(resident) for _ in range(32)])
+            program.wait_l1(4)
+            program.idle(300 if round_number == 0 else 50)
+            program.check_fills(4)
+            if round_number == 0:
+                program.hold(RELEASE)
+                program.drain(count=1)
+            else:
+                program.hold(RELEASE, kept=missing[0])
+                program.idle(300)
+                program.check_fills(1)
+                program.hold(RELEASE)
+                program.drain(count=0)
     program.end()
     program.write(folder)
 

@@ -4,8 +4,8 @@ module omm_eval_tb;
 
   localparam int ITEM_BITS = 544;
   localparam int EXPECT_BITS = 288;
-  localparam int MAX_ITEMS = 4096;
-  localparam int MAX_BEATS = 4096;
+  localparam int MAX_ITEMS = 8192;
+  localparam int MAX_BEATS = 8192;
   localparam real DRIVE_NS = 0.1;
 
   localparam logic [3:0] OP_END = 4'd0;
@@ -202,6 +202,7 @@ module omm_eval_tb;
   bit traversal_busy;
   bit measuring;
   int measure_figure;
+  int measure_bound;
   int measure_first;
   int measure_last;
   int measure_warps;
@@ -239,6 +240,8 @@ module omm_eval_tb;
   int last_fill_take_cycle;
   int hold_beats;
   bit stale_first;
+  bit keep_valid;
+  logic [17:0] kept_address;
   int kept_offsets;
   bit request_was_valid;
   int fill_settle_cycle;
@@ -472,7 +475,7 @@ module omm_eval_tb;
         if (matched || fill_cycle - int'(owed[i].stale_since) > stale_hold
             || core_resets - int'(owed[i].resets_at_take) >= 6)
           choices.push_back(i);
-      end else if (int'(owed[i].ready_at) <= fill_cycle)
+      end else if (int'(owed[i].ready_at) <= fill_cycle && !(keep_valid && owed[i].address == kept_address))
         choices.push_back(i);
     end
     if (stale_first)
@@ -753,13 +756,15 @@ module omm_eval_tb;
     release_fill_reset();
   endtask
 
-  // answers held before a beat, released after a delay
-  task automatic set_hold(int arg);
+  // answers held before a beat, released after a delay; one block's answer can be kept back
+  task automatic set_hold(int arg, logic [17:0] address);
     int beats;
     int delay;
     beats = arg & 7;
     delay = (arg >> 8) & 255;
     stale_first = (arg & 8) != 0;
+    keep_valid = (arg & 16) != 0;
+    kept_address = address;
     if (delay == 0)
       hold_beats = beats;
     else
@@ -823,7 +828,15 @@ module omm_eval_tb;
     if (measure_warps < 2)
       fail($sformatf("measurement %s has %0d warps", names[measure_figure], measure_warps));
     batch = real'(measure_last - measure_first) / real'(measure_warps - 1);
-    $display("FIGURE %s %0.2f", names[measure_figure], batch);
+    if (measure_bound == 0)
+      $display("FIGURE %s %0.2f", names[measure_figure], batch);
+    else begin
+      note($sformatf("%s %0.2f in the window ending at line %0d, bound %0d", names[measure_figure], batch, line,
+                     measure_bound));
+      if (batch > real'(measure_bound))
+        fail($sformatf("%s %0.2f over the bound of %0d cycles (line %0d)", names[measure_figure], batch,
+                       measure_bound, line));
+    end
   endtask
 
   initial begin
@@ -885,6 +898,7 @@ module omm_eval_tb;
       "replay": begin
         answer_delay_min = 0;
         answer_delay_max = 20;
+        max_cycles = 100000;
       end
       "backpressure": begin
         result_ready_pct = 50;
@@ -952,6 +966,8 @@ module omm_eval_tb;
     last_fill_take_cycle = -10;
     hold_beats = 4;
     stale_first = 0;
+    keep_valid = 0;
+    kept_address = 0;
     kept_offsets = 0;
     request_was_valid = 0;
     fill_settle_cycle = 1 << 30;
@@ -1021,7 +1037,8 @@ module omm_eval_tb;
         end
         OP_MEASURE_START: begin
           measuring = 1;
-          measure_figure = arg;
+          measure_figure = arg & 255;
+          measure_bound = arg >> 8;
           measure_warps = 0;
           line++;
         end
@@ -1037,7 +1054,7 @@ module omm_eval_tb;
           line++;
         end
         OP_L1_HOLD: begin
-          set_hold(arg);
+          set_hold(arg, item[17:0]);
           line++;
         end
         OP_L1_REQUEST_READY: begin
