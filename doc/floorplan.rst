@@ -6,7 +6,7 @@ The evaluator is laid out as a top level, ``omm_eval``, that holds eight copies 
 Sizes from the first synthesis
 ------------------------------
 
-Both levels were synthesized at full size with ``RAYS_PER_READ`` at 8, at the slow corner, before scan insertion. Cell counts leave out the SRAM macros.
+Both levels were synthesized at full size with ``RAYS_PER_READ`` at 8, at the slow corner, before scan insertion. Cell counts leave out the SRAM macros and the slices.
 
 .. list-table::
    :header-rows: 1
@@ -17,30 +17,34 @@ Both levels were synthesized at full size with ``RAYS_PER_READ`` at 8, at the sl
      - Flops
      - Clock gates
      - Cell area (um2)
+     - SLVT share
      - Plan's estimate
    * - ``omm_slice``
      - 8 rays
-     - 18,889
+     - 18,629
      - 3,929
      - 17
-     - 2,562
+     - 2,538
+     - 18.6%
      - 22,000
    * - ``omm_slice``
-     - 4 rays
+     - 4 rays (earlier RTL)
      - 12,837
      - 2,877
      - 17
      - 1,781
+     - 17.9%
      -
    * - ``omm_eval``
      - 8 rays
-     - see the run table
-     -
-     -
-     -
+     - 67,682
+     - 11,448
+     - 110
+     - 8,783
+     - 29.1%
      - 18,000
 
-The slice came out 14% under the plan's estimate at 8 rays, and 42% under at 4 rays. The count by hand in the plan (12,000) left out the select trees' balancing and the return path. Nothing was added to close the gap. The swap to scan flops (``SDFH``, 0.0729 um2 larger than ``DFFHQN`` each) adds 286 um2 to the slice, so the slice holds about 2,830 um2 of cells when its floorplan is made.
+The slice came out 15% under the plan's estimate at 8 rays. The count at 4 rays comes from an earlier version of the RTL and was not repeated. The top came out at 3.8 times the plan's estimate, and the grouper alone holds 27,397 cells. Nothing was added to reach a size. The swap to scan flops (``SDFH``, 0.0729 um2 larger than ``DFFHQN`` each) adds 286 um2 to the slice and 835 um2 to the top, so the slice holds about 2,830 um2 of cells when its floorplan is made.
 
 Slice
 -----
@@ -63,11 +67,11 @@ The slice's pin edge is its south edge, which faces the band at the top. The fou
      - 1.08 um on each side
      - pin access on the die edge
    * - Area kept out (macros and halos, within the core)
-     - 7,637 um2
+     - 7,495 um2
      -
    * - Core
      - 111.456 by 114.21 um (12,729 um2)
-     - 2,830 um2 of cells at 54% of the 5,235 um2 left
+     - 2,830 um2 of cells at 54% of the 5,234 um2 left
    * - Die
      - 113.616 by 116.37 um
      - the width follows from the top's 1.6:1 outline (below)
@@ -114,7 +118,7 @@ The top is a 1.6:1 rectangle, 493.344 by 308.34 um. The slices stand in two rows
      - Reason
    * - South margin
      - 8.1 um
-     - pins on the die edge and the rows for the port buffers
+     - pins on the die edge; no rows
    * - South row
      - 8.1 to 124.47 um
      - ``u_slice_4`` to ``u_slice_7``, west to east
@@ -128,15 +132,18 @@ The top is a 1.6:1 rectangle, 493.344 by 308.34 um. The slices stand in two rows
      - 3.24 um
      -
    * - Channels between slices
-     - 10.8 um, no cells
+     - 10.8 um, no rows
      - at most 12 um; they carry only the wires that cross a row
+   * - West and east edges beside the rows
+     - 3.24 um, no rows
+     -
    * - Halo around a slice
      - 1.08 um
      -
 
 The band's height is set by the spine. At the cut beside the crossbars about 1,350 nets run east or west: each slice has about 285 nets of its own and the 128-bit fill word is shared. They run on M4 (20.8 tracks a micron) and M6 (15.6 tracks a micron). With M6 partly taken by supply straps and the local wiring of the band's cells, about 60% of those tracks can carry the spine, which gives 1,350 / (36.5 x 0.6), or 62 um. The band is 64.26 um, which is what the 1.6:1 outline leaves once the slices are fixed.
 
-The top routes signals on M1 to M7. The hit and result nets run north from their pins on M7 across the south row of slices, which block only M1 to M6. The grid has rails on M1 and M2 and straps on M5 and M6 in the band, with M8 and M9 straps (1.6 um wide, 21.6 um pitch) over the whole die. Each slice's M6 supply pins are taken up to the M8 straps that cross it. The evaluator is fed from the grid above through its M9 straps.
+The top routes signals on M1 to M7. The hit and result nets run north from their pins on M7 across the south row of slices, which block only M1 to M6. The grid has rails on M1 and M2 and straps on M5 and M6 in the band. Over the whole die run M7 straps (0.544 um wide, 10.8 um pitch, about 5% of the M7 tracks), which land on the band's M6 straps and on each slice's M6 supply pins, and M8 and M9 straps (1.6 um wide, 21.6 um pitch). M7 is needed because M6 and M8 both run east to west and never cross. The evaluator is fed from the grid above through its M9 straps.
 
 Top pin order
 ~~~~~~~~~~~~~
@@ -146,4 +153,4 @@ All 901 pins are on M7 on the south edge, in the order of ``flow/omm_eval/pin_or
 Placement guidance
 ------------------
 
-No regions or fences are used. With every pin fixed, the placer puts each index lane over its position's pins and the fill path at the east end by connectivity alone. The channels between slices carry placement blockages so that they stay plain.
+No regions or fences are used. The rows of the margins, of the channels and of the strips beside the slice rows are removed at the floorplan, so that every cell of the top, taps included, stands in the band. With placement blockages in their place, the detailed placer's row check failed on the taps under them. Without either, the first placement put the intake's port registers and the fill buffer's store in the 8.1 um south margin next to their pins, where 98 cells found no legal site. Port buffers and the buffers that repair puts on wires over the slices start up to 124 um from the band, so the top's detailed placement may move a cell 140 um in y. With every pin fixed, the placer puts each index lane over its position's pins and the fill path at the east end by connectivity alone.

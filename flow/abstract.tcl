@@ -1,0 +1,23 @@
+set corner $::env(ABSTRACT_CORNER)
+set stage $::env(ABSTRACT_STAGE)
+set views $::env(SLICE_VIEW_DIR)
+file mkdir $views
+
+# one corner a session, or every view gets the slow clock to output
+foreach library $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $library
+}
+read_db $::env(RESULTS_DIR)/$stage.odb
+
+# the view's constraints leave the test pins free, so the shift arcs are kept,
+# and put no driver on the clock
+read_sdc $::env(PROJECT_SDC)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
+  $views/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+}

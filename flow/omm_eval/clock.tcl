@@ -1,0 +1,8 @@
+# port budgets count from the built tree's mean arrival, so the constraints
+# are read again before timing repair
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

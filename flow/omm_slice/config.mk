@@ -1,0 +1,27 @@
+export DESIGN_NAME = omm_slice
+export DESIGN_NICKNAME = omm_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+# sources
+DESIGN_JSON = $(PROJECT_DIR)/designs/omm_slice.json
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)))
+export SDC_FILE = $(PROJECT_DIR)/constraints/omm_slice.sdc
+
+# macros
+export ADDITIONAL_LEFS = $(FAKERAM_LEFS)
+export ADDITIONAL_LIBS = $(FAKERAM_LIBS)
+export MACRO_LIBS_SLOW = $(FAKERAM_LIBS)
+export MACRO_LIBS_FAST = $(FAKERAM_FAST_LIBS)
+export MACRO_LIBS_TYPICAL = $(FAKERAM_LIBS)
+
+# floorplan
+export DIE_AREA = 0 0 113.616 116.37
+export CORE_AREA = 1.08 1.08 112.536 115.29
+export WEST_COLUMN_ORIENTATION = MY
+export EAST_COLUMN_ORIENTATION = R0
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.62
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62

@@ -1,0 +1,113 @@
+Runs
+====
+
+Each row is one run of the flow through placement. Timing is read by ``make report-slice`` and ``make report-top`` (``flow/report_placed.tcl``) on the placed database, in func mode, one corner a session, with ideal clocks, the 5% derates and the specification's uncertainty. Setup is the slow corner's and hold is given at the slow and then the fast corner, before any hold repair. Overflow is the global route's, run on the placed cells in the same report. The DRC column counts the detailed placer's legality check, since nothing is routed yet. Area is the standard-cell area after placement, taps left out. Runs from before the final RTL were made with a netlist of an earlier RTL and are marked so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - slice 1, earlier RTL
+     - placement
+     - +53.3
+     - 0
+     - +34.9 / -9.8
+     - not run
+     - 0
+     - not read
+     - ``omm_slice_place_1.rst``
+   * - slice 2, earlier RTL
+     - placement
+     - +30.0
+     - 0
+     - +34.1 / -10.2
+     - not run
+     - 0
+     - 2,867
+     - ``omm_slice_place_1.rst``
+   * - slice 3, earlier RTL
+     - placement
+     - +59.6
+     - 0
+     - +34.1 / -10.2
+     - 0
+     - 0
+     - 2,863
+     - ``omm_slice_place_1.rst``
+   * - slice 4
+     - placement
+     - +82.2
+     - 0
+     - +34.4 / -10.1
+     - 1 gcell (vertical, at the tag macro's west edge)
+     - 0
+     - 2,866
+     -
+   * - top 1, earlier RTL
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``omm_eval_place_1.rst``
+   * - top 2, earlier RTL
+     - global placement, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``omm_eval_place_1.rst``
+   * - top 3, earlier RTL
+     - detailed placement failed
+     -
+     -
+     -
+     -
+     - 98 cells unplaced
+     -
+     - ``omm_eval_place_1.rst``
+   * - top 4
+     - detailed placement failed
+     -
+     -
+     -
+     -
+     - 614 cells unplaced
+     -
+     - ``omm_eval_place_1.rst``
+   * - top 5
+     - placement
+     - -1070.8
+     - -1,161,875
+     - +39.6 / not read
+     - not converged (stopped)
+     - 0
+     - 10,606
+     - ``omm_eval_place_2.rst``
+   * - top 6
+     - placement
+     - -1087.8
+     - -1,070,416
+     - +39.6 / FAST_HOLD
+     - OVERFLOW
+     - 0
+     - 10,861
+     - ``omm_eval_place_2.rst``
+
+Top 6 is the current top: 72,992 cells placed, 31.5% of the band's rows at the floorplan and 35.5% after placement, eight core chains of 1,291 to 1,299 flops and a fill chain of 1,109. Slice 4 is the slice that the top reads: 18,856 cells placed, 54.1% utilization at the floorplan and 54.7% after placement, four chains of 982 to 983 flops. Its wall-clock times on four threads were 41 s for synthesis, 56 s for the floorplan and about 3 min for placement, 7 min in all with its report and views. The top took 3 min 8 s to synthesize, about 1 min for the floorplan and about 5 min to place on eight threads, and its report's global route over 10 min.
+
+Other records: ``omm_slice_synth.rst`` (first cell counts), ``omm_eval_synth.rst`` (the top's synthesis faults and size), ``omm_eval_pdn.rst`` (the top's grid), ``check_floorplan_case.rst`` (the floorplan check on a bad input).
+
+The pictures ``omm_slice_place.png`` and ``omm_eval_place.png`` are made by ``make pictures`` from the placed databases.

@@ -1,0 +1,67 @@
+include = "signoff/omm_eval.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/omm_eval/results/asap7/omm_eval/base/1_2_yosys.v"
+odb = "build/omm_eval/results/asap7/omm_eval/base/6_final.odb"
+gds = "build/omm_eval/results/asap7/omm_eval/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/omm_eval.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/omm_eval.sdc"]
+
+[[macro]]
+name = "omm_slice"
+lef = "build/omm_slice/views/omm_slice.lef"
+gds = "build/omm_slice/results/asap7/omm_slice/base/6_final.gds"
+lib = { slow = "build/omm_slice/views/omm_slice_slow.lib", typical = "build/omm_slice/views/omm_slice_typical.lib", fast = "build/omm_slice/views/omm_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops are swapped for scan flops after the floorplan and chains 0 to 8 are stitched after global placement; the RTL ties those scan outputs low"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_fifo.write_gray", "u_fill_fifo.read_gray"]
+reason = "the fifo's Gray pointers, each through a two-stage omm_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_fifo.write_cleared", "u_fill_fifo.read_stopped", "u_fill_fifo.fill_up"]
+reason = "levels of the fifo's reset handshake and the fill side's up level, each through a two-stage omm_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill_fifo.store"]
+reason = "fifo words, read only once the synchronised write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill_fifo.epoch_fill"]
+reason = "the epoch is static while the fill side is up, and the core loads it when its synchronised copy of fill_up rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "fill_rst_n"]
+modes = ["func"]
+reason = "both resets are asserted asynchronously and released through omm_reset_sync in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "fill_rst_n"]
+modes = ["shift"]
+reason = "test_mode holds every internal reset inactive in shift"
