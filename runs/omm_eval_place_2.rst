@@ -100,3 +100,19 @@ The grouper's paths are long in the RTL. The worst starts at ``u_grouper/active`
     v u_req_xbar/req_rays[...]/D                                  1879.86
 
 Even with every wire ideal, this is about twice the period, so no placement setting closes it. It is reported against the grouper's RTL. The global route of this placement had not removed its overflow after 18 extra iterations and was stopped; the placer's own estimate had 37% of its tiles over capacity, all in the band.
+
+Congestion
+----------
+
+The global route of run 6, limited to ten extra rounds, ended with overflow on every layer that the band's cells use, and almost none on M7, which the wires across the slices take::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1371202        620932           45.28%            10 /  1 / 33746
+    M3             1718552        693075           40.33%             1 /  7 / 4551
+    M4             1310521        686461           52.38%             8 /  1 / 22035
+    M5             1249403        419933           33.61%             1 /  5 / 556
+    M6              810169        403602           49.82%             4 /  0 / 8710
+    M7              788937         45745            5.80%             0 /  3 / 37
+    Total          7248784       2869748           39.59%            24 / 17 / 69635
+
+The band holds 35.5% of its rows in cells, but the grouper and the crossbars crowd its middle. The band's 64.26 um was sized for the spine alone (about 1,350 nets), and the grouper at 27,000 cells adds its own wiring there. Not tried yet: a taller band bought with a wider, lower slice, and placement regions that spread the grouper along the band.
