@@ -186,32 +186,35 @@ Counted in core clock edges from the edge that accepts a warp's beat 0 to the ed
    * - grouper issue, four requests to one slice
      - 4
      - 10
-   * - spine to the slice input register
+   * - request built in the crossbar from the registered issue decision
      - 1
      - 11
-   * - queue and grant
+   * - spine to the slice input register
      - 1
      - 12
-   * - macro read (clock to output 0.218 ns, typical view)
+   * - queue and grant
      - 1
      - 13
-   * - read register
+   * - macro read (clock to output 0.218 ns, typical view)
      - 1
      - 14
-   * - state select and tag compare to the return register
+   * - read register
      - 1
      - 15
-   * - spine to the top return register
+   * - state select and tag compare to the return register
      - 1
      - 16
-   * - reorder-buffer write
+   * - spine to the top return register
      - 1
      - 17
-   * - result port register
+   * - reorder-buffer write
      - 1
      - 18
+   * - result port register
+     - 1
+     - 19
 
-Two of the 20 allowed edges remain for stages that layout may call for. Throughput is one warp every four cycles: the intake takes one beat a cycle, and each slice does one block read a cycle.
+The grouper registers its issue decision and the request crossbar builds the request from it a cycle later, so that the table compare and the crossbar's slot select are not one path. One of the 20 allowed edges remains for a stage that layout may call for. The testbench's workload measures 19. Throughput is one warp every four cycles: the intake takes one beat a cycle, and each slice does one block read a cycle.
 
 Clocking and reset
 ------------------

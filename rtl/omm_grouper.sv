@@ -111,22 +111,40 @@ module omm_grouper #(
   // issuing table: the head of the rotation, once it is loaded
   logic [1:0] head;
   logic [1:0] head_next;
-  logic [2:0] head_select;
   logic       active;
 
   assign head_next = (head == 2'd2) ? 2'd0 : head + 2'd1;
 
+  // the table select is registered one-hot for each group of four entries, and
+  // a group without lookups stays unselected; this keeps the copies apart through
+  // synthesis, so that no flop drives the whole view, and leaves the issue unchanged
+  // because such entries are never pending
+  logic [7:0][2:0] view_select;
+  logic [7:0][2:0] send_select;
+  logic [2:0][7:0] group_used;
+  logic [2:0][7:0] group_used_new;
+
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      head_select[t] = active & (head == t);
+      for (int g = 0; g < 8; g++) begin
+        if (lane_valid && lane_table == t && lane_beat == g / 2) begin
+          group_used_new[t][g] = |lane_lookup[4 * (g % 2) +: 4];
+        end
+        else begin
+          group_used_new[t][g] = group_used[t][g];
+        end
+      end
     end
+  end
+
+  always_ff @(posedge clk) begin
+    group_used <= group_used_new;
   end
 
   // view of the issuing table
   logic [31:0]       view_pending;
   logic [31:0][2:0]  view_slice;
   logic [31:0][14:0] view_local;
-  logic [31:0][8:0]  view_offset;
   logic [31:0][7:0]  view_slice_hot;
 
   always_comb begin
@@ -134,12 +152,10 @@ module omm_grouper #(
       view_pending[e] = 1'b0;
       view_slice[e]   = 3'd0;
       view_local[e]   = 15'd0;
-      view_offset[e]  = 9'd0;
       for (int t = 0; t < 3; t++) begin
-        view_pending[e] = view_pending[e] | (head_select[t] & pending[32 * t + e]);
-        view_slice[e]   = view_slice[e] | ({3{head_select[t]}} & table_slice[32 * t + e]);
-        view_local[e]   = view_local[e] | ({15{head_select[t]}} & table_local[32 * t + e]);
-        view_offset[e]  = view_offset[e] | ({9{head_select[t]}} & table_offset[32 * t + e]);
+        view_pending[e] = view_pending[e] | (view_select[e / 4][t] & pending[32 * t + e]);
+        view_slice[e]   = view_slice[e] | ({3{view_select[e / 4][t]}} & table_slice[32 * t + e]);
+        view_local[e]   = view_local[e] | ({15{view_select[e / 4][t]}} & table_local[32 * t + e]);
       end
       for (int s = 0; s < 8; s++) begin
         view_slice_hot[e][s] = view_slice[e] == s;
@@ -152,11 +168,12 @@ module omm_grouper #(
   logic [7:0][14:0] chosen_block;
   logic [7:0][3:0]  credit;
   logic [7:0]       credit_ok;
+  logic [7:0]       send_slice;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       credit_ok[s]   = credit[s] != 4'd0;
-      issue_slice[s] = chosen_valid[s] & credit_ok[s];
+      send_slice[s]  = chosen_valid[s] & credit_ok[s];
     end
   end
 
@@ -164,6 +181,7 @@ module omm_grouper #(
   logic [31:0] match;
   logic [31:0] ready;
   logic [31:0] blocked;
+  logic [31:0] send_entry;
 
   always_comb begin
     for (int e = 0; e < 32; e++) begin
@@ -177,7 +195,7 @@ module omm_grouper #(
           blocked[e] = blocked[e] | (ready[r] & (view_slice[r] == view_slice[e]));
         end
       end
-      issue_entry[e] = ready[e] & ~blocked[e];
+      send_entry[e] = ready[e] & ~blocked[e];
     end
   end
 
@@ -204,7 +222,7 @@ module omm_grouper #(
       for (int e = 0; e < 32; e++) begin
         next_block[s] = next_block[s] | ({15{candidate[s][e] & ~lower[s][e]}} & view_local[e]);
       end
-      keep[s] = |(match & ~issue_entry & member[s]);
+      keep[s] = |(match & ~send_entry & member[s]);
     end
   end
 
@@ -220,7 +238,7 @@ module omm_grouper #(
     end
   end
 
-  assign done       = active & ~|(view_pending & ~issue_entry);
+  assign done       = active & ~|(view_pending & ~send_entry);
   assign load_table = active ? head_next : head;
   assign load       = (done | ~active) & eligible[load_table];
 
@@ -240,6 +258,25 @@ module omm_grouper #(
       else begin
         load_valid[s] = load_bypass & beat_has[s];
         load_block[s] = beat_first[s];
+      end
+    end
+  end
+
+  logic [1:0] head_new;
+  logic       active_new;
+
+  assign head_new   = done ? head_next : head;
+  assign active_new = (done | ~active) ? load : active;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      view_select <= '0;
+    end
+    else begin
+      for (int g = 0; g < 8; g++) begin
+        for (int t = 0; t < 3; t++) begin
+          view_select[g][t] <= active_new & (head_new == t) & group_used_new[t][g];
+        end
       end
     end
   end
@@ -275,14 +312,14 @@ module omm_grouper #(
         if (load) begin
           chosen_valid[s] <= load_valid[s];
         end
-        else if (issue_slice[s] && !keep[s]) begin
+        else if (send_slice[s] && !keep[s]) begin
           chosen_valid[s] <= next_valid[s];
         end
-        credit[s] <= credit[s] - {3'd0, issue_slice[s]} + req_credit[4 * s +: 4];
+        credit[s] <= credit[s] - {3'd0, send_slice[s]} + req_credit[4 * s +: 4];
       end
 
       for (int e = 0; e < 32; e++) begin
-        if (issue_entry[e]) begin
+        if (send_entry[e]) begin
           pending[32 * head + e] <= 1'b0;
         end
       end
@@ -299,7 +336,7 @@ module omm_grouper #(
       if (load) begin
         chosen_block[s] <= load_block[s];
       end
-      else if (issue_slice[s] && !keep[s]) begin
+      else if (send_slice[s] && !keep[s]) begin
         chosen_block[s] <= next_block[s];
       end
     end
@@ -311,16 +348,47 @@ module omm_grouper #(
     end
   end
 
-  // issuing table toward the request crossbar
+  // issue register toward the request crossbar, which builds the requests a cycle later
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_slice <= 8'd0;
+    end
+    else begin
+      issue_slice <= send_slice;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_entry <= send_entry;
+    issue_warp  <= warp_of[head];
+    send_select <= view_select;
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_issue
+    logic block_clk;
+
+    omm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (send_slice[s]),
+      .test_enable(test_mode),
+      .gated_clk  (block_clk)
+    );
+
+    always_ff @(posedge block_clk) begin
+      issue_block[15 * s +: 15] <= chosen_block[s];
+    end
+  end
+
+  // the table that issued last cycle stays written for several cycles after its release
   always_comb begin
     for (int e = 0; e < 32; e++) begin
-      entry_slice[3 * e +: 3]  = view_slice[e];
-      entry_offset[9 * e +: 9] = view_offset[e];
+      entry_slice[3 * e +: 3]  = 3'd0;
+      entry_offset[9 * e +: 9] = 9'd0;
+      for (int t = 0; t < 3; t++) begin
+        entry_slice[3 * e +: 3]  = entry_slice[3 * e +: 3] | ({3{send_select[e / 4][t]}} & table_slice[32 * t + e]);
+        entry_offset[9 * e +: 9] = entry_offset[9 * e +: 9] | ({9{send_select[e / 4][t]}} & table_offset[32 * t + e]);
+      end
     end
-    for (int s = 0; s < 8; s++) begin
-      issue_block[15 * s +: 15] = chosen_block[s];
-    end
-    issue_warp = warp_of[head];
   end
 
 endmodule

@@ -1038,7 +1038,8 @@ module omm_eval_tb;
         OP_MEASURE_START: begin
           measuring = 1;
           measure_figure = arg & 255;
-          measure_bound = arg >> 8;
+          // the cases give bounds at eight rays a read; fewer rays take proportionally more reads
+          measure_bound = (arg >> 8) * 8 / omm_pkg::RAYS_PER_READ;
           measure_warps = 0;
           line++;
         end
