@@ -15,7 +15,7 @@ The L1 must drop the answers to every request that it took before its return pat
 Clocks and resets
 -----------------
 
-``clk`` carries the 1.1 GHz core clock and ``fill_clk`` the 800 MHz fill clock, which has no phase relation to the core clock. Both pins are in the middle of the south edge, and each clock's tree starts there. In scan shift both clocks run at 100 MHz.
+``clk`` carries the 1.1 GHz core clock and ``fill_clk`` the 800 MHz fill clock, which has no phase relation to the core clock. ``clk`` and ``rst_n`` are in the middle of the south edge, and ``fill_clk`` and ``fill_rst_n`` at its east end beside the fill ports, which are the only logic that they serve. Each clock's tree starts at its pin. In scan shift both clocks run at 100 MHz.
 
 ``rst_n`` and ``fill_rst_n`` are active low and may be asserted asynchronously. Each must stay low for at least 10 ns (8 fill clock cycles) with both clocks running, and both must be asserted at power-up. Either reset may be pulsed alone during traffic.
 
@@ -32,4 +32,4 @@ The evaluator is fed from the GPU's grid through its own M9 straps. The feed poi
 Hand-off
 --------
 
-``make handoff`` builds the views that integration needs: the GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the SPEF, and the SDC of each mode, for the top and for the slice.
+Integration needs the GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the SPEF, and the SDC of each mode, for the top and for the slice. Only the SDC files (``constraints/``) and the pin order (``flow/omm_eval/pin_order.txt``) exist so far. The other views come from the routed databases, which are not built yet.
