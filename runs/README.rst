@@ -105,8 +105,18 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - 0
      - 10,861
      - ``omm_eval_place_2.rst``
+   * - top 7
+     - placement
+     - -961.8
+     - -261,125
+     - +39.8 / not read
+     - not run
+     - not read
+     - not read
+     - ``omm_eval_place_3.rst``
 
-Top 6 is the current top: 72,992 cells placed, 31.5% of the band's rows at the floorplan and 35.5% after placement, eight core chains of 1,291 to 1,299 flops and a fill chain of 1,109. Slice 4 is the slice that the top reads: 18,856 cells placed, 54.1% utilization at the floorplan and 54.7% after placement, four chains of 982 to 983 flops. Its wall-clock times on four threads were 41 s for synthesis, 56 s for the floorplan and about 3 min for placement, 7 min in all with its report and views. On eight threads the top took 3 min 38 s to synthesize, about 1 min for the floorplan and 6 min to place, and its report's global route 13 min.
+
+Top 7 is the current top, from the grouper of commit 02f9471, timed without the global route. Top 6 was 72,992 cells placed, 31.5% of the band's rows at the floorplan and 35.5% after placement, eight core chains of 1,291 to 1,299 flops and a fill chain of 1,109. Slice 4 is the slice that the top reads: 18,856 cells placed, 54.1% utilization at the floorplan and 54.7% after placement, four chains of 982 to 983 flops. Its wall-clock times on four threads were 41 s for synthesis, 56 s for the floorplan and about 3 min for placement, 7 min in all with its report and views. On eight threads the top took 3 min 38 s to synthesize, about 1 min for the floorplan and 6 min to place, and its report's global route 13 min.
 
 Other records: ``omm_slice_synth.rst`` (first cell counts), ``omm_eval_synth.rst`` (the top's synthesis faults and size), ``omm_eval_pdn.rst`` (the top's grid), ``check_floorplan_case.rst`` (the floorplan check on a bad input).
 
