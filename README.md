@@ -20,9 +20,9 @@ Figures come from commit 02f9471 and earlier runs named in the last column; `run
 | Coverage, lines and branches | 90% | passed | `signoff --only coverage` |
 | Murphi models | no error | both pass, 9 counterexamples each reproduced | `make model` |
 | Slice setup slack at placement, SS, OCV | about -45 ps or better | +82.2 ps | slice 4, `runs/README.rst` |
-| Top setup slack at placement, SS, OCV | about -45 ps or better | -1,087.8 ps (before the grouper change of 02f9471) | top 6, `runs/omm_eval_place_2.rst` |
+| Top setup slack at placement, SS, OCV | about -45 ps or better | -961.8 ps (TNS -261 ns) | top 7, `runs/omm_eval_place_3.rst` |
 | Slice cells (planned 44,000, requirements' estimate 22,000) | 66,000 in synthesis | 18,629 | slice synthesis, `runs/omm_slice_synth.rst` |
-| Top cells (planned 36,000, requirements' estimate 18,000) | 54,000 in synthesis | 61,762 logic cells (hierarchical), 56,733 (flat) | `runs/omm_eval_synth.rst` |
+| Top cells (planned 36,000, requirements' estimate 18,000) | 54,000 in synthesis | 59,546 logic cells, buffers and ties aside (65,482 in all) | top 7 synthesis, `signoff --only size` |
 | SLVT share of cells | 35% | 18.6% slice, 29.1% top | placement runs |
 | Slice utilization at the start | 54% | 54.1% | `make check-floorplan` |
 | Top outline | 1.6:1 | 493.3 by 308.3 um (1.60) | `doc/floorplan.rst` |
@@ -36,8 +36,8 @@ Figures come from commit 02f9471 and earlier runs named in the last column; `run
 Closed: the specification and interface, the design review table with the second review's cases, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, mutants and coverage above their bars, constraints by mode for both levels, the flow through placement of both levels with scan flops and clock gates in, and CI.
 
 Open:
-- The top misses timing at placement by about 1.1 ns (run top 6). The worst paths ran through the grouper's table select and issue logic into the request crossbar; commit 02f9471 registers the issue decision and replicates the select, and has not been placed yet. Other misses: the result port path across the south row (-453 ps) and the index lanes' first stage (-306 ps). The band between the slice rows is congested (about 69,600 overflow in the global route of the placed top).
-- The top's synthesized netlist is over the size bar (61,762 logic cells against 54,000); the grouper is its largest unit.
+- The top misses timing at placement by 962 ps (run top 7). Registering the grouper's issue decision took the request crossbar paths off the list and cut the total negative slack fourfold; the worst path is now the grouper's one-cycle next-block loop. Other misses seen in top 6: the result port path across the south row (-453 ps) and the index lanes' first stage (-306 ps). The band between the slice rows is congested (about 69,600 overflow in the global route of top 6).
+- The top's synthesized netlist is over the size bar (59,546 logic cells against 54,000); the grouper is its largest unit. It is listed in `signoff/pending`.
 - Nothing has been clock-tree synthesized, routed, extracted or run through a whole `signoff run`; the scan shift simulation, the four-state reset simulation, flat timing and the IR-drop sum are not written.
 - The kit-update ECO is not started.
 - Four mutants survive; `doc/verification.rst` says why the ports cannot show them.
