@@ -118,6 +118,6 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
 
 Top 7 is the current top, from the grouper of commit 02f9471, timed without the global route. Top 6 was 72,992 cells placed, 31.5% of the band's rows at the floorplan and 35.5% after placement, eight core chains of 1,291 to 1,299 flops and a fill chain of 1,109. Slice 4 is the slice that the top reads: 18,856 cells placed, 54.1% utilization at the floorplan and 54.7% after placement, four chains of 982 to 983 flops. Its wall-clock times on four threads were 41 s for synthesis, 56 s for the floorplan and about 3 min for placement, 7 min in all with its report and views. On eight threads the top took 3 min 38 s to synthesize, about 1 min for the floorplan and 6 min to place, and its report's global route 13 min.
 
-Other records: ``omm_slice_synth.rst`` (first cell counts), ``omm_eval_synth.rst`` (the top's synthesis faults and size), ``omm_eval_pdn.rst`` (the top's grid), ``check_floorplan_case.rst`` (the floorplan check on a bad input).
+Other records: ``omm_slice_cts_1.rst`` (a first clock tree of the slice, stopped in hold repair), ``omm_slice_synth.rst`` (first cell counts), ``omm_eval_synth.rst`` (the top's synthesis faults and size), ``omm_eval_pdn.rst`` (the top's grid), ``check_floorplan_case.rst`` (the floorplan check on a bad input).
 
 The pictures ``omm_slice_place.png`` and ``omm_eval_place.png`` are made by ``make pictures`` from the placed databases.
