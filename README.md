@@ -38,7 +38,7 @@ Closed: the specification and interface, the design review table with the second
 Open:
 - The top misses timing at placement by 962 ps (run top 7). Registering the grouper's issue decision took the request crossbar paths off the list and cut the total negative slack fourfold; the worst path is now the grouper's one-cycle next-block loop. Other misses seen in top 6: the result port path across the south row (-453 ps) and the index lanes' first stage (-306 ps). The band between the slice rows is congested (about 69,600 overflow in the global route of top 6).
 - The top's synthesized netlist is over the size bar (59,546 logic cells against 54,000); the grouper is its largest unit. It is listed in `signoff/pending`.
-- Nothing has been clock-tree synthesized, routed, extracted or run through a whole `signoff run`; the scan shift simulation, the four-state reset simulation, flat timing and the IR-drop sum are not written.
+- A first clock tree of the slice stopped in hold repair on the data macros' write-data pins (`runs/omm_slice_cts_1.rst`). Nothing has been routed, extracted or run through a whole `signoff run`; the scan shift simulation, the four-state reset simulation, flat timing and the IR-drop sum are not written.
 - The kit-update ECO is not started.
 - Four mutants survive; `doc/verification.rst` says why the ports cannot show them.
 
