@@ -59,7 +59,9 @@ Top level
 
 Three warp tables are needed, not two. Warps arrive every 4 cycles, and a table stays busy from its warp's first beat until its last request issues, which the latency table below puts 10 edges later. With two tables, warp 2 would wait until edge 10 instead of edge 8, which gives one warp every 5 cycles.
 
-Only one table issues at a time, so the selection and compare logic spans 32 entries rather than 96. A slice keeps its chosen block until every pending hit of that block has been sent, and the first block of each slice in the next table is recorded as its beats are written, so the next table issues in the cycle after the last request of the current one. A warp whose blocks are spread evenly, four to a slice, then takes 4 cycles, and so does a warp whose 32 hits share one block. A warp with more blocks in one slice takes as many cycles as that slice has requests to send, because the other slices wait for the next table. Issuing from every table at once would recover those cycles for about 19,000 more cells, so it was not done.
+Only one table issues at a time, so the selection logic spans 32 entries rather than 96. Hits are grouped by block as their beats are written: each hit is compared with the earlier hits of its table, and the table keeps, for each entry, the number of the oldest entry of the same block (its leader), whether the entry is a leader, and whether it belongs to its slice's first block. The issue side then needs no block compare. For each slice it holds two entry masks, the group being sent and the next group, and a mask of the leaders not yet grouped. A slice sends from its group, or from its next group when the group is empty, one hit a ray slot, the oldest first. Whenever a slice's next group is free, the hits whose leader is the slice's oldest remaining leader become its next group. A table's first groups are known from its write, so the next table issues in the cycle after the last request of the current one.
+
+The grouping was moved to the write side because choosing a slice's next block at issue time took a compare against the chosen block, a priority over 32 entries and a 32:1 select in one loop, which placed at 1,786 ps against the 909 ps period (top 7). The 220 compares of 18 bits on the write side cost about a third more logic in the grouper. A warp whose blocks are spread evenly, four to a slice, then takes 4 cycles, and so does a warp whose 32 hits share one block. A warp with more blocks in one slice takes as many cycles as that slice has requests to send, because the other slices wait for the next table. Issuing from every table at once would recover those cycles for about 19,000 more cells, so it was not done.
 
 ``hit_ready`` rises at a warp boundary only when a warp table and a reorder-buffer entry are free, so the four beats of a warp always arrive on consecutive cycles. A gap inside a warp would shift every later stage and break the latency bound.
 

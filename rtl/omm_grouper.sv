@@ -31,9 +31,74 @@ module omm_grouper #(
   logic [95:0][2:0]  table_slice;
   logic [95:0][14:0] table_local;
   logic [95:0][8:0]  table_offset;
+  logic [95:0][4:0]  table_leader;
+  logic [95:0]       table_is_leader;
+  logic [95:0]       table_first;
   logic [95:0]       pending;
   logic [2:0][2:0]   warp_of;
   logic [2:0]        complete;
+
+  // entries already written in the table being written, beats 0 to 2
+  logic [23:0][2:0]  stored_slice;
+  logic [23:0][14:0] stored_local;
+  logic [23:0]       stored_lookup;
+
+  always_comb begin
+    for (int r = 0; r < 24; r++) begin
+      stored_slice[r]  = 3'd0;
+      stored_local[r]  = 15'd0;
+      stored_lookup[r] = 1'b0;
+      for (int t = 0; t < 3; t++) begin
+        stored_slice[r]  = stored_slice[r] | ({3{lane_table == t}} & table_slice[32 * t + r]);
+        stored_local[r]  = stored_local[r] | ({15{lane_table == t}} & table_local[32 * t + r]);
+        stored_lookup[r] = stored_lookup[r] | ((lane_table == t) & pending[32 * t + r]);
+      end
+      stored_lookup[r] = stored_lookup[r] & (r / 8 < lane_beat);
+    end
+  end
+
+  // block leaders: each hit is compared with the earlier hits of its table as
+  // its beat is written, so that the issue side groups hits by a 5-bit entry
+  // number instead of comparing block addresses in its one-cycle loop
+  logic [7:0][31:0] same_slice;
+  logic [7:0][31:0] same_block;
+  logic [7:0][4:0]  lane_leader;
+  logic [7:0]       lane_is_leader;
+  logic [7:0]       lane_first;
+  logic [7:0][31:0] first_of_slice;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      same_slice[p] = 32'd0;
+      same_block[p] = 32'd0;
+      for (int r = 0; r < 24; r++) begin
+        same_slice[p][r] = stored_lookup[r] & (stored_slice[r] == lane_slice[3 * p +: 3]);
+        same_block[p][r] = same_slice[p][r] & (stored_local[r] == lane_local[15 * p +: 15]);
+      end
+      for (int q = 0; q < p; q++) begin
+        same_slice[p][24 + q] = lane_lookup[q] & (lane_slice[3 * q +: 3] == lane_slice[3 * p +: 3]);
+        same_block[p][24 + q] = same_slice[p][24 + q] & (lane_local[15 * q +: 15] == lane_local[15 * p +: 15]);
+      end
+
+      lane_leader[p] = {lane_beat, 3'(p)};
+      for (int q = p - 1; q >= 0; q--) begin
+        if (same_block[p][24 + q]) begin
+          lane_leader[p] = {lane_beat, 3'(q)};
+        end
+      end
+      for (int r = 23; r >= 0; r--) begin
+        if (same_block[p][r]) begin
+          lane_leader[p] = 5'(r);
+        end
+      end
+
+      // a hit is in its slice's first group when it is the slice's oldest hit
+      // or has the block of that hit
+      first_of_slice[p] = same_slice[p] & ~(same_slice[p] - 32'd1);
+      lane_is_leader[p] = lane_lookup[p] & ~|same_block[p];
+      lane_first[p]     = lane_lookup[p] & (~|same_slice[p] | |(same_block[p] & first_of_slice[p]));
+    end
+  end
 
   for (genvar t = 0; t < 3; t++) begin : g_table
     for (genvar b = 0; b < 4; b++) begin : g_beat
@@ -51,9 +116,12 @@ module omm_grouper #(
 
       always_ff @(posedge beat_clk) begin
         for (int p = 0; p < 8; p++) begin
-          table_slice[32 * t + 8 * b + p]  <= lane_slice[3 * p +: 3];
-          table_local[32 * t + 8 * b + p]  <= lane_local[15 * p +: 15];
-          table_offset[32 * t + 8 * b + p] <= lane_offset[9 * p +: 9];
+          table_slice[32 * t + 8 * b + p]     <= lane_slice[3 * p +: 3];
+          table_local[32 * t + 8 * b + p]     <= lane_local[15 * p +: 15];
+          table_offset[32 * t + 8 * b + p]    <= lane_offset[9 * p +: 9];
+          table_leader[32 * t + 8 * b + p]    <= lane_leader[p];
+          table_is_leader[32 * t + 8 * b + p] <= lane_is_leader[p];
+          table_first[32 * t + 8 * b + p]     <= lane_first[p];
         end
       end
     end
@@ -145,6 +213,7 @@ module omm_grouper #(
   logic [31:0]       view_pending;
   logic [31:0][2:0]  view_slice;
   logic [31:0][14:0] view_local;
+  logic [31:0][4:0]  view_leader;
   logic [31:0][7:0]  view_slice_hot;
 
   always_comb begin
@@ -152,10 +221,12 @@ module omm_grouper #(
       view_pending[e] = 1'b0;
       view_slice[e]   = 3'd0;
       view_local[e]   = 15'd0;
+      view_leader[e]  = 5'd0;
       for (int t = 0; t < 3; t++) begin
         view_pending[e] = view_pending[e] | (view_select[e / 4][t] & pending[32 * t + e]);
         view_slice[e]   = view_slice[e] | ({3{view_select[e / 4][t]}} & table_slice[32 * t + e]);
         view_local[e]   = view_local[e] | ({15{view_select[e / 4][t]}} & table_local[32 * t + e]);
+        view_leader[e]  = view_leader[e] | ({5{view_select[e / 4][t]}} & table_leader[32 * t + e]);
       end
       for (int s = 0; s < 8; s++) begin
         view_slice_hot[e][s] = view_slice[e] == s;
@@ -163,30 +234,47 @@ module omm_grouper #(
     end
   end
 
-  // chosen block of each slice, and its credits
-  logic [7:0]       chosen_valid;
-  logic [7:0][14:0] chosen_block;
+  // issue state: for each slice, the group being sent and the next group, as
+  // masks over the issuing table's entries, and the leaders not yet grouped
+  logic [31:0]      group;
+  logic [31:0]      next;
+  logic [31:0]      remaining;
+  logic [7:0][14:0] group_block;
+  logic [7:0][14:0] next_block;
   logic [7:0][3:0]  credit;
   logic [7:0]       credit_ok;
+  logic [7:0]       group_any;
+  logic [7:0]       next_any;
+  logic [7:0]       next_free;
   logic [7:0]       send_slice;
+  logic [7:0][14:0] send_block;
+  logic [7:0][31:0] member;
 
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      credit_ok[s]   = credit[s] != 4'd0;
-      send_slice[s]  = chosen_valid[s] & credit_ok[s];
+      for (int e = 0; e < 32; e++) begin
+        member[s][e] = view_slice_hot[e][s];
+      end
+      credit_ok[s]  = credit[s] != 4'd0;
+      group_any[s]  = |(group & member[s]);
+      next_any[s]   = |(next & member[s]);
+      next_free[s]  = ~group_any[s] | ~next_any[s];
+      send_slice[s] = (group_any[s] | next_any[s]) & credit_ok[s];
+      send_block[s] = group_any[s] ? group_block[s] : next_block[s];
     end
   end
 
-  // pending hits of the chosen blocks, one a ray slot, the oldest first
-  logic [31:0] match;
+  // hits sent this cycle: the source group of each slice, one a ray slot, the oldest first
+  logic [31:0] source;
   logic [31:0] ready;
   logic [31:0] blocked;
   logic [31:0] send_entry;
+  logic [31:0] rest;
 
   always_comb begin
     for (int e = 0; e < 32; e++) begin
-      match[e] = view_pending[e] & chosen_valid[view_slice[e]] & (view_local[e] == chosen_block[view_slice[e]]);
-      ready[e] = match[e] & credit_ok[view_slice[e]];
+      source[e] = |(view_slice_hot[e] & group_any) ? group[e] : next[e];
+      ready[e]  = source[e] & |(view_slice_hot[e] & credit_ok);
     end
     for (int e = 0; e < 32; e++) begin
       blocked[e] = 1'b0;
@@ -196,41 +284,44 @@ module omm_grouper #(
         end
       end
       send_entry[e] = ready[e] & ~blocked[e];
+      rest[e]       = source[e] & ~send_entry[e];
     end
   end
 
-  // next block of each slice: the oldest pending hit outside the chosen block
-  logic [7:0][31:0] member;
-  logic [7:0][31:0] candidate;
-  logic [7:0][31:0] lower;
-  logic [7:0]       next_valid;
-  logic [7:0][14:0] next_block;
-  logic [7:0]       keep;
+  // next group of each slice whose next group is free: every hit whose leader
+  // is the oldest leader left in that slice
+  logic [7:0][31:0] oldest;
+  logic [31:0]      chosen;
+  logic [31:0]      formed;
+  logic [7:0][14:0] formed_block;
 
   always_comb begin
+    chosen = 32'd0;
     for (int s = 0; s < 8; s++) begin
+      oldest[s] = 32'd0;
+      for (int e = 31; e >= 0; e--) begin
+        if (remaining[e] && member[s][e]) begin
+          oldest[s] = 32'd1 << e;
+        end
+      end
+      formed_block[s] = 15'd0;
       for (int e = 0; e < 32; e++) begin
-        member[s][e]    = view_slice_hot[e][s];
-        candidate[s][e] = view_pending[e] & ~match[e] & member[s][e];
+        formed_block[s] = formed_block[s] | ({15{oldest[s][e]}} & view_local[e]);
       end
-      lower[s][0] = 1'b0;
-      for (int e = 1; e < 32; e++) begin
-        lower[s][e] = lower[s][e - 1] | candidate[s][e - 1];
+      if (next_free[s]) begin
+        chosen = chosen | oldest[s];
       end
-      next_valid[s] = |candidate[s];
-      next_block[s] = 15'd0;
-      for (int e = 0; e < 32; e++) begin
-        next_block[s] = next_block[s] | ({15{candidate[s][e] & ~lower[s][e]}} & view_local[e]);
-      end
-      keep[s] = |(match & ~send_entry & member[s]);
+    end
+    for (int e = 0; e < 32; e++) begin
+      formed[e] = view_pending[e] & chosen[view_leader[e]];
     end
   end
 
   // table switch: the head is done once its last pending hit issues
   logic       done;
   logic [2:0] eligible;
-  logic       load;
   logic [1:0] load_table;
+  logic       load;
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
@@ -242,23 +333,30 @@ module omm_grouper #(
   assign load_table = active ? head_next : head;
   assign load       = (done | ~active) & eligible[load_table];
 
-  // first blocks of the table being loaded, with its last beat if that is being written now
-  logic [7:0]       load_valid;
+  // first groups of the table being loaded, with its last beat if that is being written now
+  logic        load_bypass;
+  logic [31:0] load_first;
+  logic [31:0] load_leaders;
   logic [7:0][14:0] load_block;
-  logic             load_bypass;
 
   assign load_bypass = lane_valid & (lane_table == load_table);
 
   always_comb begin
+    load_first   = 32'd0;
+    load_leaders = 32'd0;
+    for (int t = 0; t < 3; t++) begin
+      if (load_table == t) begin
+        load_first   = table_first[32 * t +: 32];
+        load_leaders = table_is_leader[32 * t +: 32];
+      end
+    end
+    if (load_bypass) begin
+      load_first[31:24]   = lane_first;
+      load_leaders[31:24] = lane_is_leader;
+    end
+    load_leaders = load_leaders & ~load_first;
     for (int s = 0; s < 8; s++) begin
-      if (first_valid[load_table][s]) begin
-        load_valid[s] = 1'b1;
-        load_block[s] = first_block[load_table][s];
-      end
-      else begin
-        load_valid[s] = load_bypass & beat_has[s];
-        load_block[s] = beat_first[s];
-      end
+      load_block[s] = first_valid[load_table][s] ? first_block[load_table][s] : beat_first[s];
     end
   end
 
@@ -287,7 +385,9 @@ module omm_grouper #(
       active        <= 1'b0;
       complete      <= 3'd0;
       table_release <= 3'd0;
-      chosen_valid  <= 8'd0;
+      group         <= 32'd0;
+      next          <= 32'd0;
+      remaining     <= 32'd0;
       pending       <= 96'd0;
       for (int s = 0; s < 8; s++) begin
         credit[s] <= 4'd12;
@@ -308,13 +408,22 @@ module omm_grouper #(
         complete[lane_table] <= 1'b1;
       end
 
+      if (load) begin
+        group     <= 32'd0;
+        next      <= load_first;
+        remaining <= load_leaders;
+      end
+      else begin
+        group     <= rest;
+        remaining <= remaining & ~chosen;
+        for (int e = 0; e < 32; e++) begin
+          if (|(view_slice_hot[e] & next_free)) begin
+            next[e] <= formed[e];
+          end
+        end
+      end
+
       for (int s = 0; s < 8; s++) begin
-        if (load) begin
-          chosen_valid[s] <= load_valid[s];
-        end
-        else if (send_slice[s] && !keep[s]) begin
-          chosen_valid[s] <= next_valid[s];
-        end
         credit[s] <= credit[s] - {3'd0, send_slice[s]} + req_credit[4 * s +: 4];
       end
 
@@ -334,10 +443,15 @@ module omm_grouper #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
       if (load) begin
-        chosen_block[s] <= load_block[s];
+        next_block[s] <= load_block[s];
       end
-      else if (send_slice[s] && !keep[s]) begin
-        chosen_block[s] <= next_block[s];
+      else begin
+        if (!group_any[s]) begin
+          group_block[s] <= next_block[s];
+        end
+        if (next_free[s]) begin
+          next_block[s] <= formed_block[s];
+        end
       end
     end
   end
@@ -375,7 +489,7 @@ module omm_grouper #(
     );
 
     always_ff @(posedge block_clk) begin
-      issue_block[15 * s +: 15] <= chosen_block[s];
+      issue_block[15 * s +: 15] <= send_block[s];
     end
   end
 
