@@ -221,7 +221,7 @@ The grouper registers its issue decision and the request crossbar builds the req
 Clocking and reset
 ------------------
 
-``core_clk`` (port ``clk``) clocks everything except the fill FIFO's write side, the epoch and the fill reset synchronizer, which ``fill_clk`` clocks. Each clock's tree is built from its own pin in the middle of the south edge.
+``core_clk`` (port ``clk``) clocks everything except the fill FIFO's write side, the epoch and the fill reset synchronizer, which ``fill_clk`` clocks. The tree of ``core_clk`` is built from its pin in the middle of the south edge, so that the port registers' insertion stays short. The tree of ``fill_clk`` is built from its pin at the east end of the south edge, beside the fill ports, since everything it clocks is in the fill path at the east end of the band.
 
 Both resets are synchronized in their own domain and used synchronously, because the kit's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain. The crossings are:
 
