@@ -160,3 +160,4 @@ test: ci
 
 clean:
 	rm -rf $(BUILD)/omm_slice $(BUILD)/omm_eval
+include flow/checks/checks.mk
