@@ -1,4 +1,4 @@
-include = "signoff/omm_eval.limits.toml"
+include = ["signoff/omm_eval.limits.toml", "signoff/omm_eval.power.toml"]
 design = "design.json"
 
 [files]
