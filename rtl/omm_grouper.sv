@@ -39,6 +39,11 @@ module omm_grouper #(
   logic [2:0]        complete;
 
   // entries already written in the table being written, beats 0 to 2
+  // the beats of a warp come on consecutive cycles into one table, so the table
+  // select of the last cycle serves; it is registered one-hot for each group of
+  // four entries that has lookups, like the issue side's view select, so that
+  // no flop drives every entry
+  logic [5:0][2:0]   stored_select;
   logic [23:0][2:0]  stored_slice;
   logic [23:0][14:0] stored_local;
   logic [23:0]       stored_lookup;
@@ -49,9 +54,9 @@ module omm_grouper #(
       stored_local[r]  = 15'd0;
       stored_lookup[r] = 1'b0;
       for (int t = 0; t < 3; t++) begin
-        stored_slice[r]  = stored_slice[r] | ({3{lane_table == t}} & table_slice[32 * t + r]);
-        stored_local[r]  = stored_local[r] | ({15{lane_table == t}} & table_local[32 * t + r]);
-        stored_lookup[r] = stored_lookup[r] | ((lane_table == t) & pending[32 * t + r]);
+        stored_slice[r]  = stored_slice[r] | ({3{stored_select[r / 4][t]}} & table_slice[32 * t + r]);
+        stored_local[r]  = stored_local[r] | ({15{stored_select[r / 4][t]}} & table_local[32 * t + r]);
+        stored_lookup[r] = stored_lookup[r] | (stored_select[r / 4][t] & pending[32 * t + r]);
       end
       stored_lookup[r] = stored_lookup[r] & (r / 8 < lane_beat);
     end
@@ -207,6 +212,19 @@ module omm_grouper #(
 
   always_ff @(posedge clk) begin
     group_used <= group_used_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stored_select <= '0;
+    end
+    else begin
+      for (int g = 0; g < 6; g++) begin
+        for (int t = 0; t < 3; t++) begin
+          stored_select[g][t] <= lane_valid & (lane_table == t) & (lane_beat != 2'd3) & group_used_new[t][g];
+        end
+      end
+    end
   end
 
   // view of the issuing table
