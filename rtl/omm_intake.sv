@@ -174,11 +174,14 @@ module omm_intake (
   assign hit_ready = ready_q & rst_n;
 
   // port register
+  // it loads whenever the port is ready, not only on an accepted hit, so that
+  // its clock gate takes a registered enable rather than the port's valid;
+  // the lanes read it only behind beat_valid
   logic port_clk;
 
   omm_clock_gate u_port_gate (
     .clk        (clk),
-    .enable     (accept_hit),
+    .enable     (ready_q),
     .test_enable(test_mode),
     .gated_clk  (port_clk)
   );
