@@ -161,3 +161,5 @@ test: ci
 clean:
 	rm -rf $(BUILD)/omm_slice $(BUILD)/omm_eval
 include flow/checks/checks.mk
+include tests/scan/scan.mk
+include tests/xprop/xprop.mk

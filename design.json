@@ -65,6 +65,7 @@
       "+test=core_reset",
       "+test=fill_reset",
       "+test=replay",
+      "+test=entry_reuse",
       "+test=fill_link",
       "+test=backpressure",
       "+test=random_1 +seed=1",

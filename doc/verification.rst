@@ -104,6 +104,9 @@ Each run is selected by ``+test=NAME``. The random runs are ``+test=random_N`` (
    * - ``replay``
      - ``no_replay``: in each slice, 28 cold blocks, each missed by two hits (ray slots 0 and 1) whose answer is held before beat 3, then a warp with eight more hits of the block while beat 3 is released 0 to 27 core cycles after that warp is offered, so that the fill write falls before, inside and after the later hits' tag read and compare, and the later hits arrive as the parked request is granted again; exactly one fill request a block. ``no_replay_deep``: the same, with six requests of another cold block, whose answer is kept back, queued ahead of the later warp, so that its requests take queue entries 7 to 10; exactly two fill requests a case. ``waiter_spins``: in each slice, five misses on cold blocks and resident hits behind them with every answer held for 300 cycles; exactly four requests while held (one per miss entry, no fifth), exactly one more after the release, every hit answered. ``waiter_kept``: the same, but only the first miss's answer is then kept back; the fifth block must be requested within 300 cycles from a miss entry that another answer freed
      -
+   * - ``entry_reuse``
+     - in each slice, for each queue entry j from 0 to 6 and each entry above it: the request queue full of twelve requests of one cold block, each on ray slot 2, the oldest in entry j and the youngest (up to three) in chosen entries above it, and a resident warp waiting for a credit. When the block is written the twelve are granted oldest first, one a cycle, and the resident request takes entry j, the first to free, while the youngest are still ready; it must be read on its own block. Requests of a block whose answer is kept back hold the entries below j and the chosen entries until that block is answered, so that the youngest requests land there. Exactly two fill requests a case, 200 cases
+     -
    * - ``fill_link``
      - ``round_trip``: the power-up order above, then a miss whose answer is held after beat 0 and a fill reset of minimum width one fill cycle after beat 0 is taken; again after core resets that take a fill reset with them 1 to 4 core cycles before ``rst_n`` rises. ``pointer_zero``: the same with the fill reset 0 to 3 fill cycles after beat 0. ``clear_early``: a core reset of minimum width 0 to 3 fill cycles after beat 0, then a miss in the same slice that the rest of the stale answer is offered to. ``l1_keeps``: fill resets of minimum width 0 to 19 core cycles after a cold warp, with ``fill_req_ready`` high and answers held. ``buffer_kept``: ``fill_req_ready`` low, a miss, a fill reset of minimum width while the request waits, then ready high. Each case checks one request before the reset where one was taken, exactly one after it, and every hit answered with the block's data
      - 3, 14, 15
@@ -159,13 +162,125 @@ Each counterexample of :doc:`model_checking` has a directed case. The bench sees
 
 Each new check was seen to fail on a bad input, with copies of the bench and cases under the build folder: an allowance of 2 fill cycles for ``fill_data_ready``, an L1 that keeps requests taken during a fill reset (caught in ``fill_link`` by "one request a block"), and the ``epoch_wrap`` case with eight resets instead of seven, where the answer's epoch is current again and the new miss returns the old block's states. A build-folder copy of the RTL without the replay of a request whose block is written between its tag read and its compare fails ``replay`` (two fill requests for one block), while ``misses`` and ``random_1`` pass on it. The ``waiter_spins`` case has not been seen to fail.
 
-The cases of the sign-off mutation check's survivors were tried the same way, each on a build-folder copy of the RTL with the mutant applied by hand to the named slice: ``replay`` fails with the replay of ``omm_req_queue`` dropped in slice 6 (a hit stranded on a freed miss entry), with the ready bit of entry 0 inverted in the follower's slot-clash check in slice 0 (two requests with a common ray slot read together, hits left unanswered), and with ``miss_full`` of slice 4 stuck low (``waiter_kept`` sees no fifth request). In the sign-off check the replay mutant changes the state of one queue entry only, which the earlier case, draining after every block and so using the lowest entries, never reached; ``no_replay_deep`` catches it there, run with the sign-off check's own build of the mutants. The bound on the per-slice same-block windows fails when set to 3 cycles.
+The cases of the sign-off mutation check's survivors were tried the same way, each on a build-folder copy of the RTL with the mutant applied by hand to the named slice: ``replay`` fails with the replay of ``omm_req_queue`` dropped in slice 6 (a hit stranded on a freed miss entry), with the ready bit of entry 0 inverted in the follower's slot-clash check in slice 0 (two requests with a common ray slot read together, hits left unanswered), and with ``miss_full`` of slice 4 stuck low (``waiter_kept`` sees no fifth request). In the sign-off check the replay mutant changes the state of one queue entry only, which the earlier case, draining after every block and so using the lowest entries, never reached; ``no_replay_deep`` catches it there, run with the sign-off check's own build of the mutants. The bound on the per-slice same-block windows fails when set to 3 cycles. The ``entry_reuse`` run answers the survivors that keep the same-block relation of a queue entry j with an older entry k above it stale when entry j is written again (j = 2, k = 3 at the top; j = 5, k = 6 in the slice's draw): on a build-folder copy with that one relation kept, in every slice, the run fails for each of the 63 pairs with j from 0 to 6, each in the case whose oldest request sits in entry j and one of whose youngest sits in entry k (the resident request is read with the other block and returns its states).
 
 Limits of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Merging in the slice's request queue shows at the ports only as timing, and only for requests of different warps, because the grouper already puts every hit of one block in a warp that fits a free ray slot into one request, and a later request of that block in the same warp shares a slot with it. A request that misses a merge costs one read a warp, while each warp holds the result port for four beats, so results of the later warps are not delayed: the mutants that clear the same-block relation of a queue entry written below an older one, or keep it stale for entry 2, pass every run. Reaching a stale relation between two requests that are ready in the same cycle was tried with the ``queue_reuse`` traffic and not reached.
+Merging in the slice's request queue shows at the ports only as timing, and only for requests of different warps, because the grouper already puts every hit of one block in a warp that fits a free ray slot into one request, and a later request of that block in the same warp shares a slot with it. A request that misses a merge costs one read a warp, while each warp holds the result port for four beats, so results of the later warps are not delayed, and the interface gives no cycle bound that a test could hold such a case to. The mutant that clears the same-block relation of a queue entry written below an older one therefore passes every run: it only ever drops a merge. A stale relation that is wrongly set, on the other hand, reads a request with another block's states, which ``entry_reuse`` shows for entries 0 to 6. For an entry j above 6 it does not: the resident request comes with the credit of entry j about eight cycles after that entry is granted, and takes entry j only if the four requests granted after it, and a younger one that is still ready, all lie above j; from entry 7 up there are fewer than five entries above j. The mutants that keep entry 10 from ever being granted as a follower, or clear the follower flag of entry 6, also only drop merges and pass every run for the same reason as the relation cleared to 0.
 
-Two more mutants cannot be seen at the ports. One drops a bit of the OR in the return crossbar that joins the answers of several slices to one result field, but each field is answered by the one slice that holds its block, so at most one term is ever non-zero; a build-folder copy that reports two slices answering one field in one cycle printed nothing in any run. The other lets a miss entry take a new block in the cycle in which a fill is written to it, which needs a fill write to a free entry; the epoch and the rule of one answer a request exclude that, and the same copy saw none.
+Two more mutants cannot be seen at the ports. One drops a bit of the OR in the return crossbar that joins the answers of several slices to one result field, but each field is answered by the one slice that holds its block, so at most one term is ever non-zero; a build-folder copy that reports two slices answering one field in one cycle printed nothing in any run. The other lets a miss entry's block register take a new block in the cycle in which a fill is written to that entry. Only a free entry takes a new block, so this needs a fill write to a free entry, which the epoch and the rule of one answer a request exclude; the same copy saw none. An L1 that answers a tag it was never given, or answers after eight core resets, breaks the interface; the interface defines no outcome for it, so no check could tell the mutant from the design there.
 
 The bench checks ``fill_data_ready`` only until 8 beats have been taken after a reset, because it cannot see how many the core has popped. It does not check that ``hit_ready`` rises as soon as there is room, or that the tag walk after a reset ends within about 128 cycles, except through the progress watchdog and the throughput figure. In ``l1_keeps`` a request first offered two core cycles after ``fill_rst_n`` falls does not occur, because the design has dropped ``fill_req_valid`` by then; the interface would allow it up to the fourth edge. The epoch after power-up, when both resets are asserted together, is learnt from the first request rather than checked. Scan chains and ``test_mode`` are held at 0 and are covered by the scan shift simulation, not here.
+
+Coverage
+--------
+
+The sign-off check ``coverage`` builds the bench with Verilator's line coverage, runs every run of the bench, and counts the lines of the RTL and its branches (both arms of each ``if`` and ``?:``, and each case item). The copies of a module count as one, so the eight slices count as one slice. The bar is 90% of each. ``tests/ci.sh`` runs the check at both levels, in the same ``signoff`` calls as the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Run
+   * - ``omm_eval``
+     - 785 of 785
+     - 276 of 276
+     - ``signoff run signoff/omm_eval.toml --only lock,design,bench,coverage,mutants``, RTL of commit 216c5b1, 12 runs
+   * - ``omm_slice`` (the top's bench, copy ``dut.u_slice_0``)
+     - 229 of 229
+     - 83 of 83
+     - ``signoff run signoff/omm_slice.toml --only lock,design,bench,coverage,mutants``, RTL of commit 9733ab8, 12 runs
+
+No line is excluded, and the configurations have no ``[[coverage.exclude]]`` entry. Full line and branch coverage says that every statement and every arm ran at least once, nothing about the conditions inside an expression, the toggles of a bus or the order of events: the counts are statement and branch counts only.
+
+Mutants
+-------
+
+The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and counts those that make a run fail or hang. The slice's configuration has the same bars as the top's, so its draw is run too, with the top's bench. Both runs below were ``signoff run CONFIG --only lock,design,bench,coverage,mutants`` with the bench's ``entry_reuse`` run, on the RTL of commit 216c5b1 for the top and of commit 9733ab8 for the slice (the two differ only in the intake). The top's took 14 minutes of mutant runs on two cores, the slice's 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - All modules (bar 26 of 30)
+     - Control logic (bar 14 of 20)
+     - Survivors
+   * - ``omm_eval``
+     - 28 of 30 (one more proved equivalent and redrawn)
+     - 19 of 20
+     - 20, 23, 99
+   * - ``omm_slice``
+     - 30 of 30
+     - 16 of 20 (one more set aside by the check's rule and redrawn)
+     - 95, 96, 105, 108
+
+The survivors that ``entry_reuse`` was written for, 108 of the top's earlier draw (the relation of entries 3 and 2, slice 3) and 91 of the slice's (entries 6 and 5), are caught by it. No run fails on those that remain, and the table gives the reason for each; the limits of the testbench above explain the first three classes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and mutant
+     - Change
+     - Why no run fails
+   * - top 20
+     - ``omm_req_queue.sv:218``, slice 4: the same-block relation of an entry written below an older one is set to 0
+     - a merge is dropped and the request is read later on its own; the results are the same and leave the result port no later
+   * - slice 95, 105
+     - ``omm_req_queue.sv:152`` and ``151``: entry 10 always blocked as a follower; entry 6 never a follower
+     - the same: these only drop merges
+   * - top 23
+     - ``omm_ret_xbar.sv:79``: bit 0 of the OR that joins several slices' answers to one field, stuck at 0 on its first input
+     - at most one slice answers a field in a cycle, so that input is 0 wherever it counts
+   * - top 99
+     - ``omm_miss_table.sv:99``, slice 7: a fill write no longer keeps a miss entry's block register from being loaded by an allocation in the same cycle
+     - only a free entry is allocated, and no legal answer is written to a free entry
+   * - slice 96
+     - ``omm_miss_table.sv:126``: the slice's ``fill_req_block`` register loads during a reset
+     - it loads only while the slice's ``fill_req_valid`` is low, which the top's fill arbiter does not read; the register is loaded again whenever the request is raised
+   * - slice 108
+     - ``omm_slice.sv:352``: ``busy`` leaves out the registered ``walk_start`` for the first cycle of a walk
+     - the intake does not read ``busy`` for the first three cycles after it starts a walk, and ``walk_active`` holds ``busy`` high from the second cycle on
+
+The last two change the slice's ports, but only in cycles in which the top does not use them, and the bench sees only the top's ports.
+
+Scan shift simulation
+---------------------
+
+``make test-scan`` (``tests/scan/scan_shift.py``, rules in ``tests/scan/scan.mk``) writes the netlist of each placed database with OpenROAD, traces every chain through the ``SI`` pins from its ``scan_in`` bit to its ``scan_out`` bit, compares each trace with the stitcher's chain report, and simulates the netlist in Icarus with the kit's cell models, the project's ``ICGx1`` model and the fakeram models. With ``test_mode`` and ``scan_en`` high and both clocks at 10 ns, each output must equal its input delayed by the chain's length, inverted once for each flop (the kit's scan flop has only ``QN``) and each inverter on the chain. The top is simulated with the slice's placed netlist in each of its eight copies, so that chains 9 to 40 pass through the slices.
+
+All four chains of the slice (982 or 983 flops) and all 41 chains of the top (1,320 to 1,328 flops in chains 0 to 7, 1,109 in the fill clock's chain 8, and the slices' chains) passed, on the slice's placed database and on the top's of top 7; the slice passed again on its next placement, with the same lengths. ``make test-scan-case`` cuts chain 1 of a copy of the slice's netlist in the middle, and the check failed on that chain and passed the other three, as it must. The record *Scan shift simulation, placed slice and top* in the runs folder has the lengths and the output of the bad input.
+
+The simulation has no delays and does not capture, and neither netlist has a clock tree yet. It shows that each chain is whole and in the stitcher's order, not that it shifts at speed.
+
+Four-state simulation
+---------------------
+
+Verilator, which runs the sign-off bench, has two states, so an unknown that reaches a port after reset would show there as a 0 or a 1. ``make test-xprop`` (``tests/xprop/xprop.py`` and its own bench ``tests/xprop/xprop_tb.sv``, rules in ``tests/xprop/xprop.mk``) simulates ``omm_eval`` in Icarus with four states. Icarus 13 cannot read the grouper's and the request crossbar's writes to packed arrays at loop indices, so the script has Yosys elaborate the RTL (``read_slang``, ``proc``, ``bwmuxmap``) and simulates the Verilog that Yosys writes; the clock gates are the project's ``ICGx1`` model and the macros the fakeram models. Yosys turns each ``if`` into a multiplexer, which passes an unknown select on as unknown where a simulator of the RTL would take the ``else`` arm, so this simulation is, if anything, more pessimistic than one of the source.
+
+Every flop and memory word starts unknown. Both resets are low for 20 ns at power-up with every input known, and the bench then idles for 300 cycles with ``result_ready`` and ``fill_req_ready`` low, sends one warp whose eight positions miss in eight slices, answers each fill request and takes the four result beats, and does the same after a core reset alone and after a fill reset alone. From the fifth edge of each clock on, it checks in every cycle that ``hit_ready``, ``result_valid``, ``fill_req_valid`` and ``scan_out`` (core clock) and ``fill_data_ready`` (fill clock) are known, that ``result_data`` is known while ``result_valid`` is high, and that ``fill_req_addr`` and ``fill_req_tag`` are known while ``fill_req_valid`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - RTL of commit 216c5b1 (``make test-xprop``)
+     - pass: 1,243 core cycles and 903 fill cycles checked, 16 fill requests, 12 result beats
+   * - synthesized netlists of top 7 (RTL of commit 02f9471) and of the slice, with the kit's cell models (``make test-xprop-synth``)
+     - pass, with the same counts
+   * - ``make test-xprop-case``: a build-folder copy of the RTL without the reset of ``result_held`` in ``omm_rob``
+     - fails, as it must: ``result_valid`` unknown from the third core edge after ``rst_n`` rises, 299 unknown outputs
+
+The bench drives a single traffic pattern and no configuration beat, and checks nothing before each reset has had four edges to act. The synthesized netlist of the top is older than the grouper of commit 45cf583; the gate netlist check has to be run again on the next synthesis of the top.
+
+What was not run
+----------------
+
+- The scan shift simulation on a netlist with a clock tree, on a routed netlist, at speed, or with capture. The top's placed database is that of top 7, older than the grouper commits, and the stitching scripts have changed since; the check has to be run again on the next placement of each level.
+- A case for a stale same-block relation of queue entries 7 to 10 with an entry above them; see the limits of the testbench.
+- Any test of the dropped merges beyond the results and fill counts, since the interface bounds no cycle count for them.
+- Toggle, expression and state coverage, which the sign-off check does not measure for hand-written RTL.
+- The sign-off checks ``gatesim`` and ``equiv`` on the netlists, which belong to the flow's runs.

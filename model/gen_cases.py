@@ -701,6 +701,60 @@ def replay(folder):
     program.write(folder)
 
 
+def reuse_case(program, slice_number, resident, number, first, targets):
+    """a queue full of requests of one cold block, the oldest in entry first and the youngest in the
+    target entries, and a resident request that waits for the credit of the first entry to free"""
+    kept = address_for(slice_number, 0x1000 | number, 0)
+    shared = address_for(slice_number, 0x2000 | number, 0)
+
+    def send(block, slot, count):
+        while count > 0:
+            hits = [None] * 32
+            for position in slot_positions(slot)[:min(count, 4)]:
+                hits[position] = block
+            program.warp_on(hits)
+            count -= 4
+
+    # requests of the kept block hold the entries below first and the target entries
+    program.hold(0)
+    send(kept, 0, first)
+    send(shared, 2, targets[0] - first)
+    send(kept, 0, len(targets))
+    send(shared, 2, 11 - targets[-1])
+    program.wait_l1(2)
+
+    # once they are answered, the youngest requests of the block take their entries
+    program.hold(RELEASE, kept=shared)
+    program.idle(40)
+    send(shared, 2, first + len(targets))
+    program.warp_on([resident if n in (1, 3, 4, 5, 6, 7) else None for n in range(32)])
+    program.hold(RELEASE)
+    program.drain(count=2)
+
+
+def entry_reuse(folder):
+    program = Program("entry_reuse", 111)
+    power_up(program)
+
+    # in each slice, for each queue entry j from 0 to 6 and each entry above it: a block's twelve
+    # requests fill the queue, the oldest in entry j and the youngest in the target entries, which
+    # another block's requests hold until then; once the block is written, a resident request takes
+    # entry j with the credit of its first grant while the youngest are still ready, and must not be
+    # read with them. From entry 7 up, too few entries above j free before it comes
+    for slice_number in range(8):
+        resident = address_for(slice_number, 0x107F, 0)
+        warm(program, [[resident]])
+        number = 0
+        for first in range(7):
+            above = list(range(first + 1, 12))
+            size = min(3, 7 - first)
+            for n in range(0, len(above), size):
+                reuse_case(program, slice_number, resident, number, first, above[n:n + size])
+                number += 1
+    program.end()
+    program.write(folder)
+
+
 def fill_link(folder):
     program = Program("fill_link", 110)
     power_up(program, fill_reset_lead=2)
@@ -877,6 +931,7 @@ def main():
     core_reset(folder)
     fill_reset(folder)
     replay(folder)
+    entry_reuse(folder)
     fill_link(folder)
     backpressure(folder)
     random_mix(folder, 1)

@@ -895,7 +895,7 @@ module omm_eval_tb;
         answer_delay_min = 10;
         answer_delay_max = 60;
       end
-      "replay": begin
+      "replay", "entry_reuse": begin
         answer_delay_min = 0;
         answer_delay_max = 20;
         max_cycles = 100000;

@@ -31,11 +31,13 @@ mkdir -p build/ci
 results=build/omm_slice/results/asap7/omm_slice/base
 
 step reference-model python3 -m pytest -q tests/model
-step bench-top signoff_step build/ci/bench_top.log run signoff/omm_eval.toml --only lock,design,bench,mutants --out build/signoff/ci_top
-step bench-slice signoff_step build/ci/bench_slice.log run signoff/omm_slice.toml --only lock,design,bench --out build/signoff/ci_slice
+step four-state make test-xprop
+step bench-top signoff_step build/ci/bench_top.log run signoff/omm_eval.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_top
+step bench-slice signoff_step build/ci/bench_slice.log run signoff/omm_slice.toml --only lock,design,bench,coverage --out build/signoff/ci_slice
 step place-slice make place-slice
 step early-slice signoff_step build/ci/early_slice.log run signoff/omm_slice.toml --early $results/3_place.odb --out build/signoff/early_slice
 step floorplan-targets make check-floorplan-slice
+step scan-shift-slice make test-scan-slice
 step synth-top make synth-top
 step early-top signoff_step build/ci/early_top.log run signoff/omm_eval.toml --early build/omm_eval/results/asap7/omm_eval/base/1_2_yosys.v --out build/signoff/early_top
 
