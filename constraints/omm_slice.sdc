@@ -56,7 +56,21 @@ if {$mode eq "shift"} {
   set output_max 540
   set output_min 0
 }
-set_input_delay {*}$core_reference -max $input_max $data_inputs
 set_input_delay {*}$core_reference -min $input_min $data_inputs
+# the flow leaves scan_en and test_mode free so that the shift paths get hold
+# repair; they switch only between shift cycles of 10 ns, so the flow gives
+# them the whole func cycle rather than the spine's share of it
+if {$mode eq "flow"} {
+  set spine_inputs {}
+  foreach port $data_inputs {
+    if {[get_name $port] ni {scan_en test_mode}} {
+      lappend spine_inputs $port
+    }
+  }
+  set_input_delay {*}$core_reference -max $input_max $spine_inputs
+  set_input_delay {*}$core_reference -max 0 [get_ports {scan_en test_mode}]
+} else {
+  set_input_delay {*}$core_reference -max $input_max $data_inputs
+}
 set_output_delay {*}$core_reference -max $output_max [all_outputs]
 set_output_delay {*}$core_reference -min $output_min [all_outputs]

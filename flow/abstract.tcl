@@ -8,13 +8,12 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(RESULTS_DIR)/$stage.odb
+read_spef $::env(RESULTS_DIR)/$stage.spef
 
 # the view's constraints leave the test pins free, so the shift arcs are kept,
-# and put no driver on the clock
+# and put no driver on the clock; the arcs take the built tree's latency
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
-source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
-set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib

@@ -25,3 +25,14 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.62
+
+# clock tree
+# leaves of at most 12 flops within 25 um, on buffers no larger than BUFx12f,
+# keep the leaf delay and the skew between the gated branches small
+export PRE_CTS_TCL = $(FLOW_DIR)/omm_slice/pre_clock.tcl
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 25
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/omm_slice/route.tcl
