@@ -153,4 +153,24 @@ All 901 pins are on M7 on the south edge, in the order of ``flow/omm_eval/pin_or
 Placement guidance
 ------------------
 
-No regions or fences are used. The rows of the margins, of the channels and of the strips beside the slice rows are removed at the floorplan, so that every cell of the top, taps included, stands in the band. With placement blockages in their place, the detailed placer's row check failed on the taps under them. Without either, the first placement put the intake's port registers and the fill buffer's store in the 8.1 um south margin next to their pins, where 98 cells found no legal site. Port buffers and the buffers that repair puts on wires over the slices start up to 124 um from the band, so the top's detailed placement may move a cell 140 um in y. With every pin fixed, the placer puts each index lane over its position's pins and the fill path at the east end by connectivity alone.
+The rows of the margins, of the channels and of the strips beside the slices are removed at the floorplan, so that every cell of the top, taps included, stands in the band. With placement blockages in their place, the detailed placer's row check failed on the taps under them. Without either, the first placement put the intake's port registers and the fill buffer's store in the 8.1 um south margin next to their pins, where 98 cells found no legal site. Port buffers and the buffers that repair puts on wires over the slices start up to 124 um from the band, so the top's detailed placement may move a cell 140 um in y.
+
+Wire length alone did not put the index lanes over their positions nor the result stage over the result pins, so the placement is guided as follows (``flow/omm_eval/place_guides.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Guide
+     - Reason
+   * - every flop that is the only register on a data port's net (the 512 intake registers, 104 result registers and 26 fill request registers)
+     - held in the band's lowest six rows above its pin through global placement, then released to the detailed placer
+     - the lanes gather over their positions by connectivity, and port paths keep their wire to the crossing of the south row
+   * - the result registers
+     - halfway between the pin and ``result_ready``'s pin
+     - ``result_ready`` enables all of them and arrives at the middle pins with 410 ps of the cycle gone, so the distance is split between that enable and the output wire
+   * - the fill FIFO and the fill request arbiter
+     - a region at the east end, from 20 um west of the fill pins, for global placement only
+     - the arbiter spread towards the slices' request pins otherwise; the detailed placer takes a region as a fence, so the region is removed before it runs
+
+The global placement's target density is 0.40, just above the band's share of cells (about 38%), so that the grouper is spread over the band rather than packed at a higher density, where its wiring overflowed M2 and M4. In global routing, M4 to M7, which carry no cell pins, keep 12% of their tracks in reserve instead of the platform's 25% (``flow/omm_eval/route.tcl``).

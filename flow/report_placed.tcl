@@ -39,6 +39,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.e
 # congestion, from a global route of the placed cells
 if {$corner eq "slow"} {
   source $::env(FASTROUTE_TCL)
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)]} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
   global_route -allow_congestion -congestion_iterations 10 -congestion_report_file $prefix.congestion.rpt -verbose
   set markers 0
   if {[file exists $prefix.congestion.rpt]} {

@@ -51,6 +51,24 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - 0
      - 2,866
      -
+   * - slice cts 2f, global route
+     - global route
+     - +13.8 (flow)
+     - 0 (flow)
+     - +15.0 (flow, both corners)
+     - 0
+     - not routed
+     - not read
+     - ``omm_slice_cts_2.rst``
+   * - slice route 1
+     - routed, GDS and views
+     - -43.1
+     - -99.6
+     - +18.0 / +9.2
+     - 0 (global route)
+     - 0 (router)
+     - 3,119
+     - ``omm_slice_route_1.rst``
    * - top 1, earlier RTL
      - global placement, stopped
      -
@@ -114,10 +132,39 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - not read
      - ``omm_eval_place_3.rst``
+   * - top 8
+     - placement
+     - -961.8
+     - -261,126
+     - +39.8 / +14.9
+     - 16,098 (10,784 gcells)
+     - 0
+     - 10,773
+     - ``omm_eval_place_4.rst``
+   * - top 9
+     - placement
+     - -976.0
+     - -982,556
+     - +39.8 / +15.1
+     - 6,743 (4,841 gcells)
+     - 0
+     - 11,613
+     - ``omm_eval_place_4.rst``
+   * - top 10
+     - placement
+     - -845.3
+     - -759,759
+     - +40.2 / not read
+     - 14,204 (8,264 gcells)
+     - 0
+     - 11,421
+     - ``omm_eval_place_4.rst``
 
 
-Top 7 is the current top, from the grouper of commit 02f9471, timed without the global route. Top 6 was 72,992 cells placed, 31.5% of the band's rows at the floorplan and 35.5% after placement, eight core chains of 1,291 to 1,299 flops and a fill chain of 1,109. Slice 4 is the slice that the top reads: 18,856 cells placed, 54.1% utilization at the floorplan and 54.7% after placement, four chains of 982 to 983 flops. Its wall-clock times on four threads were 41 s for synthesis, 56 s for the floorplan and about 3 min for placement, 7 min in all with its report and views. On eight threads the top took 3 min 38 s to synthesize, about 1 min for the floorplan and 6 min to place, and its report's global route 13 min.
+Top 8 is top 7 placed again. Tops 9 and 10 take the grouper of commit 45cf583 with the port registers held above their pins and a placement density of 0.40, and top 10 also the fill path's region at the east end (``omm_eval_place_4.rst``). Their overflow is that of the report's global route with the platform's layer reserve and ten rounds. Top 7 was built from the grouper of commit 02f9471 and timed without the global route. Top 6 was 72,992 cells placed, 31.5% of the band's rows at the floorplan and 35.5% after placement, eight core chains of 1,291 to 1,299 flops and a fill chain of 1,109. Slice 4 is the slice that the top reads: 18,856 cells placed, 54.1% utilization at the floorplan and 54.7% after placement, four chains of 982 to 983 flops. Its wall-clock times on four threads were 41 s for synthesis, 56 s for the floorplan and about 3 min for placement, 7 min in all with its report and views. On eight threads the top took 3 min 38 s to synthesize, about 1 min for the floorplan and 6 min to place, and its report's global route 13 min.
 
-Other records: ``omm_slice_cts_1.rst`` (a first clock tree of the slice, stopped in hold repair), ``omm_slice_synth.rst`` (first cell counts), ``omm_eval_synth.rst`` (the top's synthesis faults and size), ``omm_eval_pdn.rst`` (the top's grid), ``check_floorplan_case.rst`` (the floorplan check on a bad input).
+The slice's rows from the clock tree on are read differently. The global route row gives the flow's own slack after its repair, over both corners in one session. The routed row is read by ``flow/report_routed.tcl`` on ``6_final.odb``, one corner a session, with extracted parasitics and the built tree; its DRC column is the detailed router's count, and sign-off's KLayout deck is in ``omm_slice_signoff_1.rst``. Both come from the working tree on commit 5b7888e.
+
+Other records: ``omm_slice_cts_2.rst`` and ``omm_slice_route_1.rst`` (the slice's clock tree and route), ``omm_slice_signoff_1.rst`` (its first sign-off run), ``omm_slice_cts_1.rst`` (a first clock tree of the slice, stopped in hold repair), ``omm_slice_synth.rst`` (first cell counts), ``omm_eval_synth.rst`` (the top's synthesis faults and size), ``omm_eval_pdn.rst`` (the top's grid), ``check_floorplan_case.rst`` (the floorplan check on a bad input).
 
 The pictures ``omm_slice_place.png`` and ``omm_eval_place.png`` are made by ``make pictures`` from the placed databases.

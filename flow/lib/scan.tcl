@@ -182,6 +182,26 @@ proc scan_order {elements count} {
   return $chains
 }
 
+# the same by equal stripes in y, each walked west along its lower half and
+# back east along its upper half, for pins at the east end of a wide block
+proc scan_order_east {elements count} {
+  set sorted [lsort -integer -index 2 [lmap element $elements {
+    list $element {*}[scan_element_location $element]
+  }]]
+  set total [llength $sorted]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set first [expr {$chain * $total / $count}]
+    set last [expr {($chain + 1) * $total / $count - 1}]
+    set stripe [lrange $sorted $first $last]
+    set half [expr {[llength $stripe] / 2}]
+    set west [lsort -integer -decreasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
+    set east [lsort -integer -index 1 [lrange $stripe $half end]]
+    lappend chains [lmap item [concat $west $east] { lindex $item 0 }]
+  }
+  return $chains
+}
+
 proc scan_drive_output {block port net buffer_master} {
   set out_net [scan_port_net $block $port]
   foreach iterm [$out_net getITerms] {
@@ -224,8 +244,9 @@ proc scan_output_net {block inst} {
 }
 
 # every stage passes QN to the next SI, so the chain inverts at each flop
-# chains: list of {clock scan_in_ports scan_out_ports}
-proc scan_stitch {chains asynchronous_ports report} {
+# chains: list of {clock scan_in_ports scan_out_ports}; order names the proc
+# that orders elements into chains
+proc scan_stitch {chains asynchronous_ports report {order scan_order}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set buffer_master [$db findMaster BUFx2_ASAP7_75t_R]
@@ -257,7 +278,7 @@ proc scan_stitch {chains asynchronous_ports report} {
   foreach chain $chains {
     lassign $chain clock inputs outputs
     set elements [scan_elements [dict get $flops_of $clock] $domain_of $asynchronous_ports]
-    set ordered [scan_order $elements [llength $inputs]]
+    set ordered [$order $elements [llength $inputs]]
     foreach element_list $ordered input $inputs output $outputs {
       set previous [scan_port_net $block $input]
       set length 0

@@ -32,11 +32,34 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/place_guides.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/release.tcl
 # timing-driven global placement sat for over fifteen minutes in its first
 # virtual repair at this size, where a plain repair_design takes under a minute;
 # the top is placed for wire length and repaired after
-export PLACE_DENSITY = 0.50
+# the band holds about 35% in cells; at a target of 0.50 the grouper was packed
+# at that density and its wiring overflowed m2 and m4 by up to 30%, while the
+# rest of the band routed with room to spare
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 0
 # port buffers start at the pins and wire buffers over the slices, up to
 # 124 um from the band's rows
 export DETAIL_PLACEMENT_ARGS = -max_displacement {40 140}
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pre_clock.tcl
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/route.tcl
+# with m4 to m7 at 12% reserve the placed band still overflowed by 363 after
+# the flow's 30 rounds, so the router gets 60
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# as after the tree, setup is not repaired on global-route parasitics until the
+# grouper's write path is shortened in its RTL, where repair spent its time
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# gds
+export SLICE_GDS ?= $(PROJECT_DIR)/build/omm_slice/results/asap7/omm_slice/base/6_final.gds
+# until the routed slice exists, the slices stand in the top's gds as empty cells
+export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
+export GDS_ALLOW_EMPTY = $(if $(wildcard $(SLICE_GDS)),,omm_slice)

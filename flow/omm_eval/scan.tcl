@@ -7,6 +7,9 @@ global_placement -skip_io -density $::env(PLACE_DENSITY)
 
 # chains 0 to 7 take the core clock's flops and chain 8 the fill clock's; the
 # slices' chains pass through the top's pins in the RTL
+# the scan pins are at the east end, so each chain runs along the band and back
+# and starts and ends there; chains by columns ended up to 400 um from their
+# pins, too far for the port budget that func mode gives scan_out
 set core_inputs {}
 set core_outputs {}
 for {set chain 0} {$chain < 8} {incr chain} {
@@ -16,6 +19,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
 scan_stitch [list \
   [list core_clk $core_inputs $core_outputs] \
   [list fill_clk {scan_in[8]} {scan_out[8]}]] \
-  {rst_n fill_rst_n} $::env(REPORTS_DIR)/scan_chains.txt
+  {rst_n fill_rst_n} $::env(REPORTS_DIR)/scan_chains.txt scan_order_east
 
 scan_buffer_enable scan_en 32

@@ -1,0 +1,102 @@
+source $::env(FLOW_DIR)/lib/scan.tcl
+
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+
+proc pin_x {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+# the band's rows from the bottom; short rows in the channels' mouths are
+# passed over where they don't reach a pin's x
+set rows {}
+foreach row [$block getRows] {
+  lappend rows [list [[$row getBBox] yMin] $row]
+}
+set rows [lmap item [lsort -integer -index 0 $rows] { lindex $item 1 }]
+
+proc lowest_row {rows x count} {
+  foreach row $rows {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && [$box xMax] > $x && [incr count -1] < 0} {
+      return $row
+    }
+  }
+  return NULL
+}
+
+# port registers
+# each data port's own register is put in the band's lowest six rows above its
+# pin and held there through global placement, so that the index lanes and the
+# fill request stage gather over their pins; wire length alone had put lane 0
+# and the result register 300 um from them. result_ready enables every result
+# register and arrives at the middle pins with 410 ps of the cycle gone, so a
+# result register stands halfway between its pin and result_ready's, which
+# splits the distance between that enable and the output wire
+set middle_x [pin_x [$block findBTerm result_ready]]
+set skipped {clk rst_n fill_clk fill_rst_n test_mode scan_en}
+set ports {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name in $skipped || [string match scan_* $name] || [$bterm getNet] eq "NULL"} continue
+  set x [pin_x $bterm]
+  if {[string match result_data* $name]} {
+    set x [expr {($x + $middle_x) / 2}]
+  }
+
+  set registers {}
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    lassign [scan_source [$bterm getNet]] kind driver
+    if {$kind eq "inst"} {
+      set registers [list $driver]
+    }
+  } else {
+    set registers [scan_loads [$bterm getNet]]
+  }
+  set flops [lsearch -all -inline -regexp [lmap inst $registers { list $inst [[$inst getMaster] getName] }] {SDFH}]
+  if {[llength $flops] != 1} continue
+  lappend ports [list $x [lindex $flops 0 0]]
+}
+
+set placed 0
+foreach item [lsort -integer -index 0 $ports] {
+  lassign $item pin_x inst
+  set row [lowest_row $rows $pin_x [expr {$placed % 6}]]
+  if {$row eq "NULL"} continue
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set x [expr {$pin_x - [[$inst getMaster] getWidth] / 2}]
+  set x [expr {$origin + max(0, ($x - $origin) / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  incr placed
+}
+utl::info FLW 904 "port registers: $placed held above their pins"
+
+# fill path
+# the fill fifo and the fill request arbiter stay at the east end, from 20 um
+# west of the fill pins; by wire length alone the arbiter spread towards the
+# slices' request pins and its choice among them crossed the band in one cycle
+set fill_x 1e12
+foreach bterm [$block getBTerms] {
+  if {[string match fill_* [$bterm getName]]} {
+    set fill_x [expr {min($fill_x, [pin_x $bterm])}]
+  }
+}
+set core [$block getCoreArea]
+set band_low [[lindex $rows 0] getBBox]
+set band_high [[lindex $rows end] getBBox]
+set region [odb::dbRegion_create $block fill_path]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($fill_x - 20 * $unit)}] [$band_low yMin] [$core xMax] [$band_high yMax]
+set group [odb::dbGroup_create $region fill_path]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_fill_(arb|fifo)/} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 906 "fill path: $members cells east of [format %.1f [expr {$fill_x / double($unit) - 20}]] um"

@@ -1,0 +1,33 @@
+.PHONY: cts-top grt-top route-top final-top pictures-top
+
+SLICE_GDS ?= $(CURDIR)/build/omm_slice/results/asap7/omm_slice/base/6_final.gds
+
+cts-top: place-top
+	$(call stage,omm_eval,cts,$(top_inputs) $(BUILD)/omm_eval/place.stamp flow/omm_eval/*.tcl,\
+	  $(call orfs,omm_eval) do-cts)
+
+# global routing stops on overflow, so detailed routing never starts from a
+# congested route
+grt-top: cts-top
+	$(call stage,omm_eval,grt,$(top_inputs) $(BUILD)/omm_eval/cts.stamp flow/omm_eval/*.tcl,\
+	  $(call orfs,omm_eval) do-5_1_grt)
+
+route-top: grt-top
+	$(call stage,omm_eval,route,$(top_inputs) $(BUILD)/omm_eval/grt.stamp flow/omm_eval/*.tcl,\
+	  $(call orfs,omm_eval) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# the slices' gds joins the merge once the routed slice exists
+final-top: route-top
+	$(call stage,omm_eval,final,$(top_inputs) $(BUILD)/omm_eval/route.stamp flow/omm_eval/*.tcl $(wildcard $(SLICE_GDS)),\
+	  $(call orfs,omm_eval) do-finish do-gds)
+
+# pictures of the top for runs/: placement, the placer's congestion estimate
+# and, once it is routed, the layout, drawn large and then shrunk
+top_picture = cd $(FLOW_HOME) && QT_QPA_PLATFORM=offscreen PICTURE_DB=$(call results,omm_eval)/$(1).odb \
+	PICTURE_FILE=$(BUILD)/omm_eval/$(2).png PICTURE_WIDTH=2400 $(3) openroad -exit $(CURDIR)/flow/picture.tcl && \
+	convert $(BUILD)/omm_eval/$(2).png -resize 800x -colors 16 $(CURDIR)/runs/omm_eval_$(2).png
+
+pictures-top: place-top
+	$(call top_picture,3_place,place,)
+	$(call top_picture,3_place,congestion,PICTURE_HEATMAP=1)
+	if [ -f $(call results,omm_eval)/6_final.odb ]; then $(call top_picture,6_final,layout,PICTURE_LAYOUT=1); fi
