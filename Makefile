@@ -43,7 +43,7 @@ common_inputs = flow/common.mk flow/lib/*.tcl
 slice_inputs = $(common_inputs) flow/omm_slice/config.mk constraints/omm_slice.sdc
 top_inputs = $(common_inputs) flow/omm_eval/config.mk constraints/omm_eval.sdc
 
-.PHONY: all place synth-slice floorplan-slice place-slice report-slice abstract-slice \
+.PHONY: all place signoff synth-slice floorplan-slice place-slice report-slice abstract-slice \
 	synth-top floorplan-top place-top report-top early early-slice early-top \
 	check-floorplan check-floorplan-slice check-floorplan-case pictures model test test-rays4 ci clean
 
@@ -76,10 +76,15 @@ report-slice: place-slice
 	  ($(call openroad,omm_slice,SIGNOFF_MODE=func REPORT_STAGE=3_place REPORT_CORNER=slow,$(CURDIR)/flow/report_placed.tcl)) && \
 	  ($(call openroad,omm_slice,SIGNOFF_MODE=func REPORT_STAGE=3_place REPORT_CORNER=fast,$(CURDIR)/flow/report_placed.tcl)))
 
-abstract-slice: place-slice
-	$(call stage,omm_slice,abstract,$(slice_inputs) $(BUILD)/omm_slice/place.stamp flow/abstract.tcl,\
+# the top reads the routed slice's views; CI, which stops at placement, takes
+# them from the placed slice with SLICE_VIEW_STAGE=3_place
+SLICE_VIEW_STAGE ?= 6_final
+slice_view_from := $(if $(filter 3_place,$(SLICE_VIEW_STAGE)),place,final)
+
+abstract-slice: $(slice_view_from)-slice
+	$(call stage,omm_slice,abstract,$(slice_inputs) $(BUILD)/omm_slice/$(slice_view_from).stamp flow/abstract.tcl,\
 	  for corner in slow typical fast; do \
-	    ($(call openroad,omm_slice,VIEW_SDC=1 ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=3_place SLICE_VIEW_DIR=$(BUILD)/omm_slice/views,$(CURDIR)/flow/abstract.tcl)) || exit 1; \
+	    ($(call openroad,omm_slice,VIEW_SDC=1 ABSTRACT_CORNER=$$corner ABSTRACT_STAGE=$(SLICE_VIEW_STAGE) SLICE_VIEW_DIR=$(BUILD)/omm_slice/views,$(CURDIR)/flow/abstract.tcl)) || exit 1; \
 	  done)
 
 # top
@@ -158,8 +163,16 @@ ci:
 
 test: ci
 
+# every level from a clean checkout to GDS, sign-off of each and the
+# project's own checks
+signoff:
+	THREADS=$(THREADS) bash flow/signoff.sh
+
 clean:
 	rm -rf $(BUILD)/omm_slice $(BUILD)/omm_eval
+include flow/omm_slice/stages.mk
+
+include flow/omm_eval/stages.mk
 include flow/checks/checks.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
