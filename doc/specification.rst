@@ -218,6 +218,11 @@ Counted in core clock edges from the edge that accepts a warp's beat 0 to the ed
 
 The grouper registers its issue decision and the request crossbar builds the request from it a cycle later, so that the table compare and the crossbar's slot select are not one path. One of the 20 allowed edges remains for a stage that layout may call for. The testbench's workload measures 19. Throughput is one warp every four cycles: the intake takes one beat a cycle, and each slice does one block read a cycle.
 
+Outline
+-------
+
+The outline is fixed at RTL freeze (commit 216c5b1) and derived in the floorplan document. The slice's core holds its 2,830 um2 of cells (after the scan swap) at 54% of the area that its five macros and their halos leave free, which is 5,234 um2 beside 7,495 um2 kept out, so the core is 12,729 um2. Its shape follows from the top: four slices and three 10.8 um channels across a 1.6:1 outline, and two slices and the 64.26 um band down it, give a core of 111.456 by 114.21 um and a die of 113.616 by 116.37 um. The top's die is then 4 x 113.616 + 3 x 10.8 + 2 x 3.24 = 493.344 um wide and 2 x 116.37 + 64.26 + 8.1 + 3.24 = 308.34 um tall, which is 1.600 to 1.
+
 Clocking and reset
 ------------------
 

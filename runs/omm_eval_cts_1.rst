@@ -50,9 +50,12 @@ The flow reads the constraints without a mode, so ``test_mode`` and ``scan_en`` 
 Timing repair
 -------------
 
-Setup repair after the tree, limited to the worst tenth of the 2,634 failing endpoints, took 25 minutes to bring the worst slack from -777 to -628 ps and had not finished when it was stopped. The worst endpoints it could not mend were the grouper's write path and ``scan_out[15]`` and ``scan_out[16]``, driven by slices 1 and 4 through their placed views and 400 um of wire to the east pins. The tree step now repairs hold only, which began with 11,094 endpoints under the 15 ps margin.
+Setup repair after the tree, limited to the worst tenth of the 2,634 failing endpoints, took 25 minutes to bring the worst slack from -777 to -628 ps and had not finished when it was stopped. The worst endpoints it could not mend were the grouper's write path and ``scan_out[15]`` and ``scan_out[16]``, driven by slices 1 and 4 through their placed views and 400 um of wire to the east pins. The tree step now repairs hold only. It began with 11,094 endpoints under the 15 ps margin and ended after 64 minutes with 12,507 hold buffers (0.8% of area) and the worst hold slack at -66.3 ps, on a scan input (``u_intake/warps_held[2]``, total -21,479 ps)::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 12507 hold buffers.
 
 Not checked
 -----------
 
-Setup after the tree is left unrepaired in this run. The fill clock's tree (92 to 332 ps, 240 ps of skew at the fill FIFO) was not looked at further, nor the port registers' distance from the mean arrival that sign-off checks.
+Setup after the tree is left unrepaired in this run, and timing after the tree with hold repaired was not read. A global route of the tree before repair, with the flow's reserve on M4 to M7 and 60 rounds, was stopped at round 19 at the end of the session. Detailed routing was not started, since setup is far from met. The fill clock's tree (92 to 332 ps, 240 ps of skew at the fill FIFO) was not looked at further, nor the port registers' distance from the mean arrival that sign-off checks.

@@ -8,46 +8,56 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from commit 02f9471 and earlier runs named in the last column; `runs/README.rst` has every run. Nothing here is signed off: no level has been routed or run through a whole `signoff run` yet.
+Figures come from the frozen RTL (commit 216c5b1) and the runs named in the last column; `runs/README.rst` has every run. Nothing is signed off yet: the slice's whole `signoff run` ends in SIGNOFF FAIL on three checks, and the top has not been routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, resident blocks spread across slices | 4.0 cycles a warp | 4.00 | bench `+test=workload` |
 | Warp whose 32 hits share one block, 8 rays | 4 cycles | 4.00 | bench `+test=same_block` |
 | Latency, hit accepted to result, resident | 20 cycles | 19 | bench `+test=workload` |
-| Bench runs passing (RTL) | all | 11 of 11, and the 4-ray build | `signoff --only design,bench`, `make test-rays4` |
-| Mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 (commit before 02f9471) | `signoff --only mutants` |
-| Coverage, lines and branches | 90% | passed | `signoff --only coverage` |
-| Murphi models | no error | both pass, 9 counterexamples each reproduced | `make model` |
-| Slice setup slack at placement, SS, OCV | about -45 ps or better | +82.2 ps | slice 4, `runs/README.rst` |
-| Top setup slack at placement, SS, OCV | about -45 ps or better | -961.8 ps (TNS -261 ns) | top 7, `runs/omm_eval_place_3.rst` |
-| Slice cells (planned 44,000, requirements' estimate 22,000) | 66,000 in synthesis | 18,629 | slice synthesis, `runs/omm_slice_synth.rst` |
-| Top cells (planned 36,000, requirements' estimate 18,000) | 54,000 in synthesis | 59,546 logic cells, buffers and ties aside (65,482 in all) | top 7 synthesis, `signoff --only size` |
-| SLVT share of cells | 35% | 18.6% slice, 29.1% top | placement runs |
-| Slice utilization at the start | 54% | 54.1% | `make check-floorplan` |
-| Top outline | 1.6:1 | 493.3 by 308.3 um (1.60) | `doc/floorplan.rst` |
-| Plain channels between slices | 12 um | 10.8 um | `doc/floorplan.rst` |
-| Static IR drop, slice / top | 1.0% / 1.5% | not run | |
-| Setup and hold in both modes, both corners, routed | 0 | not run | |
-| DRC, LVS | clean | not run | |
+| Bench runs passing (RTL) | all | 12 of 12, and the 4-ray build | `signoff --only design,bench`, `make test-rays4` |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, `runs/rtl_freeze.rst` |
+| Mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 | slice sign-off, `runs/omm_slice_signoff_1.rst` |
+| Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` (in CI) |
+| Murphi models | no error | both pass | `make model` |
+| Scan shift through every chain | all chains | 4 slice and 41 top chains pass (placed netlists) | `make test-scan`, `runs/scan_shift_1.rst` |
+| Control outputs known after reset (four-state) | none unknown | none, RTL and synthesized netlists | `make test-xprop` |
+| Slice setup slack, routed, SS, OCV | 0 | -43.1 ps (4 endpoints) | slice route 1, `runs/omm_slice_route_1.rst` |
+| Slice hold slack, routed, both modes | 0 | func met; shift -24.0 ps | slice sign-off 1 |
+| Slice slew | 320 ps | 198 pins over, worst 374 ps | slice sign-off 1 |
+| Slice static IR drop | 1.0% | 0.86% | slice sign-off 1 |
+| Slice DRC, LVS | clean | both pass | slice sign-off 1 |
+| Top setup slack at placement, SS, OCV | about -45 ps or better | -667.6 ps placed, -290.4 ps after a setup repair | top 12, `runs/omm_eval_place_5.rst` |
+| Slice cells in synthesis (limit 66,000) | 66,000 | 18,629 | slice sign-off 1 |
+| Top cells in synthesis | 54,000 logic cells | 68,639 cells, buffers and ties included | top 12, listed in `signoff/pending` |
+| SLVT share of cells | 35% | 11.0% slice, 23.5% top (placed, top 7) | `make check-vt`, `runs/checks_1.rst` |
+| Slice utilization at the start | 54% | 54.00% | `make check-utilization` |
+| Top outline | 1.6:1 | 493.344 by 308.34 um (1.600) | `make check-outline` |
+| Plain channels | 12 um | 10.8 um | `make check-channels` |
+| Static IR drop, top and summed | 1.5% top, 2.5% summed | not run (top not routed) | `make check-ir` |
+| Top setup, hold, DRC, LVS, routed | clean | not run | |
 
 ## Status
 
-Closed: the specification and interface, the design review table with the second review's cases, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, mutants and coverage above their bars, constraints by mode for both levels, the flow through placement of both levels with scan flops and clock gates in, and CI.
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations, constraints by mode for both levels, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), the slice's clock tree, route and GDS with its timing views, and CI. RTL freeze is declared at commit 216c5b1 (`runs/rtl_freeze.rst`); the outline it fixes is derived in the specification.
 
 Open:
-- The top misses timing at placement by 962 ps (run top 7). Registering the grouper's issue decision took the request crossbar paths off the list and cut the total negative slack fourfold; the worst path is now the grouper's one-cycle next-block loop. Other misses seen in top 6: the result port path across the south row (-453 ps) and the index lanes' first stage (-306 ps). The band between the slice rows is congested (about 69,600 overflow in the global route of top 6).
-- The top's synthesized netlist is over the size bar (59,546 logic cells against 54,000); the grouper is its largest unit. It is listed in `signoff/pending`.
-- A first clock tree of the slice stopped in hold repair on the data macros' write-data pins (`runs/omm_slice_cts_1.rst`). Nothing has been routed, extracted or run through a whole `signoff run`; the scan shift simulation, the four-state reset simulation, flat timing and the IR-drop sum are not written.
+- The top misses setup at placement by 290 ps after sizing (top 12), all of it in the grouper: the write-side leader compares from the lane registers and the load of a table's first groups. A further grouper change is expected and will cite that report.
+- The top has been taken through a first clock tree (on the placement before the last two RTL changes, `runs/omm_eval_cts_1.rst`), with 12,507 hold buffers and -66.3 ps of hold left on a scan input, and not routed. Its GDS, its `signoff run`, the summed IR drop and flat timing of the hierarchy are therefore not run. `make signoff` (`flow/signoff.sh`) is written but has not been run end to end.
+- The routed slice fails sign-off on slack (-43.1 ps setup at SS, -24 ps shift hold), slew (198 pins) and record; each is in `signoff/pending`. Its database was mended by `flow/eco_clock_net_names.tcl` after routing, and the flow with the fixed clock script has not been rerun.
+- The slices' scan ports carry the 455 ps port budget in func mode at the top, and the chains of the slices run up to 420 um from the east pins (-236 ps after sizing in top 12). No constraint decision has been taken.
+- The top's synthesized netlist is over the size bar (`signoff/pending`); the write-side grouping added about 4,000 cells to the grouper.
 - The kit-update ECO is not started.
-- Four mutants survive; `doc/verification.rst` says why the ports cannot show them.
 
 ## Running
 
-    make ci            # the CI checks: reference model, bench and mutants, slice through placement, early sign-off of both levels
+    make ci            # the CI checks: reference model, bench, coverage and mutants, four-state simulation, slice through placement with its scan shift, early sign-off of both levels
     make model         # the two Murphi models (Debian package rumur), outside CI
     make test-rays4    # the bench at RAYS_PER_READ = 4
     make place         # both levels through placement
+    make signoff       # every level to GDS, sign-off of each and the project's checks
+    make checks        # the targets that sign-off does not measure
+    make test-scan test-xprop   # scan shift and four-state simulations
 
 `.ci/run` installs what these use and runs `make ci`.
 
