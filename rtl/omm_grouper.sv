@@ -62,76 +62,6 @@ module omm_grouper #(
     end
   end
 
-  // block leaders: each hit is compared with the earlier hits of its table as
-  // its beat is written, so that the issue side groups hits by a 5-bit entry
-  // number instead of comparing block addresses in its one-cycle loop
-  logic [7:0][31:0] same_slice;
-  logic [7:0][31:0] same_block;
-  logic [7:0][4:0]  lane_leader;
-  logic [7:0]       lane_is_leader;
-  logic [7:0]       lane_first;
-  logic [7:0][31:0] first_of_slice;
-
-  always_comb begin
-    for (int p = 0; p < 8; p++) begin
-      same_slice[p] = 32'd0;
-      same_block[p] = 32'd0;
-      for (int r = 0; r < 24; r++) begin
-        same_slice[p][r] = stored_lookup[r] & (stored_slice[r] == lane_slice[3 * p +: 3]);
-        same_block[p][r] = same_slice[p][r] & (stored_local[r] == lane_local[15 * p +: 15]);
-      end
-      for (int q = 0; q < p; q++) begin
-        same_slice[p][24 + q] = lane_lookup[q] & (lane_slice[3 * q +: 3] == lane_slice[3 * p +: 3]);
-        same_block[p][24 + q] = same_slice[p][24 + q] & (lane_local[15 * q +: 15] == lane_local[15 * p +: 15]);
-      end
-
-      lane_leader[p] = {lane_beat, 3'(p)};
-      for (int q = p - 1; q >= 0; q--) begin
-        if (same_block[p][24 + q]) begin
-          lane_leader[p] = {lane_beat, 3'(q)};
-        end
-      end
-      for (int r = 23; r >= 0; r--) begin
-        if (same_block[p][r]) begin
-          lane_leader[p] = 5'(r);
-        end
-      end
-
-      // a hit is in its slice's first group when it is the slice's oldest hit
-      // or has the block of that hit
-      first_of_slice[p] = same_slice[p] & ~(same_slice[p] - 32'd1);
-      lane_is_leader[p] = lane_lookup[p] & ~|same_block[p];
-      lane_first[p]     = lane_lookup[p] & (~|same_slice[p] | |(same_block[p] & first_of_slice[p]));
-    end
-  end
-
-  for (genvar t = 0; t < 3; t++) begin : g_table
-    for (genvar b = 0; b < 4; b++) begin : g_beat
-      logic write;
-      logic beat_clk;
-
-      assign write = lane_valid & (lane_table == t) & (lane_beat == b);
-
-      omm_clock_gate u_gate (
-        .clk        (clk),
-        .enable     (write),
-        .test_enable(test_mode),
-        .gated_clk  (beat_clk)
-      );
-
-      always_ff @(posedge beat_clk) begin
-        for (int p = 0; p < 8; p++) begin
-          table_slice[32 * t + 8 * b + p]     <= lane_slice[3 * p +: 3];
-          table_local[32 * t + 8 * b + p]     <= lane_local[15 * p +: 15];
-          table_offset[32 * t + 8 * b + p]    <= lane_offset[9 * p +: 9];
-          table_leader[32 * t + 8 * b + p]    <= lane_leader[p];
-          table_is_leader[32 * t + 8 * b + p] <= lane_is_leader[p];
-          table_first[32 * t + 8 * b + p]     <= lane_first[p];
-        end
-      end
-    end
-  end
-
   // first block of each slice in each table, in lane order, kept as the beats are written
   logic [7:0]       beat_has;
   logic [7:0][14:0] beat_first;
@@ -178,6 +108,81 @@ module omm_grouper #(
     end
     else if (lane_valid) begin
       first_valid[lane_table] <= beat_has | ((lane_beat == 2'd0) ? 8'd0 : first_valid[lane_table]);
+    end
+  end
+
+  // block leaders: each hit is compared with the earlier hits of its table as
+  // its beat is written, so that the issue side groups hits by a 5-bit entry
+  // number instead of comparing block addresses in its one-cycle loop
+  logic [7:0][30:0] same_block;
+  logic [7:0][30:0] oldest_match;
+  logic [7:0][4:0]  lane_leader;
+  logic [7:0]       lane_is_leader;
+  logic [7:0][14:0] oldest_block;
+  logic [7:0]       lane_first;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      same_block[p] = 31'd0;
+      for (int r = 0; r < 24; r++) begin
+        same_block[p][r] = stored_lookup[r] & (stored_slice[r] == lane_slice[3 * p +: 3]) & (stored_local[r] == lane_local[15 * p +: 15]);
+      end
+      for (int q = 0; q < p; q++) begin
+        same_block[p][24 + q] = lane_lookup[q] & (lane_slice[3 * q +: 3] == lane_slice[3 * p +: 3]) & (lane_local[15 * q +: 15] == lane_local[15 * p +: 15]);
+      end
+
+      // every bit of the oldest match is found at once rather than through a
+      // chain of selects, which set this path at placement
+      lane_leader[p] = {5{~|same_block[p]}} & {lane_beat, 3'(p)};
+      for (int i = 0; i < 31; i++) begin
+        oldest_match[p][i] = same_block[p][i] & ~|(same_block[p] & ((31'd1 << i) - 31'd1));
+        lane_leader[p]     = lane_leader[p] | ({5{oldest_match[p][i]}} & ((i < 24) ? 5'(i) : {lane_beat, 3'(i - 24)}));
+      end
+      lane_is_leader[p] = lane_lookup[p] & ~|same_block[p];
+    end
+  end
+
+  // a hit is in its slice's first group when it has the block of its slice's
+  // oldest hit in the table: the first-block registers hold that block once an
+  // earlier beat had one, and the beat's own lanes give it otherwise
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      oldest_block[s] = beat_first[s];
+      for (int t = 0; t < 3; t++) begin
+        if (lane_table == t && lane_beat != 2'd0 && first_valid[t][s]) begin
+          oldest_block[s] = first_block[t][s];
+        end
+      end
+    end
+    for (int p = 0; p < 8; p++) begin
+      lane_first[p] = lane_lookup[p] & (oldest_block[lane_slice[3 * p +: 3]] == lane_local[15 * p +: 15]);
+    end
+  end
+
+  for (genvar t = 0; t < 3; t++) begin : g_table
+    for (genvar b = 0; b < 4; b++) begin : g_beat
+      logic write;
+      logic beat_clk;
+
+      assign write = lane_valid & (lane_table == t) & (lane_beat == b);
+
+      omm_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (write),
+        .test_enable(test_mode),
+        .gated_clk  (beat_clk)
+      );
+
+      always_ff @(posedge beat_clk) begin
+        for (int p = 0; p < 8; p++) begin
+          table_slice[32 * t + 8 * b + p]     <= lane_slice[3 * p +: 3];
+          table_local[32 * t + 8 * b + p]     <= lane_local[15 * p +: 15];
+          table_offset[32 * t + 8 * b + p]    <= lane_offset[9 * p +: 9];
+          table_leader[32 * t + 8 * b + p]    <= lane_leader[p];
+          table_is_leader[32 * t + 8 * b + p] <= lane_is_leader[p];
+          table_first[32 * t + 8 * b + p]     <= lane_first[p];
+        end
+      end
     end
   end
 
@@ -308,6 +313,7 @@ module omm_grouper #(
 
   // next group of each slice whose next group is free: every hit whose leader
   // is the oldest leader left in that slice
+  logic [7:0][31:0] candidates;
   logic [7:0][31:0] oldest;
   logic [31:0]      chosen;
   logic [31:0]      formed;
@@ -316,11 +322,9 @@ module omm_grouper #(
   always_comb begin
     chosen = 32'd0;
     for (int s = 0; s < 8; s++) begin
-      oldest[s] = 32'd0;
-      for (int e = 31; e >= 0; e--) begin
-        if (remaining[e] && member[s][e]) begin
-          oldest[s] = 32'd1 << e;
-        end
+      candidates[s] = remaining & member[s];
+      for (int e = 0; e < 32; e++) begin
+        oldest[s][e] = candidates[s][e] & ~|(candidates[s] & ((32'd1 << e) - 32'd1));
       end
       formed_block[s] = 15'd0;
       for (int e = 0; e < 32; e++) begin
