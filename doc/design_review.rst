@@ -90,7 +90,7 @@ The plan was reviewed before design work by reviewers who had only the requireme
    * - 16
      - Two warp tables, each held for at least 10 edges, give one warp every five cycles against the required four.
      - high
-     - Three warp tables.
+     - Three warp tables; four since the grouper's write stage keeps a table busy for 13 edges.
      - throughput figure of the ``workload`` run
    * - 17
      - A core reset after beats 0 and 1 of a warp leaves the traversal unit to send beats 2 and 3, which the evaluator takes as beats 0 and 1 of a new warp. Every later warp is split, and the last beats wait for a warp that never completes.

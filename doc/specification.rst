@@ -34,10 +34,10 @@ Top level
      - port register, warp framing, configuration decode, drain control, ``hit_ready``
    * - index lanes (8)
      - ``omm_index_lane``
-     - micro-triangle index, block address and state offset of one position; registered at the lane
+     - micro-triangle index, block address and state offset of one position; registered at the lane, with a copy of the configuration registers of its own
    * - grouper
      - ``omm_grouper``
-     - three 32-entry warp tables filled in turn; the oldest complete table issues, and each cycle, for each slice with a credit, it sends the oldest pending hit's block with every pending hit of that block that fits a free ray slot
+     - a write stage for the lanes' outputs, then four 32-entry warp tables filled in turn; the oldest complete table issues, and each cycle, for each slice with a credit, it sends the oldest pending hit's block with every pending hit of that block that fits a free ray slot
    * - request crossbar
      - ``omm_req_xbar``
      - builds and registers each slice's request toward the slices
@@ -57,11 +57,13 @@ Top level
      - ``omm_sync``, ``omm_clock_gate``
      - two-stage synchronizer, and the kit's integrated clock gate
 
-Three warp tables are needed, not two. Warps arrive every 4 cycles, and a table stays busy from its warp's first beat until its last request issues, which the latency table below puts 10 edges later. With two tables, warp 2 would wait until edge 10 instead of edge 8, which gives one warp every 5 cycles.
+Warps arrive every 4 cycles, and a table stays busy from the acceptance of its warp's first beat until its release reaches the intake. Without the grouper's write stage that took 12 edges, which three tables served exactly; with two, warp 2 waited until edge 10 instead of edge 8, one warp every 5 cycles. The write stage adds an edge, and with three tables the bench's workload then took 4.33 cycles a warp, so there are four tables.
 
-Only one table issues at a time, so the selection logic spans 32 entries rather than 96. Hits are grouped by block as their beats are written: each hit is compared with the earlier hits of its table, and the table keeps, for each entry, the number of the oldest entry of the same block (its leader), whether the entry is a leader, and whether it belongs to its slice's first block. The issue side then needs no block compare. For each slice it holds two entry masks, the group being sent and the next group, and a mask of the leaders not yet grouped. A slice sends from its group, or from its next group when the group is empty, one hit a ray slot, the oldest first. Whenever a slice's next group is free, the hits whose leader is the slice's oldest remaining leader become its next group. A table's first groups are known from its write, so the next table issues in the cycle after the last request of the current one.
+Only one table issues at a time, so the selection logic spans 32 entries rather than 128. Hits are grouped by block as their beats are written: each hit is compared with the earlier hits of its table, and the table keeps, for each entry, the number of the oldest entry of the same block (its leader), whether the entry is a leader, and whether it belongs to its slice's first block. The issue side then needs no block compare. For each slice it holds two entry masks, the group being sent and the next group, and a mask of the leaders not yet grouped. A slice sends from its group, or from its next group when the group is empty, one hit a ray slot, the oldest first. Whenever a slice's next group is free, the hits whose leader is the slice's oldest remaining leader become its next group. A table's first groups are known from its write, so the next table issues in the cycle after the last request of the current one.
 
 The grouping was moved to the write side because choosing a slice's next block at issue time took a compare against the chosen block, a priority over 32 entries and a 32:1 select in one loop, which placed at 1,786 ps against the 909 ps period (top 7). The 220 compares of 18 bits on the write side cost about a third more logic in the grouper. A warp whose blocks are spread evenly, four to a slice, then takes 4 cycles, and so does a warp whose 32 hits share one block. A warp with more blocks in one slice takes as many cycles as that slice has requests to send, because the other slices wait for the next table. Issuing from every table at once would recover those cycles for about 19,000 more cells, so it was not done.
+
+The lanes stand over their hit positions along the south edge, up to 400 um from the grouper, so their outputs are registered again at the grouper before any compare (top 14: 180 ps of wire and 290 ps of fan-out before the first compare cell). Both sides of the grouper read flops of their own rather than a select among the tables. The beats 0 to 2 of the warp being written are kept a second time, with their slices, blocks, leaders and lookups, and the block compares read that copy; since every earlier entry of a block names the block's oldest entry as its leader, a hit's leader is the merged leader of its matches, and only the hits of its own beat need a search. The head table's entries are copied into the issue view when the table loads, each slice one-hot, with the last beat taken from the lanes when it is written in the loading cycle. The write side's compares first ran through the table select's fan-out, a 3:1 select, the compare and a ripple of 13 priority cells; the issue side's loop began with the same select and a slice decode (top 12 and top 13 placed reports). The two copies hold about 1,500 flops.
 
 ``hit_ready`` rises at a warp boundary only when a warp table and a reorder-buffer entry are free, so the four beats of a warp always arrive on consecutive cycles. A gap inside a warp would shift every later stage and break the latency bound.
 
@@ -182,41 +184,44 @@ Counted in core clock edges from the edge that accepts a warp's beat 0 to the ed
    * - intake register, index lane, lane output register
      - 3
      - 3
+   * - grouper write stage
+     - 1
+     - 4
    * - wait for the warp's last beat (beat 0 only)
      - 3
-     - 6
+     - 7
    * - grouper issue, four requests to one slice
      - 4
-     - 10
+     - 11
    * - request built in the crossbar from the registered issue decision
      - 1
-     - 11
+     - 12
    * - spine to the slice input register
      - 1
-     - 12
+     - 13
    * - queue and grant
      - 1
-     - 13
+     - 14
    * - macro read (clock to output 0.218 ns, typical view)
      - 1
-     - 14
+     - 15
    * - read register
      - 1
-     - 15
+     - 16
    * - state select and tag compare to the return register
      - 1
-     - 16
+     - 17
    * - spine to the top return register
      - 1
-     - 17
+     - 18
    * - reorder-buffer write
      - 1
-     - 18
+     - 19
    * - result port register
      - 1
-     - 19
+     - 20
 
-The grouper registers its issue decision and the request crossbar builds the request from it a cycle later, so that the table compare and the crossbar's slot select are not one path. One of the 20 allowed edges remains for a stage that layout may call for. The testbench's workload measures 19. Throughput is one warp every four cycles: the intake takes one beat a cycle, and each slice does one block read a cycle.
+The grouper registers its issue decision and the request crossbar builds the request from it a cycle later, so that the table compare and the crossbar's slot select are not one path. The last of the 20 allowed edges went to the grouper's write stage, which placement called for. The testbench's workload measures 20. The result registers stand along the whole south edge and ``result_ready`` arrives with 410 ps of the cycle gone, so each position's result register takes the reorder buffer's advance at a clock gate, and the beat that left is marked free a cycle later. Each index lane keeps a copy of the configuration registers, which change only while the pipeline is drained. Throughput is one warp every four cycles: the intake takes one beat a cycle, and each slice does one block read a cycle.
 
 Outline
 -------

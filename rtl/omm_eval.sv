@@ -71,7 +71,7 @@ module omm_eval (
   logic [1:0]   lane_beat;
   logic [1:0]   lane_table;
   logic [2:0]   lane_warp;
-  logic [2:0]   table_release;
+  logic [3:0]   table_release;
   logic         warp_release;
   logic         slices_busy;
   logic         fill_idle;

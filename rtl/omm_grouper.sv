@@ -13,7 +13,7 @@ module omm_grouper #(
   input  logic [119:0] lane_local,
   input  logic [71:0]  lane_offset,
   input  logic [31:0]  req_credit,
-  output logic [2:0]   table_release,
+  output logic [3:0]   table_release,
   output logic [7:0]   issue_slice,
   output logic [119:0] issue_block,
   output logic [31:0]  issue_entry,
@@ -22,43 +22,74 @@ module omm_grouper #(
   output logic [2:0]   issue_warp
 );
 
+  // write stage: the lanes stand over their hit positions along the south edge,
+  // up to 400 um from the grouper, so their outputs cross the band in a cycle
+  // of their own before the block compares
+  logic         in_valid;
+  logic [1:0]   in_beat;
+  logic [1:0]   in_table;
+  logic [2:0]   in_warp;
+  logic [7:0]   in_lookup;
+  logic [23:0]  in_slice;
+  logic [119:0] in_local;
+  logic [71:0]  in_offset;
+  logic         in_clk;
+
+  omm_clock_gate u_in_gate (
+    .clk        (clk),
+    .enable     (lane_valid),
+    .test_enable(test_mode),
+    .gated_clk  (in_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end
+    else begin
+      in_valid <= lane_valid;
+    end
+  end
+
+  always_ff @(posedge in_clk) begin
+    in_beat   <= lane_beat;
+    in_table  <= lane_table;
+    in_warp   <= lane_warp;
+    in_lookup <= lane_lookup;
+    in_slice  <= lane_slice;
+    in_local  <= lane_local;
+    in_offset <= lane_offset;
+  end
+
   // entry e = 8 * beat + position of the issuing table; its ray slot is fixed by position and beat
   function automatic int slot_of(input int e);
     return ((e % 8) + 2 * (e / 8)) % RAYS_PER_READ;
   endfunction
 
   // warp tables
-  logic [95:0][2:0]  table_slice;
-  logic [95:0][14:0] table_local;
-  logic [95:0][8:0]  table_offset;
-  logic [95:0][4:0]  table_leader;
-  logic [95:0]       table_is_leader;
-  logic [95:0]       table_first;
-  logic [95:0]       pending;
-  logic [2:0][2:0]   warp_of;
-  logic [2:0]        complete;
+  logic [127:0][2:0]  table_slice;
+  logic [127:0][14:0] table_local;
+  logic [127:0][8:0]  table_offset;
+  logic [127:0][4:0]  table_leader;
+  logic [127:0]       table_lookup;
+  logic [127:0]       table_is_leader;
+  logic [127:0]       table_first;
+  logic [3:0][2:0]   warp_of;
+  logic [3:0]        complete;
 
-  // entries already written in the table being written, beats 0 to 2
-  // the beats of a warp come on consecutive cycles into one table, so the table
-  // select of the last cycle serves; it is registered one-hot for each group of
-  // four entries that has lookups, like the issue side's view select, so that
-  // no flop drives every entry
-  logic [5:0][2:0]   stored_select;
-  logic [23:0][2:0]  stored_slice;
-  logic [23:0][14:0] stored_local;
+  // earlier beats of the warp being written
+  // a warp's beats come on consecutive cycles, so beats 0 to 2 are kept here
+  // as well as in their table, and the block compares read them from flops of
+  // their own rather than through a select of the three tables
+  logic [23:0][2:0]  earlier_slice;
+  logic [23:0][14:0] earlier_local;
+  logic [23:0][4:0]  earlier_leader;
+  logic [23:0]       earlier_lookup;
   logic [23:0]       stored_lookup;
 
   always_comb begin
     for (int r = 0; r < 24; r++) begin
-      stored_slice[r]  = 3'd0;
-      stored_local[r]  = 15'd0;
-      stored_lookup[r] = 1'b0;
-      for (int t = 0; t < 3; t++) begin
-        stored_slice[r]  = stored_slice[r] | ({3{stored_select[r / 4][t]}} & table_slice[32 * t + r]);
-        stored_local[r]  = stored_local[r] | ({15{stored_select[r / 4][t]}} & table_local[32 * t + r]);
-        stored_lookup[r] = stored_lookup[r] | (stored_select[r / 4][t] & pending[32 * t + r]);
-      end
-      stored_lookup[r] = stored_lookup[r] & (r / 8 < lane_beat);
+      stored_lookup[r] = earlier_lookup[r] & (r / 8 < in_beat);
     end
   end
 
@@ -71,23 +102,23 @@ module omm_grouper #(
       beat_has[s]   = 1'b0;
       beat_first[s] = 15'd0;
       for (int p = 7; p >= 0; p--) begin
-        if (lane_lookup[p] && lane_slice[3 * p +: 3] == s) begin
+        if (in_lookup[p] && in_slice[3 * p +: 3] == s) begin
           beat_has[s]   = 1'b1;
-          beat_first[s] = lane_local[15 * p +: 15];
+          beat_first[s] = in_local[15 * p +: 15];
         end
       end
     end
   end
 
-  logic [2:0][7:0]       first_valid;
-  logic [2:0][7:0][14:0] first_block;
+  logic [3:0][7:0]       first_valid;
+  logic [3:0][7:0][14:0] first_block;
 
-  for (genvar t = 0; t < 3; t++) begin : g_first
+  for (genvar t = 0; t < 4; t++) begin : g_first
     for (genvar s = 0; s < 8; s++) begin : g_slice
       logic write;
       logic first_clk;
 
-      assign write = lane_valid & (lane_table == t) & beat_has[s] & ((lane_beat == 2'd0) | ~first_valid[t][s]);
+      assign write = in_valid & (in_table == t) & beat_has[s] & ((in_beat == 2'd0) | ~first_valid[t][s]);
 
       omm_clock_gate u_gate (
         .clk        (clk),
@@ -106,16 +137,17 @@ module omm_grouper #(
     if (!rst_n) begin
       first_valid <= '0;
     end
-    else if (lane_valid) begin
-      first_valid[lane_table] <= beat_has | ((lane_beat == 2'd0) ? 8'd0 : first_valid[lane_table]);
+    else if (in_valid) begin
+      first_valid[in_table] <= beat_has | ((in_beat == 2'd0) ? 8'd0 : first_valid[in_table]);
     end
   end
 
   // block leaders: each hit is compared with the earlier hits of its table as
   // its beat is written, so that the issue side groups hits by a 5-bit entry
   // number instead of comparing block addresses in its one-cycle loop
-  logic [7:0][30:0] same_block;
-  logic [7:0][30:0] oldest_match;
+  logic [7:0][23:0] same_earlier;
+  logic [7:0][7:0]  same_lane;
+  logic [7:0][4:0]  earlier_of;
   logic [7:0][4:0]  lane_leader;
   logic [7:0]       lane_is_leader;
   logic [7:0][14:0] oldest_block;
@@ -123,22 +155,30 @@ module omm_grouper #(
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
-      same_block[p] = 31'd0;
+      same_lane[p] = 8'd0;
       for (int r = 0; r < 24; r++) begin
-        same_block[p][r] = stored_lookup[r] & (stored_slice[r] == lane_slice[3 * p +: 3]) & (stored_local[r] == lane_local[15 * p +: 15]);
+        same_earlier[p][r] = stored_lookup[r] & (earlier_slice[r] == in_slice[3 * p +: 3]) & (earlier_local[r] == in_local[15 * p +: 15]);
       end
       for (int q = 0; q < p; q++) begin
-        same_block[p][24 + q] = lane_lookup[q] & (lane_slice[3 * q +: 3] == lane_slice[3 * p +: 3]) & (lane_local[15 * q +: 15] == lane_local[15 * p +: 15]);
+        same_lane[p][q] = in_lookup[q] & (in_slice[3 * q +: 3] == in_slice[3 * p +: 3]) & (in_local[15 * q +: 15] == in_local[15 * p +: 15]);
       end
 
-      // every bit of the oldest match is found at once rather than through a
-      // chain of selects, which set this path at placement
-      lane_leader[p] = {5{~|same_block[p]}} & {lane_beat, 3'(p)};
-      for (int i = 0; i < 31; i++) begin
-        oldest_match[p][i] = same_block[p][i] & ~|(same_block[p] & ((31'd1 << i) - 31'd1));
-        lane_leader[p]     = lane_leader[p] | ({5{oldest_match[p][i]}} & ((i < 24) ? 5'(i) : {lane_beat, 3'(i - 24)}));
+      // every earlier entry of a block has the block's oldest entry as its
+      // leader, so the matches' leaders are merged rather than searched
+      earlier_of[p] = 5'd0;
+      for (int r = 0; r < 24; r++) begin
+        earlier_of[p] = earlier_of[p] | ({5{same_earlier[p][r]}} & earlier_leader[r]);
       end
-      lane_is_leader[p] = lane_lookup[p] & ~|same_block[p];
+      lane_leader[p] = {in_beat, 3'(p)};
+      for (int q = p - 1; q >= 0; q--) begin
+        if (same_lane[p][q]) begin
+          lane_leader[p] = {in_beat, 3'(q)};
+        end
+      end
+      if (|same_earlier[p]) begin
+        lane_leader[p] = earlier_of[p];
+      end
+      lane_is_leader[p] = in_lookup[p] & ~|same_earlier[p] & ~|same_lane[p];
     end
   end
 
@@ -148,23 +188,23 @@ module omm_grouper #(
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       oldest_block[s] = beat_first[s];
-      for (int t = 0; t < 3; t++) begin
-        if (lane_table == t && lane_beat != 2'd0 && first_valid[t][s]) begin
+      for (int t = 0; t < 4; t++) begin
+        if (in_table == t && in_beat != 2'd0 && first_valid[t][s]) begin
           oldest_block[s] = first_block[t][s];
         end
       end
     end
     for (int p = 0; p < 8; p++) begin
-      lane_first[p] = lane_lookup[p] & (oldest_block[lane_slice[3 * p +: 3]] == lane_local[15 * p +: 15]);
+      lane_first[p] = in_lookup[p] & (oldest_block[in_slice[3 * p +: 3]] == in_local[15 * p +: 15]);
     end
   end
 
-  for (genvar t = 0; t < 3; t++) begin : g_table
+  for (genvar t = 0; t < 4; t++) begin : g_table
     for (genvar b = 0; b < 4; b++) begin : g_beat
       logic write;
       logic beat_clk;
 
-      assign write = lane_valid & (lane_table == t) & (lane_beat == b);
+      assign write = in_valid & (in_table == t) & (in_beat == b);
 
       omm_clock_gate u_gate (
         .clk        (clk),
@@ -175,13 +215,37 @@ module omm_grouper #(
 
       always_ff @(posedge beat_clk) begin
         for (int p = 0; p < 8; p++) begin
-          table_slice[32 * t + 8 * b + p]     <= lane_slice[3 * p +: 3];
-          table_local[32 * t + 8 * b + p]     <= lane_local[15 * p +: 15];
-          table_offset[32 * t + 8 * b + p]    <= lane_offset[9 * p +: 9];
+          table_slice[32 * t + 8 * b + p]     <= in_slice[3 * p +: 3];
+          table_local[32 * t + 8 * b + p]     <= in_local[15 * p +: 15];
+          table_offset[32 * t + 8 * b + p]    <= in_offset[9 * p +: 9];
           table_leader[32 * t + 8 * b + p]    <= lane_leader[p];
+          table_lookup[32 * t + 8 * b + p]    <= in_lookup[p];
           table_is_leader[32 * t + 8 * b + p] <= lane_is_leader[p];
           table_first[32 * t + 8 * b + p]     <= lane_first[p];
         end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 3; b++) begin : g_earlier
+    logic write;
+    logic earlier_clk;
+
+    assign write = in_valid & (in_beat == b);
+
+    omm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (write),
+      .test_enable(test_mode),
+      .gated_clk  (earlier_clk)
+    );
+
+    always_ff @(posedge earlier_clk) begin
+      for (int p = 0; p < 8; p++) begin
+        earlier_slice[8 * b + p]  <= in_slice[3 * p +: 3];
+        earlier_local[8 * b + p]  <= in_local[15 * p +: 15];
+        earlier_leader[8 * b + p] <= lane_leader[p];
+        earlier_lookup[8 * b + p] <= in_lookup[p];
       end
     end
   end
@@ -191,71 +255,15 @@ module omm_grouper #(
   logic [1:0] head_next;
   logic       active;
 
-  assign head_next = (head == 2'd2) ? 2'd0 : head + 2'd1;
-
-  // the table select is registered one-hot for each group of four entries, and
-  // a group without lookups stays unselected; this keeps the copies apart through
-  // synthesis, so that no flop drives the whole view, and leaves the issue unchanged
-  // because such entries are never pending
-  logic [7:0][2:0] view_select;
-  logic [7:0][2:0] send_select;
-  logic [2:0][7:0] group_used;
-  logic [2:0][7:0] group_used_new;
-
-  always_comb begin
-    for (int t = 0; t < 3; t++) begin
-      for (int g = 0; g < 8; g++) begin
-        if (lane_valid && lane_table == t && lane_beat == g / 2) begin
-          group_used_new[t][g] = |lane_lookup[4 * (g % 2) +: 4];
-        end
-        else begin
-          group_used_new[t][g] = group_used[t][g];
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    group_used <= group_used_new;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stored_select <= '0;
-    end
-    else begin
-      for (int g = 0; g < 6; g++) begin
-        for (int t = 0; t < 3; t++) begin
-          stored_select[g][t] <= lane_valid & (lane_table == t) & (lane_beat != 2'd3) & group_used_new[t][g];
-        end
-      end
-    end
-  end
+  assign head_next = head + 2'd1;
 
   // view of the issuing table
+  // the head table's entries are copied when it loads, so that the issue loop
+  // starts from flops of its own; each entry's slice is kept one-hot
   logic [31:0]       view_pending;
-  logic [31:0][2:0]  view_slice;
+  logic [31:0][7:0]  view_slice_hot;
   logic [31:0][14:0] view_local;
   logic [31:0][4:0]  view_leader;
-  logic [31:0][7:0]  view_slice_hot;
-
-  always_comb begin
-    for (int e = 0; e < 32; e++) begin
-      view_pending[e] = 1'b0;
-      view_slice[e]   = 3'd0;
-      view_local[e]   = 15'd0;
-      view_leader[e]  = 5'd0;
-      for (int t = 0; t < 3; t++) begin
-        view_pending[e] = view_pending[e] | (view_select[e / 4][t] & pending[32 * t + e]);
-        view_slice[e]   = view_slice[e] | ({3{view_select[e / 4][t]}} & table_slice[32 * t + e]);
-        view_local[e]   = view_local[e] | ({15{view_select[e / 4][t]}} & table_local[32 * t + e]);
-        view_leader[e]  = view_leader[e] | ({5{view_select[e / 4][t]}} & table_leader[32 * t + e]);
-      end
-      for (int s = 0; s < 8; s++) begin
-        view_slice_hot[e][s] = view_slice[e] == s;
-      end
-    end
-  end
 
   // issue state: for each slice, the group being sent and the next group, as
   // masks over the issuing table's entries, and the leaders not yet grouped
@@ -303,7 +311,7 @@ module omm_grouper #(
       blocked[e] = 1'b0;
       for (int r = 0; r < e; r++) begin
         if (slot_of(r) == slot_of(e)) begin
-          blocked[e] = blocked[e] | (ready[r] & (view_slice[r] == view_slice[e]));
+          blocked[e] = blocked[e] | (ready[r] & |(view_slice_hot[r] & view_slice_hot[e]));
         end
       end
       send_entry[e] = ready[e] & ~blocked[e];
@@ -313,14 +321,18 @@ module omm_grouper #(
 
   // next group of each slice whose next group is free: every hit whose leader
   // is the oldest leader left in that slice
+  // a leader and its hits are in one slice, so the groups are formed for every
+  // slice from registers alone, and whether a slice's next group is free, which
+  // comes late in the cycle, only selects them
   logic [7:0][31:0] candidates;
   logic [7:0][31:0] oldest;
+  logic [31:0]      oldest_any;
   logic [31:0]      chosen;
   logic [31:0]      formed;
   logic [7:0][14:0] formed_block;
 
   always_comb begin
-    chosen = 32'd0;
+    oldest_any = 32'd0;
     for (int s = 0; s < 8; s++) begin
       candidates[s] = remaining & member[s];
       for (int e = 0; e < 32; e++) begin
@@ -330,24 +342,23 @@ module omm_grouper #(
       for (int e = 0; e < 32; e++) begin
         formed_block[s] = formed_block[s] | ({15{oldest[s][e]}} & view_local[e]);
       end
-      if (next_free[s]) begin
-        chosen = chosen | oldest[s];
-      end
+      oldest_any = oldest_any | oldest[s];
     end
     for (int e = 0; e < 32; e++) begin
-      formed[e] = view_pending[e] & chosen[view_leader[e]];
+      formed[e] = view_pending[e] & oldest_any[view_leader[e]];
+      chosen[e] = oldest_any[e] & |(view_slice_hot[e] & next_free);
     end
   end
 
   // table switch: the head is done once its last pending hit issues
   logic       done;
-  logic [2:0] eligible;
+  logic [3:0] eligible;
   logic [1:0] load_table;
   logic       load;
 
   always_comb begin
-    for (int t = 0; t < 3; t++) begin
-      eligible[t] = complete[t] | (lane_valid & (lane_table == t) & (lane_beat == 2'd3));
+    for (int t = 0; t < 4; t++) begin
+      eligible[t] = complete[t] | (in_valid & (in_table == t) & (in_beat == 2'd3));
     end
   end
 
@@ -355,26 +366,44 @@ module omm_grouper #(
   assign load_table = active ? head_next : head;
   assign load       = (done | ~active) & eligible[load_table];
 
-  // first groups of the table being loaded, with its last beat if that is being written now
-  logic        load_bypass;
-  logic [31:0] load_first;
-  logic [31:0] load_leaders;
-  logic [7:0][14:0] load_block;
+  // the table being loaded, with its last beat if that is being written now
+  logic              load_bypass;
+  logic [31:0]       load_lookup;
+  logic [31:0]       load_first;
+  logic [31:0]       load_leaders;
+  logic [31:0][2:0]  load_slice;
+  logic [31:0][14:0] load_local;
+  logic [31:0][4:0]  load_leader;
+  logic [7:0][14:0]  load_block;
 
-  assign load_bypass = lane_valid & (lane_table == load_table);
+  assign load_bypass = in_valid & (in_table == load_table);
 
   always_comb begin
+    load_lookup  = 32'd0;
     load_first   = 32'd0;
     load_leaders = 32'd0;
-    for (int t = 0; t < 3; t++) begin
+    load_slice   = '0;
+    load_local   = '0;
+    load_leader  = '0;
+    for (int t = 0; t < 4; t++) begin
       if (load_table == t) begin
+        load_lookup  = table_lookup[32 * t +: 32];
         load_first   = table_first[32 * t +: 32];
         load_leaders = table_is_leader[32 * t +: 32];
+        load_slice   = table_slice[32 * t +: 32];
+        load_local   = table_local[32 * t +: 32];
+        load_leader  = table_leader[32 * t +: 32];
       end
     end
     if (load_bypass) begin
+      load_lookup[31:24]  = in_lookup;
       load_first[31:24]   = lane_first;
       load_leaders[31:24] = lane_is_leader;
+      for (int p = 0; p < 8; p++) begin
+        load_slice[24 + p]  = in_slice[3 * p +: 3];
+        load_local[24 + p]  = in_local[15 * p +: 15];
+        load_leader[24 + p] = lane_leader[p];
+      end
     end
     load_leaders = load_leaders & ~load_first;
     for (int s = 0; s < 8; s++) begin
@@ -382,21 +411,23 @@ module omm_grouper #(
     end
   end
 
-  logic [1:0] head_new;
-  logic       active_new;
+  for (genvar g = 0; g < 8; g++) begin : g_view
+    logic view_clk;
 
-  assign head_new   = done ? head_next : head;
-  assign active_new = (done | ~active) ? load : active;
+    omm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load),
+      .test_enable(test_mode),
+      .gated_clk  (view_clk)
+    );
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      view_select <= '0;
-    end
-    else begin
-      for (int g = 0; g < 8; g++) begin
-        for (int t = 0; t < 3; t++) begin
-          view_select[g][t] <= active_new & (head_new == t) & group_used_new[t][g];
+    always_ff @(posedge view_clk) begin
+      for (int e = 4 * g; e < 4 * g + 4; e++) begin
+        for (int s = 0; s < 8; s++) begin
+          view_slice_hot[e][s] <= load_slice[e] == s;
         end
+        view_local[e]  <= load_local[e];
+        view_leader[e] <= load_leader[e];
       end
     end
   end
@@ -405,18 +436,18 @@ module omm_grouper #(
     if (!rst_n) begin
       head          <= 2'd0;
       active        <= 1'b0;
-      complete      <= 3'd0;
-      table_release <= 3'd0;
+      complete      <= 4'd0;
+      table_release <= 4'd0;
       group         <= 32'd0;
       next          <= 32'd0;
       remaining     <= 32'd0;
-      pending       <= 96'd0;
+      view_pending  <= 32'd0;
       for (int s = 0; s < 8; s++) begin
         credit[s] <= 4'd12;
       end
     end
     else begin
-      for (int t = 0; t < 3; t++) begin
+      for (int t = 0; t < 4; t++) begin
         table_release[t] <= done & (head == t);
       end
       if (done) begin
@@ -426,18 +457,20 @@ module omm_grouper #(
       if (done || !active) begin
         active <= load;
       end
-      if (lane_valid && lane_beat == 2'd3) begin
-        complete[lane_table] <= 1'b1;
+      if (in_valid && in_beat == 2'd3) begin
+        complete[in_table] <= 1'b1;
       end
 
       if (load) begin
-        group     <= 32'd0;
-        next      <= load_first;
-        remaining <= load_leaders;
+        group        <= 32'd0;
+        next         <= load_first;
+        remaining    <= load_leaders;
+        view_pending <= load_lookup;
       end
       else begin
-        group     <= rest;
-        remaining <= remaining & ~chosen;
+        group        <= rest;
+        remaining    <= remaining & ~chosen;
+        view_pending <= view_pending & ~send_entry;
         for (int e = 0; e < 32; e++) begin
           if (|(view_slice_hot[e] & next_free)) begin
             next[e] <= formed[e];
@@ -447,17 +480,6 @@ module omm_grouper #(
 
       for (int s = 0; s < 8; s++) begin
         credit[s] <= credit[s] - {3'd0, send_slice[s]} + req_credit[4 * s +: 4];
-      end
-
-      for (int e = 0; e < 32; e++) begin
-        if (send_entry[e]) begin
-          pending[32 * head + e] <= 1'b0;
-        end
-      end
-      if (lane_valid) begin
-        for (int p = 0; p < 8; p++) begin
-          pending[32 * lane_table + 8 * lane_beat + p] <= lane_lookup[p];
-        end
       end
     end
   end
@@ -479,25 +501,48 @@ module omm_grouper #(
   end
 
   always_ff @(posedge clk) begin
-    if (lane_valid && lane_beat == 2'd0) begin
-      warp_of[lane_table] <= lane_warp;
+    if (in_valid && in_beat == 2'd0) begin
+      warp_of[in_table] <= in_warp;
+    end
+  end
+
+  // groups of four entries that hold lookups, for each table
+  logic [3:0][7:0] group_used;
+
+  always_ff @(posedge clk) begin
+    for (int t = 0; t < 4; t++) begin
+      for (int g = 0; g < 8; g++) begin
+        if (in_valid && in_table == t && in_beat == g / 2) begin
+          group_used[t][g] <= |in_lookup[4 * (g % 2) +: 4];
+        end
+      end
     end
   end
 
   // issue register toward the request crossbar, which builds the requests a cycle later
+  // the table select for the crossbar's entry read is registered one-hot for
+  // each group of four entries, and a group without lookups stays unselected,
+  // so that no flop drives every entry
+  logic [7:0][3:0] send_select;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       issue_slice <= 8'd0;
+      send_select <= '0;
     end
     else begin
       issue_slice <= send_slice;
+      for (int g = 0; g < 8; g++) begin
+        for (int t = 0; t < 4; t++) begin
+          send_select[g][t] <= active & (head == t) & group_used[t][g];
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     issue_entry <= send_entry;
     issue_warp  <= warp_of[head];
-    send_select <= view_select;
   end
 
   for (genvar s = 0; s < 8; s++) begin : g_issue
@@ -520,7 +565,7 @@ module omm_grouper #(
     for (int e = 0; e < 32; e++) begin
       entry_slice[3 * e +: 3]  = 3'd0;
       entry_offset[9 * e +: 9] = 9'd0;
-      for (int t = 0; t < 3; t++) begin
+      for (int t = 0; t < 4; t++) begin
         entry_slice[3 * e +: 3]  = entry_slice[3 * e +: 3] | ({3{send_select[e / 4][t]}} & table_slice[32 * t + e]);
         entry_offset[9 * e +: 9] = entry_offset[9 * e +: 9] | ({9{send_select[e / 4][t]}} & table_offset[32 * t + e]);
       end

@@ -95,9 +95,24 @@ module omm_index_lane (
   end
 
   // level limit
+  // configuration, copied into each lane
+  // the intake's registers stand at the middle pins and the lanes along the
+  // whole south edge; configuration changes only while the pipeline is
+  // drained, and the first hit after a change reaches the lane a cycle after
+  // this copy has taken it
+  logic       lane_format;
+  logic [3:0] lane_level_limit;
+  logic [1:0] lane_interleave;
+
+  always_ff @(posedge clk) begin
+    lane_format      <= cfg_format;
+    lane_level_limit <= cfg_level_limit;
+    lane_interleave  <= cfg_interleave;
+  end
+
   logic above_limit;
 
-  assign above_limit = hit_level > cfg_level_limit;
+  assign above_limit = hit_level > lane_level_limit;
 
   // middle register
   logic        mid_clk;
@@ -136,8 +151,8 @@ module omm_index_lane (
   logic [8:0]  state_offset;
   logic [17:0] address;
 
-  assign block_step   = cfg_format ? index[23:8] : {1'b0, index[23:9]};
-  assign state_offset = cfg_format ? {1'b0, index[7:0]} : index[8:0];
+  assign block_step   = lane_format ? index[23:8] : {1'b0, index[23:9]};
+  assign state_offset = lane_format ? {1'b0, index[7:0]} : index[8:0];
   assign address      = {1'b0, mid_base} + {2'b0, block_step};
 
   // slice and local address by interleave
@@ -145,7 +160,7 @@ module omm_index_lane (
   logic [14:0] address_local;
 
   always_comb begin
-    case (cfg_interleave)
+    case (lane_interleave)
       2'd0: begin
         address_slice = address[2:0];
         address_local = address[17:3];

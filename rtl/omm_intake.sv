@@ -13,7 +13,7 @@ module omm_intake (
   output logic [1:0]   lane_beat,
   output logic [1:0]   lane_table,
   output logic [2:0]   lane_warp,
-  input  logic [2:0]   table_release,
+  input  logic [3:0]   table_release,
   input  logic         warp_release,
   input  logic         result_pending,
   input  logic         slices_busy,
@@ -39,7 +39,7 @@ module omm_intake (
   assign accept_hit    = accept & ~accept_config;
 
   // warp framing, and tables allocated in rotation
-  logic [2:0] table_busy;
+  logic [3:0] table_busy;
   logic [1:0] table_next;
   logic [2:0] warp_next;
   logic [3:0] warps_held;
@@ -52,7 +52,7 @@ module omm_intake (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_count  <= 2'd0;
-      table_busy  <= 3'd0;
+      table_busy  <= 4'd0;
       table_next  <= 2'd0;
       warp_next   <= 3'd0;
       warps_held  <= 4'd0;
@@ -66,7 +66,7 @@ module omm_intake (
       table_busy <= table_busy & ~table_release;
       if (warp_start) begin
         table_busy[table_next] <= 1'b1;
-        table_next             <= (table_next == 2'd2) ? 2'd0 : table_next + 2'd1;
+        table_next             <= table_next + 2'd1;
         warp_table             <= table_next;
         warp_number            <= warp_next;
         warp_next              <= warp_next + 3'd1;

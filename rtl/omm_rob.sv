@@ -69,6 +69,22 @@ module omm_rob (
     end
   end
 
+  // the beat that left is cleared a cycle later, so that result_ready reaches
+  // the head and the result register only; its entries are not written again
+  // before its warp is released and taken anew by the intake
+  logic       cleared;
+  logic [4:0] cleared_beat;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cleared <= 1'b0;
+    end
+    else begin
+      cleared <= advance;
+    end
+    cleared_beat <= head;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done <= 256'd0;
@@ -81,7 +97,7 @@ module omm_rob (
         else if (field_write[f]) begin
           done[f] <= 1'b1;
         end
-        else if (advance && head == f / 8) begin
+        else if (cleared && cleared_beat == f / 8) begin
           done[f] <= 1'b0;
         end
       end
@@ -115,12 +131,25 @@ module omm_rob (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      result_data <= 128'd0;
-    end
-    else if (advance) begin
-      result_data <= head_fields;
+  // result_ready arrives late and the result registers stand along the whole
+  // south edge, so each position's register takes the advance at a clock gate
+  for (genvar p = 0; p < 8; p++) begin : g_result
+    logic result_clk;
+
+    omm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (advance | ~rst_n),
+      .test_enable(test_mode),
+      .gated_clk  (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      if (!rst_n) begin
+        result_data[16 * p +: 16] <= 16'd0;
+      end
+      else begin
+        result_data[16 * p +: 16] <= head_fields[16 * p +: 16];
+      end
     end
   end
 
