@@ -46,6 +46,14 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
+# the flow times both modes in one session: test_mode reaches every synchronous
+# reset through the bypass gates, which func holds off and shift runs at 10 ns,
+# so it is held at 0; scan_en stays free so that the shift paths get their hold
+# repaired, and its setup at the core period, which no mode has, is left out
+if {$mode eq "flow"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_false_path -setup -from [get_ports scan_en]
+}
 
 # ocv
 set_timing_derate -early 0.95 -cell_delay
@@ -133,4 +141,19 @@ if {$mode eq "shift"} {
   set_input_delay {*}$fill_reference -min 0 $fill_scan_inputs
   set_output_delay {*}$fill_reference -max 455 $fill_scan_outputs
   set_output_delay {*}$fill_reference -min 0 $fill_scan_outputs
+
+  # scan_en is held low in func, so no scan input reaches a flop and the scan
+  # outputs are not read; the slices' views carry their scan arcs without that
+  # condition, and make check-scan-paths proves that every scan input ends on a
+  # scan flop's SI pin whose SE comes from scan_en; shift mode times these paths,
+  # and the flow, which leaves scan_en free, still repairs their hold
+  set scan_inputs [concat $core_scan_inputs $fill_scan_inputs]
+  set scan_outputs [concat $core_scan_outputs $fill_scan_outputs]
+  if {$mode eq "func"} {
+    set_false_path -from $scan_inputs
+    set_false_path -to $scan_outputs
+  } else {
+    set_false_path -setup -from $scan_inputs
+    set_false_path -setup -to $scan_outputs
+  }
 }

@@ -34,14 +34,15 @@ define must_fail
 endef
 
 .PHONY: checks check-vt check-utilization check-channels check-outline check-pins \
-	check-clocks check-ir check-flat \
+	check-clocks check-ir check-flat check-scan-paths \
 	checks-cases check-vt-case check-utilization-case check-channels-case check-outline-case \
-	check-pins-case check-clocks-case check-ir-case check-flat-case
+	check-pins-case check-clocks-case check-ir-case check-flat-case check-scan-paths-case
 
-checks: check-vt check-utilization check-channels check-outline check-pins check-clocks check-ir check-flat
+checks: check-vt check-utilization check-channels check-outline check-pins check-clocks check-ir check-flat \
+	check-scan-paths
 
 checks-cases: check-vt-case check-utilization-case check-channels-case check-outline-case \
-	check-pins-case check-clocks-case check-ir-case check-flat-case
+	check-pins-case check-clocks-case check-ir-case check-flat-case check-scan-paths-case
 
 # threshold voltage mix, each level
 check-vt:
@@ -144,3 +145,46 @@ check-flat:
 # one copy's parasitics left out
 check-flat-case:
 	$(call must_fail,check-flat-case,$(call flat_check,SS,$(filter-out u_slice_5,$(slice_copies))))
+
+# scan inputs and outputs carry no functional path, each level
+scan_liberty = $(foreach vt,RVT LVT SLVT, \
+	$(kit_lib)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+	$(kit_lib)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz)
+scan_check = CHECK_DB=$(1) LIBERTY='$(2)' $(check_openroad) flow/checks/scan_paths.tcl
+
+check-scan-paths:
+	status=0; \
+	$(call scan_check,$(SLICE_RESULTS)/$(CHECKED_STAGE).odb,$(scan_liberty)) || status=1; \
+	$(call scan_check,$(TOP_RESULTS)/$(CHECKED_STAGE).odb,$(scan_liberty)) || status=1; \
+	exit $$status
+
+# each bad input must fail its own figure and no other
+define scan_case
+	$(call must_fail,check-scan-paths-case $(1),$(call scan_check,$(2),$(3)) > $(CHECKS_DIR)/cases/$(1).log)
+	@grep -A5 'FAIL$$' $(CHECKS_DIR)/cases/$(1).log || true
+	@if [ "$$(grep -c 'FAIL$$' $(CHECKS_DIR)/cases/$(1).log)" != 1 ] || \
+	  ! grep -q '^omm_slice_$(4) .*FAIL$$' $(CHECKS_DIR)/cases/$(1).log; then \
+	  tail -3 $(CHECKS_DIR)/cases/$(1).log; \
+	  echo "check-scan-paths-case $(1): the check failed, but not on $(4) alone"; exit 1; \
+	fi
+endef
+
+scan_cases = scan_enable_functional scan_in_gated scan_out_combinational
+
+# the kit's scan flops with a multiplexer that lets SI through under a low SE,
+# a run-time copy under the build folder
+scan_leaky_liberty = $(foreach vt,RVT LVT SLVT, \
+	$(CHECKS_DIR)/cases/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+	$(kit_lib)/asap7sc7p5t_INVBUF_$(vt)_TT_nldm_220122.lib.gz)
+
+check-scan-paths-case:
+	@mkdir -p $(CHECKS_DIR)/cases
+	$(foreach case,$(scan_cases), \
+	  CASE_FROM=$(SLICE_RESULTS)/3_place.odb CASE_DB=$(CHECKS_DIR)/cases/$(case).odb \
+	    $(check_openroad) tests/cases/$(case).tcl &&) true
+	$(foreach vt,RVT LVT SLVT,sed -e 's/(SE \* !SI)/(!SI)/' $(kit_lib)/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib \
+	  > $(CHECKS_DIR)/cases/asap7sc7p5t_SEQ_$(vt)_TT_nldm_220123.lib &&) true
+	$(call scan_case,scan_enable_functional,$(CHECKS_DIR)/cases/scan_enable_functional.odb,$(scan_liberty),enable_pins_from_scan_en)
+	$(call scan_case,scan_in_gated,$(CHECKS_DIR)/cases/scan_in_gated.odb,$(scan_liberty),scan_in_cones_on_scan_pins_only)
+	$(call scan_case,scan_out_combinational,$(CHECKS_DIR)/cases/scan_out_combinational.odb,$(scan_liberty),scan_out_ports_from_flops)
+	$(call scan_case,scan_leaky_liberty,$(SLICE_RESULTS)/3_place.odb,$(scan_leaky_liberty),scan_masters_taking_si_only_under_se)
