@@ -253,7 +253,7 @@ Both resets are synchronized in their own domain and used synchronously, because
 
 The FIFO is reset as one unit. Its write side holds while the fill reset or the core reset (synchronized into the fill domain) is active, and its read side holds while the core reset or the fill reset (synchronized into the core domain) is active. A side stops pushing or popping as soon as it holds. The read side publishes that it has stopped, and the write side clears its pointer only when it sees that, and then publishes that it has cleared. The read side clears its pointer only while it sees the write side cleared. The read side resumes once its own reset has ended, it sees the write side cleared and its copy of the write pointer reads zero. The write side resumes only after it sees the read side running again and its copy of the read pointer reads zero. Either reset therefore clears both pointers, and neither side restarts until both have cleared and each direction's synchronizer has shown it. Clearing one pointer while the other side still runs would make the read side see up to 12 beats in an 8-beat FIFO and replay stale beats into the miss tables. A Gray pointer that jumps to zero at a clear can change several bits at once, so each side ignores its copy of the other pointer while it holds.
 
-Every synchronizer is two flops deep. The handshake waits on levels, not on time, so the length of a reset matters only in that both domains must see it. The minimum of 10 ns is eight fill clock cycles and eleven core clock cycles, where two of the receiving clock would do.
+Every synchronizer is two flops deep. The core reset's synchronizer gives its second stage to the gates on ``hit_ready`` and ``result_valid``, which stand beside their pins, and the rest of the core domain takes the reset from a register after that stage, a cycle later, so that the reset's wide tree is a register-to-register path of its own (top 16 had the port gates on far leaves of that tree, 106 ps short). The ports are therefore gated from the first cycle of the synchronized reset, as before, and the core logic enters and leaves reset one cycle later. The handshake waits on levels, not on time, so the length of a reset matters only in that both domains must see it. The minimum of 10 ns is eight fill clock cycles and eleven core clock cycles, where two of the receiving clock would do.
 
 The epoch is a 3-bit counter in the fill domain. It advances when the fill side sees a core reset begin and is cleared by the fill reset. The fill side is up when it has left its hold, and the epoch is then static. The core loads its copy of the epoch in the first cycle in which its read side runs and its synchronized copy of "fill side up" is high, and the fill link is up at the core from then on. A core that read the epoch only during its own reset would keep a stale copy after a fill reset alone, tag every resent request with it, and have every answer dropped.
 

@@ -31,36 +31,41 @@ module omm_eval (
 
   // resets, each synchronized into the domain that uses it
   logic core_rst_n;
+  logic port_rst_n;
   logic core_rst_n_fill;
   logic fill_rst_n_fill;
   logic fill_rst_n_core;
 
-  omm_reset_sync u_core_reset (
+  omm_reset_sync #(.PORT_COPY(1'b1)) u_core_reset (
     .clk        (clk),
     .rst_n_async(rst_n),
     .test_mode  (test_mode),
-    .rst_n      (core_rst_n)
+    .rst_n      (core_rst_n),
+    .port_rst_n (port_rst_n)
   );
 
   omm_reset_sync u_core_reset_fill (
     .clk        (fill_clk),
     .rst_n_async(rst_n),
     .test_mode  (test_mode),
-    .rst_n      (core_rst_n_fill)
+    .rst_n      (core_rst_n_fill),
+    .port_rst_n ()
   );
 
   omm_reset_sync u_fill_reset (
     .clk        (fill_clk),
     .rst_n_async(fill_rst_n),
     .test_mode  (test_mode),
-    .rst_n      (fill_rst_n_fill)
+    .rst_n      (fill_rst_n_fill),
+    .port_rst_n ()
   );
 
   omm_reset_sync u_fill_reset_core (
     .clk        (clk),
     .rst_n_async(fill_rst_n),
     .test_mode  (test_mode),
-    .rst_n      (fill_rst_n_core)
+    .rst_n      (fill_rst_n_core),
+    .port_rst_n ()
   );
 
   // intake
@@ -83,6 +88,7 @@ module omm_eval (
   omm_intake u_intake (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .port_rst_n     (port_rst_n),
     .test_mode      (test_mode),
     .hit_valid      (hit_valid),
     .hit_ready      (hit_ready),
@@ -475,6 +481,7 @@ module omm_eval (
   omm_rob u_rob (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .port_rst_n   (port_rst_n),
     .test_mode    (test_mode),
     .lane_valid   (lane_valid),
     .lane_beat    (lane_beat),

@@ -33,15 +33,10 @@ module omm_grouper #(
   logic [23:0]  in_slice;
   logic [119:0] in_local;
   logic [71:0]  in_offset;
-  logic         in_clk;
 
-  omm_clock_gate u_in_gate (
-    .clk        (clk),
-    .enable     (lane_valid),
-    .test_enable(test_mode),
-    .gated_clk  (in_clk)
-  );
-
+  // the stage takes the lanes every cycle: they carry a beat in four cycles of
+  // four, and a gate of its own delayed its registers, spread over the
+  // grouper, by a subtree of the clock
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
@@ -51,7 +46,7 @@ module omm_grouper #(
     end
   end
 
-  always_ff @(posedge in_clk) begin
+  always_ff @(posedge clk) begin
     in_beat   <= lane_beat;
     in_table  <= lane_table;
     in_warp   <= lane_warp;
@@ -411,6 +406,8 @@ module omm_grouper #(
     end
   end
 
+  // the copy takes load at a clock gate for each group of four entries, since
+  // load comes late and as a plain enable it reached 928 selects (top 18)
   for (genvar g = 0; g < 8; g++) begin : g_view
     logic view_clk;
 

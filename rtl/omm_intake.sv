@@ -1,6 +1,7 @@
 module omm_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_mode,
   input  logic         hit_valid,
   output logic         hit_ready,
@@ -171,23 +172,26 @@ module omm_intake (
   end
 
   // the port takes nothing from the first cycle of the synchronized reset
-  assign hit_ready = ready_q & rst_n;
+  assign hit_ready = ready_q & port_rst_n;
 
   // port register
   // it loads whenever the port is ready, not only on an accepted hit, so that
-  // its clock gate takes a registered enable rather than the port's valid;
-  // the lanes read it only behind beat_valid
-  logic port_clk;
+  // its clock gates take a registered enable rather than the port's valid;
+  // the lanes read it only behind beat_valid. each hit position has a gate of
+  // its own, since the positions' registers stand along the whole south edge
+  for (genvar p = 0; p < 8; p++) begin : g_port
+    logic port_clk;
 
-  omm_clock_gate u_port_gate (
-    .clk        (clk),
-    .enable     (ready_q),
-    .test_enable(test_mode),
-    .gated_clk  (port_clk)
-  );
+    omm_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (ready_q),
+      .test_enable(test_mode),
+      .gated_clk  (port_clk)
+    );
 
-  always_ff @(posedge port_clk) begin
-    beat_data <= hit_data;
+    always_ff @(posedge port_clk) begin
+      beat_data[64 * p +: 64] <= hit_data[64 * p +: 64];
+    end
   end
 
   // beat control, aligned with the lane stages

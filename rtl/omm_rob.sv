@@ -1,6 +1,7 @@
 module omm_rob (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_rst_n,
   input  logic         test_mode,
   input  logic         lane_valid,
   input  logic [1:0]   lane_beat,
@@ -51,7 +52,7 @@ module omm_rob (
 
   assign head_done    = &done[8 * head +: 8];
   assign advance      = head_done & (~result_held | result_ready);
-  assign result_valid = result_held & rst_n;
+  assign result_valid = result_held & port_rst_n;
 
   // states: a hit that needs no lookup is answered as its beat is written
   logic [4:0] write_beat;
