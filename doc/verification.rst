@@ -16,7 +16,7 @@ Its unit tests (``python3 -m pytest tests/model``) check hand-worked indices at 
 Stimulus and expected results
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``model/gen_cases.py`` writes two files for each run into ``tests/cases/``. The program file holds one item a line: the power-up order, a hit beat, a configuration beat, an idle gap, a drain, a core or fill reset with the traffic condition at which to assert it and its width, a measurement window with an optional bound in cycles a warp, a check of the number of fill requests since the last check, a setting of the bench's L1 (answers held before a given beat or released after a delay, one block's answer kept back, stale answers first, ``fill_req_ready`` rate), a wait for a number of answers owed, or a check that requests were taken during a fill reset. The expected file holds, for each hit beat in program order, the result beat, the block address of each position that needs a lookup, and the interleave in force.
+``model/gen_cases.py`` writes two files for each run into ``tests/cases/``. The program file holds one item a line: the power-up order, a hit beat, a configuration beat, an idle gap, a drain, a core or fill reset with the traffic condition at which to assert it and its width, a measurement window with optional bounds in cycles a warp and in edges of latency, a check of the number of fill requests since the last check, a setting of the bench's L1 (answers held before a given beat or released after a delay, one block's answer kept back, stale answers first, ``fill_req_ready`` rate), a wait for a number of answers owed, or a check that requests were taken during a fill reset. The expected file holds, for each hit beat in program order, the result beat, the block address of each position that needs a lookup, and the interleave in force.
 
 The result of a hit depends only on the hit, the configuration in force when it is accepted, and the block contents, which are a fixed function of the address. It does not depend on timing, on what is resident, or on resets of the fill side. All expected results can therefore be precomputed, and the bench holds no second model of the index. A core reset is an item of the program, so the generator returns the configuration to its reset values at that point, and the bench discards the expected results of every beat accepted before it. The generator also keeps a direct-mapped model of the 128 sets of each slice and gives the exact number of fill requests between two drains wherever no two blocks of the window share a set and no reset intervenes. This count shows that resident blocks stay resident, that invalidation empties the cache, and that a block is requested once whatever the number of hits waiting on it.
 
@@ -57,6 +57,10 @@ Checks
      - the number of fill requests between two drains equals the model's count, where the model knows it
    * - same-block throughput
      - in ``same_block``, eight warps whose 32 hits share one resident block of one slice are accepted at no more than 4 cycles a warp, for each slice
+   * - spread throughput
+     - in ``workload``, the 200 measured warps, and in ``same_block``, each window of 16 position-aligned warps, are accepted at no more than 4 cycles a warp
+   * - latency
+     - in the same windows, result beat 0 of every warp whose beat 0 has a lookup is valid no more than 20 core edges after the edge that took beat 0, the count of the specification's latency table
    * - core reset
      - ``hit_ready``, ``result_valid`` and ``fill_req_valid`` are low after the fourth core edge after ``rst_n`` falls until it rises
    * - fill reset
@@ -84,10 +88,10 @@ Each run is selected by ``+test=NAME``. The random runs are ``+test=random_N`` (
      - Covers
      - Design review
    * - ``workload``
-     - 8 warps warm 256 blocks, 32 in each slice, then 200 warps back to back, each with four distinct resident blocks in every slice and no fill; prints ``batch_cycles`` and ``latency_cycles``; gives the activity for power
+     - 8 warps warm 256 blocks, 32 in each slice, then 200 warps back to back, each with four distinct resident blocks in every slice and no fill; prints ``batch_cycles`` and ``latency_cycles``, and holds the window to 4 cycles a warp and 20 edges; gives the activity for power
      - 6, 13, 16
    * - ``same_block``
-     - a cold warp whose 32 hits share one block (one request), then 40 resident warps of one block each; prints ``same_block_batch_cycles``; then, for each slice, eight warps on one resident block of that slice, each window held to 4 cycles a warp
+     - a cold warp whose 32 hits share one block (one request), then 40 resident warps of one block each; prints ``same_block_batch_cycles``; then, for each slice, eight warps on one resident block of that slice, each window held to 4 cycles a warp; then, in eight rotations, 16 warps whose four resident blocks in each slice sit in one hit position, one block a beat, so that over the rotations each position is the only one that can give each slice its first block, each window held to 4 cycles a warp and 20 edges
      -
    * - ``misses``
      - a cold cache with six warps of 32 distinct blocks back to back, filling every miss table and queue; two warps missing on one block; three warps of misses in one slice; blocks that share a set and evict each other; column-shaped and 2 by 2 block patterns in one slice (``column_batch_cycles``, ``quad_batch_cycles``); ``queue_reuse``: in each slice, 32 warps of 2 to 12 hits on twelve blocks in four sets, so that blocks evict each other, requests wait for a miss entry and resident hits queue behind released reads; empty positions, hits outside the triangle and above the level limit
@@ -122,7 +126,7 @@ Finding 2 of the design review needs the design built at ``RAYS_PER_READ`` = 4, 
 Figures
 ~~~~~~~
 
-``batch_cycles`` is the number of cycles between the acceptance of beat 0 of the first and of the last warp of the window, divided by the number of warps less one. ``latency_cycles`` is the longest number of core edges, over the workload's measured warps, from the edge that accepts beat 0 to the edge after which its result beat 0 is valid. The other ``*_batch_cycles`` figures are reported, not judged.
+``batch_cycles`` is the number of cycles between the acceptance of beat 0 of the first and of the last warp of the window, divided by the number of warps less one. ``latency_cycles`` is the longest number of core edges, over the workload's measured warps, from the edge that accepts beat 0 to the edge after which its result beat 0 is valid. The bench holds ``batch_cycles`` to 4 and ``latency_cycles`` to 20, as well as printing them. Of the other ``*_batch_cycles`` figures, only the windows that a case bounds are judged, and those print a note rather than a figure; the rest are reported, not judged.
 
 Counterexamples of the models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -160,9 +164,9 @@ Each counterexample of :doc:`model_checking` has a directed case. The bench sees
      - ``core_reset``
      - a stale answer taken into the live miss entry gives wrong states
 
-Each new check was seen to fail on a bad input, with copies of the bench and cases under the build folder: an allowance of 2 fill cycles for ``fill_data_ready``, an L1 that keeps requests taken during a fill reset (caught in ``fill_link`` by "one request a block"), and the ``epoch_wrap`` case with eight resets instead of seven, where the answer's epoch is current again and the new miss returns the old block's states. A build-folder copy of the RTL without the replay of a request whose block is written between its tag read and its compare fails ``replay`` (two fill requests for one block), while ``misses`` and ``random_1`` pass on it. The ``waiter_spins`` case has not been seen to fail.
+Each new check was seen to fail on a bad input, with copies of the bench and cases under the build folder: an allowance of 2 fill cycles for ``fill_data_ready``, an L1 that keeps requests taken during a fill reset (caught in ``fill_link`` by "one request a block"), and the ``epoch_wrap`` case with eight resets instead of seven, where the answer's epoch is current again and the new miss returns the old block's states. A build-folder copy of the RTL without the replay of a request whose block is written between its tag read and its compare fails ``replay`` (two fill requests for one block), while ``misses`` and ``random_1`` pass on it. The ``waiter_spins`` case has not been seen to fail. The latency and spread throughput bounds were seen to fail on a build-folder copy of the RTL with the sign-off check's mutant 93 applied by hand (below): ``same_block`` fails at 21 edges, and at 4.60 cycles a warp with the latency bounds taken out of a copy of its cases; the workload's bounds fail on a copy of its case with latency bounds of 15 to 19 edges, since it measures 20.
 
-The cases of the sign-off mutation check's survivors were tried the same way, each on a build-folder copy of the RTL with the mutant applied by hand to the named slice: ``replay`` fails with the replay of ``omm_req_queue`` dropped in slice 6 (a hit stranded on a freed miss entry), with the ready bit of entry 0 inverted in the follower's slot-clash check in slice 0 (two requests with a common ray slot read together, hits left unanswered), and with ``miss_full`` of slice 4 stuck low (``waiter_kept`` sees no fifth request). In the sign-off check the replay mutant changes the state of one queue entry only, which the earlier case, draining after every block and so using the lowest entries, never reached; ``no_replay_deep`` catches it there, run with the sign-off check's own build of the mutants. The bound on the per-slice same-block windows fails when set to 3 cycles. The ``entry_reuse`` run answers the survivors that keep the same-block relation of a queue entry j with an older entry k above it stale when entry j is written again (j = 2, k = 3 at the top; j = 5, k = 6 in the slice's draw): on a build-folder copy with that one relation kept, in every slice, the run fails for each of the 63 pairs with j from 0 to 6, each in the case whose oldest request sits in entry j and one of whose youngest sits in entry k (the resident request is read with the other block and returns its states).
+The cases of the sign-off mutation check's survivors were tried the same way, each on a build-folder copy of the RTL with the mutant applied by hand to the named slice: ``replay`` fails with the replay of ``omm_req_queue`` dropped in slice 6 (a hit stranded on a freed miss entry), with the ready bit of entry 0 inverted in the follower's slot-clash check in slice 0 (two requests with a common ray slot read together, hits left unanswered), and with ``miss_full`` of slice 4 stuck low (``waiter_kept`` sees no fifth request). In the sign-off check the replay mutant changes the state of one queue entry only, which the earlier case, draining after every block and so using the lowest entries, never reached; ``no_replay_deep`` catches it there, run with the sign-off check's own build of the mutants. The bound on the per-slice same-block windows fails when set to 3 cycles. Mutant 93 holds one of the grouper's 64 compares of a hit position's slice against a slice number, position 6 against slice 0, at 0 where it picks the first block of each slice in a beat. A table whose slice 0 hits are all in position 6 then has no first group in slice 0, and that slice forms its first group a cycle after the table loads, so the table issues in 5 cycles rather than 4. The results are unchanged, and random traffic seldom puts every hit of a slice in one position, so the position-aligned windows of ``same_block`` were added: on a build-folder copy of the RTL with the mutant, ``same_block`` fails in the rotation that puts slice 0 in position 6 (21 edges of latency, 4.60 cycles a warp), and the other eleven runs pass. The ``entry_reuse`` run answers the survivors that keep the same-block relation of a queue entry j with an older entry k above it stale when entry j is written again (j = 2, k = 3 at the top; j = 5, k = 6 in the slice's draw): on a build-folder copy with that one relation kept, in every slice, the run fails for each of the 63 pairs with j from 0 to 6, each in the case whose oldest request sits in entry j and one of whose youngest sits in entry k (the resident request is read with the other block and returns its states).
 
 Limits of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,7 +175,7 @@ Merging in the slice's request queue shows at the ports only as timing, and only
 
 Two more mutants cannot be seen at the ports. One drops a bit of the OR in the return crossbar that joins the answers of several slices to one result field, but each field is answered by the one slice that holds its block, so at most one term is ever non-zero; a build-folder copy that reports two slices answering one field in one cycle printed nothing in any run. The other lets a miss entry's block register take a new block in the cycle in which a fill is written to that entry. Only a free entry takes a new block, so this needs a fill write to a free entry, which the epoch and the rule of one answer a request exclude; the same copy saw none. An L1 that answers a tag it was never given, or answers after eight core resets, breaks the interface; the interface defines no outcome for it, so no check could tell the mutant from the design there.
 
-The bench checks ``fill_data_ready`` only until 8 beats have been taken after a reset, because it cannot see how many the core has popped. It does not check that ``hit_ready`` rises as soon as there is room, or that the tag walk after a reset ends within about 128 cycles, except through the progress watchdog and the throughput figure. In ``l1_keeps`` a request first offered two core cycles after ``fill_rst_n`` falls does not occur, because the design has dropped ``fill_req_valid`` by then; the interface would allow it up to the fourth edge. The epoch after power-up, when both resets are asserted together, is learnt from the first request rather than checked. Scan chains and ``test_mode`` are held at 0 and are covered by the scan shift simulation, not here.
+The bench checks ``fill_data_ready`` only until 8 beats have been taken after a reset, because it cannot see how many the core has popped. It does not check that ``hit_ready`` rises as soon as there is room, or that the tag walk after a reset ends within about 128 cycles, except through the progress watchdog and the throughput bounds. Latency is bounded only in the resident windows of ``workload`` and ``same_block``, where ``result_ready`` stays high, and only for result beat 0, which the specification counts. In the position-aligned windows beat 0's hits are each their slice's oldest and go out first, so those warps measure 17 edges, and a table that issues a cycle late fails the bound only from the fourth such warp in a row; the throughput bound sees it too. The ``rays4`` build holds no latency bound, because the specification's count is for eight rays a read, and doubles each throughput bound to 8 cycles, which the position-aligned windows meet at 4. In ``l1_keeps`` a request first offered two core cycles after ``fill_rst_n`` falls does not occur, because the design has dropped ``fill_req_valid`` by then; the interface would allow it up to the fourth edge. The epoch after power-up, when both resets are asserted together, is learnt from the first request rather than checked. Scan chains and ``test_mode`` are held at 0 and are covered by the scan shift simulation, not here.
 
 Coverage
 --------
@@ -186,9 +190,9 @@ The sign-off check ``coverage`` builds the bench with Verilator's line coverage,
      - Branches
      - Run
    * - ``omm_eval``
-     - 785 of 785
-     - 276 of 276
-     - ``signoff run signoff/omm_eval.toml --only lock,design,bench,coverage,mutants``, RTL of commit 216c5b1, 12 runs
+     - 803 of 803
+     - 263 of 263
+     - ``signoff run signoff/omm_eval.toml --only lock,design,bench,coverage,mutants``, the RTL of the top's mutants run below, 12 runs
    * - ``omm_slice`` (the top's bench, copy ``dut.u_slice_0``)
      - 229 of 229
      - 83 of 83
@@ -199,7 +203,7 @@ No line is excluded, and the configurations have no ``[[coverage.exclude]]`` ent
 Mutants
 -------
 
-The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and counts those that make a run fail or hang. The slice's configuration has the same bars as the top's, so its draw is run too, with the top's bench. Both runs below were ``signoff run CONFIG --only lock,design,bench,coverage,mutants`` with the bench's ``entry_reuse`` run, on the RTL of commit 216c5b1 for the top and of commit 9733ab8 for the slice (the two differ only in the intake). The top's took 14 minutes of mutant runs on two cores, the slice's 4.
+The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and counts those that make a run fail or hang. The slice's configuration has the same bars as the top's, so its draw is run too, with the top's bench. Both runs below were ``signoff run CONFIG --only lock,design,bench,coverage,mutants``. The top's was made on the RTL of commit 57416e3 with the changes that follow it in the working tree (the core reset's port copy for ``hit_ready`` and ``result_valid``, a port clock gate for each hit position, and the grouper's write stage and issue view clocked without gates), with the bench's position-aligned windows in ``same_block`` and the latency and throughput bounds, and took 18 minutes of mutant runs on two cores. The slice's was made on the RTL of commit 9733ab8 with the bench's ``entry_reuse`` run, took 4 minutes, and has not been repeated since; the slice's modules have not changed since that commit.
 
 .. list-table::
    :header-rows: 1
@@ -211,13 +215,13 @@ The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in 
    * - ``omm_eval``
      - 28 of 30 (one more proved equivalent and redrawn)
      - 19 of 20
-     - 20, 23, 99
+     - 20, 26, 99
    * - ``omm_slice``
      - 30 of 30
      - 16 of 20 (one more set aside by the check's rule and redrawn)
      - 95, 96, 105, 108
 
-The survivors that ``entry_reuse`` was written for, 108 of the top's earlier draw (the relation of entries 3 and 2, slice 3) and 91 of the slice's (entries 6 and 5), are caught by it. No run fails on those that remain, and the table gives the reason for each; the limits of the testbench above explain the first three classes.
+The survivors that ``entry_reuse`` was written for, 108 of the top's earlier draw (the relation of entries 3 and 2, slice 3) and 91 of the slice's (entries 6 and 5), are caught by it. Survivor 93 of the draw after commit 57416e3, the grouper's compare of position 6 against slice 0 stuck at 0 where it picks a slice's first block, is caught by the position-aligned windows of ``same_block`` (21 edges of latency against the bound of 20). No run fails on those that remain, and the table gives the reason for each; the limits of the testbench above explain the first three classes.
 
 .. list-table::
    :header-rows: 1
@@ -231,12 +235,12 @@ The survivors that ``entry_reuse`` was written for, 108 of the top's earlier dra
    * - slice 95, 105
      - ``omm_req_queue.sv:152`` and ``151``: entry 10 always blocked as a follower; entry 6 never a follower
      - the same: these only drop merges
-   * - top 23
+   * - top 26
      - ``omm_ret_xbar.sv:79``: bit 0 of the OR that joins several slices' answers to one field, stuck at 0 on its first input
      - at most one slice answers a field in a cycle, so that input is 0 wherever it counts
    * - top 99
      - ``omm_miss_table.sv:99``, slice 7: a fill write no longer keeps a miss entry's block register from being loaded by an allocation in the same cycle
-     - only a free entry is allocated, and no legal answer is written to a free entry
+     - only a free entry is allocated, and no legal answer is written to a free entry; a build-folder copy of the RTL that reports a fill write to a free entry, or to the entry being allocated, printed nothing in any of the 12 runs on the RTL of the top's run above, while fill writes to live entries were seen in all eight slices in each run
    * - slice 96
      - ``omm_miss_table.sv:126``: the slice's ``fill_req_block`` register loads during a reset
      - it loads only while the slice's ``fill_req_valid`` is low, which the top's fill arbiter does not read; the register is loaded again whenever the request is raised

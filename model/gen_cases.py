@@ -194,8 +194,9 @@ class Program:
     def check_kept(self, edges):
         self.item(OP_CHECK_KEPT, sum(1 << e for e in edges))
 
-    def measure(self, figure, bound=0):
-        self.item(OP_MEASURE_START, FIGURES.index(figure) | bound << 8)
+    # bound in cycles a warp, latency in core edges from beat 0 taken to result beat 0 valid
+    def measure(self, figure, bound=0, latency=0):
+        self.item(OP_MEASURE_START, FIGURES.index(figure) | bound << 8 | latency << 16)
 
     def measure_stop(self):
         self.item(OP_MEASURE_STOP)
@@ -311,7 +312,7 @@ def workload(folder):
     power_up(program)
     pool = block_pool(0, 32, 0x60)
     warm(program, pool)
-    program.measure("batch_cycles")
+    program.measure("batch_cycles", bound=4, latency=20)
     for _ in range(200):
         program.warp_on(spread(program, pool), levels=(4, 12))
     program.measure_stop()
@@ -344,6 +345,17 @@ def same_block(folder):
     for n in range(8):
         program.warp_on([blocks[n % 3]] * 32)
     program.drain()
+
+    # four blocks a slice, each slice's hits in one position, one a beat; over the eight
+    # rotations every position is the only source of every slice's first block
+    aligned = block_pool(0, 4, 0x51, first_set=2)
+    warm(program, aligned)
+    for rotation in range(8):
+        program.measure("same_block_batch_cycles", bound=4, latency=20)
+        for n in range(16):
+            program.warp_on([aligned[(p + rotation) % 8][(b + n) % 4] for b in range(4) for p in range(8)])
+        program.measure_stop()
+        program.drain()
     program.end()
     program.write(folder)
 

@@ -184,6 +184,7 @@ module omm_eval_tb;
   int offered_total;
   int accept_cycle [MAX_BEATS];
   bit in_window [MAX_BEATS];
+  int latency_bound [MAX_BEATS];
   int beat_number [MAX_BEATS];
   int beat_in_warp;
   int offered_beat;
@@ -203,6 +204,7 @@ module omm_eval_tb;
   bit measuring;
   int measure_figure;
   int measure_bound;
+  int measure_latency;
   int measure_first;
   int measure_last;
   int measure_warps;
@@ -334,6 +336,7 @@ module omm_eval_tb;
   // checks of the core-clock ports at each edge
   always @(posedge clk) begin
     int head;
+    int latency;
     logic [127:0] want;
     core_cycle++;
 
@@ -390,6 +393,7 @@ module omm_eval_tb;
           accept_cycle[offered_index] = core_cycle;
           beat_number[offered_index] = offered_beat;
           in_window[offered_index] = measuring && measure_figure == 0;
+          latency_bound[offered_index] = measuring ? measure_latency : 0;
           beat_in_warp = (offered_beat + 1) % 4;
           if (offered_beat == 0 && measuring) begin
             if (measure_warps == 0)
@@ -415,10 +419,16 @@ module omm_eval_tb;
         if (!head_seen) begin
           head_seen = 1;
           offered_total++;
-          if (in_window[head] && beat_number[head] == 0 && expected[head][283:276] != 0) begin
-            latency_count++;
-            if (core_cycle - 1 - accept_cycle[head] > latency_max)
-              latency_max = core_cycle - 1 - accept_cycle[head];
+          if (beat_number[head] == 0 && expected[head][283:276] != 0) begin
+            latency = core_cycle - 1 - accept_cycle[head];
+            if (in_window[head]) begin
+              latency_count++;
+              if (latency > latency_max)
+                latency_max = latency;
+            end
+            if (latency_bound[head] != 0 && latency > latency_bound[head])
+              fail($sformatf("result beat %0d valid %0d edges after its warp's beat 0 was taken, over the bound of %0d",
+                             head, latency, latency_bound[head]));
           end
         end
         if (result_ready) begin
@@ -828,9 +838,9 @@ module omm_eval_tb;
     if (measure_warps < 2)
       fail($sformatf("measurement %s has %0d warps", names[measure_figure], measure_warps));
     batch = real'(measure_last - measure_first) / real'(measure_warps - 1);
-    if (measure_bound == 0)
+    if (measure_bound == 0 || measure_figure == 0)
       $display("FIGURE %s %0.2f", names[measure_figure], batch);
-    else begin
+    if (measure_bound != 0) begin
       note($sformatf("%s %0.2f in the window ending at line %0d, bound %0d", names[measure_figure], batch, line,
                      measure_bound));
       if (batch > real'(measure_bound))
@@ -948,6 +958,7 @@ module omm_eval_tb;
     progress_cycle = 0;
     traversal_busy = 0;
     measuring = 0;
+    measure_latency = 0;
     latency_max = 0;
     latency_count = 0;
     core_resets = 0;
@@ -1039,7 +1050,11 @@ module omm_eval_tb;
           measuring = 1;
           measure_figure = arg & 255;
           // the cases give bounds at eight rays a read; fewer rays take proportionally more reads
-          measure_bound = (arg >> 8) * 8 / omm_pkg::RAYS_PER_READ;
+          measure_bound = ((arg >> 8) & 255) * 8 / omm_pkg::RAYS_PER_READ;
+
+          // the latency bound is the specification's count at eight rays a read, and
+          // is not held at four, where a slice's requests for a warp double
+          measure_latency = omm_pkg::RAYS_PER_READ == 8 ? arg >> 16 : 0;
           measure_warps = 0;
           line++;
         end
