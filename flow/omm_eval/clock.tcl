@@ -1,19 +1,44 @@
 set block [ord::get_db_block]
 
 # slice clock pins
-# each slice gets a buffer of its own at its clock pin, fed from the leaf net of
-# the top's tree nearest that pin, so that it is clocked at the level of the
-# band's registers that face it; the placed views put 540 fF on the pin, which
-# slowed every register on a shared leaf by 800 ps
-set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set leaves {}
-foreach net [$block getNets] {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [regexp {^clkbuf_leaf_[0-9]+_clk$} [[$iterm getInst] getName]]} {
-      lappend leaves [list $net {*}[[$iterm getInst] getLocation]]
-    }
+# a slice's registers sit its own insertion behind its clock pin, so each pin
+# is fed from the point of the top's tree whose arrival is that much ahead of
+# the top's registers, through a buffer of its own at the pin; the builder
+# itself put the slices on its macro tree and delayed every register to match
+set ::clock_tree_built 1
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+
+set insertion 0
+set view [open $::env(MACRO_LIBS_SLOW)]
+foreach line [split [read $view] "\n"] {
+  if {[regexp {timing_type : max_clock_tree_path} $line]} {
+    set found 1
+  } elseif {[info exists found] && [regexp {values\("([0-9.]+)"\)} $line -> value]} {
+    set insertion [expr {max($insertion, $value)}]
+    unset found
   }
 }
+close $view
+set mean [mean_clock_arrival core_clk slow]
+set target [expr {$mean - $insertion}]
+utl::info FLW 908 "clock: registers at [format %.1f $mean] ps, slice insertion [format %.1f $insertion] ps, slice pins aimed at [format %.1f $target] ps"
+
+set taps {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]]} continue
+  set output [$inst findITerm Y]
+  if {[[$output getNet] getSigType] ne "CLOCK"} continue
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_pin_error pin [$inst getName]/Y] vertices] 0] rise]
+  if {![dict exists $arrivals core_clk slow]} continue
+  lappend taps [list [$output getNet] {*}[$inst getLocation] [expr {[dict get $arrivals core_clk slow] * 1e12}]]
+}
+
+# a buffer beside the tap drives the wire to the slice, so that the tree's net
+# takes one small load rather than the wire; the two buffers and the wire take
+# about 50 ps and 0.4 ps a micron
+set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "omm_slice"} continue
   set pin [$inst findITerm clk]
@@ -22,45 +47,66 @@ foreach inst [$block getInsts] {
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best {}
   set least 1e30
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $least} {
-      set least $distance
-      set best $net
+  foreach tap $taps {
+    lassign $tap net tap_x tap_y arrival
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
+    set miss [expr {abs($arrival + 50 + 0.4 * $distance - $target)}]
+    if {$miss < $least} {
+      set least $miss
+      set best [list $net $distance $arrival $tap_x $tap_y]
     }
   }
+  lassign $best net distance arrival tap_x tap_y
   set name [$inst getName]_clock
+  set tap_buffer [odb::dbInst_create $block $tap_master ${name}_tap]
+  set wire_net [odb::dbNet_create $block ${name}_wire]
+  $wire_net setSigType CLOCK
+  [$tap_buffer findITerm A] connect $net
+  [$tap_buffer findITerm Y] connect $wire_net
+  $tap_buffer setLocation $tap_x $tap_y
+  $tap_buffer setPlacementStatus PLACED
   set buffer [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
+  set pin_net [odb::dbNet_create $block $name]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm A] connect $wire_net
+  [$buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 907 "clock: [$inst getName] from [$best getName], [format %.1f [expr {$least / 1000.0}]] um from its buffer"
+  utl::info FLW 907 "clock: [$inst getName] from [$net getName] at [format %.1f $arrival] ps, [format %.1f $distance] um away"
 }
 detailed_placement
 
 # port budgets count from the built tree's mean arrival, so the constraints
 # are read again before timing repair
-set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
-# test_mode reaches every synchronous reset through the bypass gates; func
-# holds it at 0 and shift runs at 10 ns, so the flow, which times neither mode,
-# holds it too rather than repair 1.5 ns paths from a static pin
-set_case_analysis 0 [get_ports test_mode]
-# scan_en changes only between shifts, which run at 10 ns, and func holds it at
-# 0; its paths stay for hold, and their setup at the core period, which no mode
-# has, is left out
-set_false_path -setup -from [get_ports scan_en]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "omm_slice"} {
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_pin_error pin [$inst getName]_clock/A] vertices] 0] rise]
+    if {[dict exists $arrivals core_clk slow]} {
+      utl::info FLW 909 "clock: [$inst getName]_clock/A at [format %.1f [expr {[dict get $arrivals core_clk slow] * 1e12}]] ps"
+    } else {
+      utl::warn FLW 910 "clock: [$inst getName]_clock/A has no arrival: $arrivals"
+    }
+  }
+}
+
+# shift chains in the order of the tree
+source [file join [file dirname [info script]] scan_order.tcl]
+restitch_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 fill_clk} \
+  $::env(REPORTS_DIR)/4_scan_chains.txt
 estimate_parasitics -placement
 
-# only hold is repaired here for now: setup repair spent over 25 minutes on the
-# grouper's write path and the slices' scan outputs through their placed
-# views, which sizing can't mend, and took the worst slack only from -777 to
-# -628 ps
-repair_timing_helper -hold
-detailed_placement
-check_placement -verbose
+report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
+report_checks -path_delay max -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_setup_before_repair.rpt
+
+if {$::env(CLOCK_TREE_REPAIR)} {
+  repair_timing_helper
+  detailed_placement
+  check_placement -verbose
+  report_checks -path_delay min -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_hold_after_repair.rpt
+  report_checks -path_delay max -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_setup_after_repair.rpt
+}

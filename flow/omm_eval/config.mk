@@ -33,7 +33,9 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/place_guides.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/place_pull.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/release.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/place_repair.tcl
 # timing-driven global placement sat for over fifteen minutes in its first
 # virtual repair at this size, where a plain repair_design takes under a minute;
 # the top is placed for wire length and repaired after
@@ -48,6 +50,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {40 140}
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pre_clock.tcl
+# the first routed pass takes no timing repair after the tree: the tree's
+# registers spread over 220 to 410 ps, and hold repair on such a tree took
+# 64 minutes and 12,507 buffers in top 11, so the tree is mended first
+export CLOCK_TREE_REPAIR ?= 0
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/route.tcl

@@ -75,6 +75,25 @@ foreach item [lsort -integer -index 0 $ports] {
 }
 utl::info FLW 904 "port registers: $placed held above their pins"
 
+# core reset synchronizer
+# hit_ready and result_valid are gated by the synchronized core reset, and
+# their pins stand beside rst_n's, so the synchronizer is held above that pin;
+# wire length alone put it 140 um east, by the fill path's synchronizers
+set reset_x [pin_x [$block findBTerm rst_n]]
+set held 0
+foreach inst [$block getInsts] {
+  if {![string match u_core_reset/* [$inst getName]]} continue
+  set row [lowest_row $rows $reset_x [expr {6 + $held}]]
+  set site [[$row getSite] getWidth]
+  set origin [[$row getBBox] xMin]
+  set x [expr {$origin + max(0, ($reset_x - $origin) / $site) * $site}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  incr held
+}
+utl::info FLW 911 "core reset: $held cells held above rst_n"
+
 # fill path
 # the fill fifo and the fill request arbiter stay at the east end, from 20 um
 # west of the fill pins; by wire length alone the arbiter spread towards the
@@ -100,3 +119,21 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 906 "fill path: $members cells east of [format %.1f [expr {$fill_x / double($unit) - 20}]] um"
+
+# intake control
+# the warp framing and hit_ready take hit_valid and hit_config from the middle
+# pins with 360 ps of the cycle gone, so the intake's cells other than its port
+# registers stand within 30 um of those pins through global placement
+set hit_x [pin_x [$block findBTerm hit_valid]]
+set region [odb::dbRegion_create $block intake_control]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($hit_x - 30 * $unit)}] [$band_low yMin] [expr {round($hit_x + 30 * $unit)}] [$band_high yMax]
+set group [odb::dbGroup_create $region intake_control]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_intake/* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 913 "intake control: $members cells within 30 um of hit_valid"

@@ -1,0 +1,79 @@
+# the top's own chains in the order of the tree, as the slice does it: each
+# chain takes its leaves one after another by place, west along the lower half
+# of its stripe and back east along the upper half, so that it starts and ends
+# by the scan pins, and the flops of a leaf from the latest to the earliest;
+# the slices' chains only pass through the top's pins
+source [file join $::env(FLOW_DIR) omm_slice scan_order.tcl]
+
+proc restitch_chains {chains report} {
+  set block [ord::get_db_block]
+  set arrivals [::clock_arrival::latencies]
+  set file [open $report w]
+  foreach {chain clock} $chains {
+    set latency [dict create]
+    dict for {pin corners} [dict get $arrivals $clock] {
+      dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners fast]
+    }
+    lassign [scan_chain $block "scan_in\[$chain\]" "scan_out\[$chain\]"] flops out_buffer
+    set leaves [dict create]
+    foreach inst $flops {
+      dict lappend leaves [scan_leaf $inst] $inst
+    }
+    set places {}
+    foreach leaf [dict keys $leaves] {
+      set members [dict get $leaves $leaf]
+      set sum_x 0
+      set sum_y 0
+      foreach inst $members {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      lappend places [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+    set places [lsort -integer -index 2 $places]
+    set half [expr {[llength $places] / 2}]
+    set west [lsort -integer -decreasing -index 1 [lrange $places 0 [expr {$half - 1}]]]
+    set east [lsort -integer -index 1 [lrange $places $half end]]
+    set ordered {}
+    foreach place [concat $west $east] {
+      set members [lmap inst [dict get $leaves [lindex $place 0]] {
+        list $inst [dict get $latency [$inst getName]]
+      }]
+      lappend ordered {*}[lsort -real -decreasing -index 1 $members]
+    }
+
+    foreach inst $flops {
+      [$inst findITerm SI] disconnect
+    }
+    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    puts $file "chain scan_in\[$chain\] scan_out\[$chain\] $clock inverting"
+    foreach item $ordered {
+      set inst [lindex $item 0]
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      puts $file "  [$inst getName]"
+    }
+    [$out_buffer findITerm A] disconnect
+    [$out_buffer findITerm A] connect $previous
+    puts $file "end scan_out\[$chain\] [llength $ordered]"
+  }
+  close $file
+
+  # buffers that the placement's repair put on the old chains now drive nothing
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || ([llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0)} {
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+      }
+    }
+  }
+}
