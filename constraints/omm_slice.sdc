@@ -56,6 +56,11 @@ if {$mode eq "shift"} {
   set output_max 540
   set output_min 0
 }
+# the flow repairs hold for both modes in one session, so it takes the least
+# of their input delays, which is the shift mode's
+if {$mode eq "flow"} {
+  set input_min 0
+}
 set_input_delay {*}$core_reference -min $input_min $data_inputs
 # the flow leaves scan_en and test_mode free so that the shift paths get hold
 # repair; they switch only between shift cycles of 10 ns, so the flow gives

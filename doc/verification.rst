@@ -203,7 +203,7 @@ No line is excluded, and the configurations have no ``[[coverage.exclude]]`` ent
 Mutants
 -------
 
-The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and counts those that make a run fail or hang. The slice's configuration has the same bars as the top's, so its draw is run too, with the top's bench. Both runs below were ``signoff run CONFIG --only lock,design,bench,coverage,mutants``. The top's was made on the RTL of commit 57416e3 with the changes that follow it in the working tree (the core reset's port copy for ``hit_ready`` and ``result_valid``, a port clock gate for each hit position, and the grouper's write stage and issue view clocked without gates), with the bench's position-aligned windows in ``same_block`` and the latency and throughput bounds, and took 18 minutes of mutant runs on two cores. The slice's was made on the RTL of commit 9733ab8 with the bench's ``entry_reuse`` run, took 4 minutes, and has not been repeated since; the slice's modules have not changed since that commit.
+The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and counts those that make a run fail or hang. The slice's configuration has the same bars as the top's, so its draw is run too, with the top's bench. Both runs below were ``signoff run CONFIG --only lock,design,bench,coverage,mutants``. The top's was made on the RTL of commit d388705 (the core reset's port copy for ``hit_ready`` and ``result_valid``, a port clock gate for each hit position, the grouper's write stage clocked without a gate) with the bench of commit fdc68de (position-aligned windows in ``same_block``, latency and throughput bounds), and took 19 minutes of mutant runs on two cores. An earlier run, on the same RTL with the issue view's copy on a plain enable instead of its clock gates, gave the same counts. The slice's was made on the RTL of commit 9733ab8 with the bench's ``entry_reuse`` run, took 4 minutes, and has not been repeated since; the slice's modules have not changed since that commit.
 
 .. list-table::
    :header-rows: 1

@@ -25,6 +25,19 @@ export MAX_ROUTING_LAYER = M6
 
 # placement
 export PLACE_DENSITY = 0.62
+export POST_RESIZE_TCL = $(FLOW_DIR)/omm_slice/ports.tcl
+
+# repair
+# the routed wires came out longer than the estimates, and 198 pins were then
+# over the 320 ps slew limit, so every repair before routing aims at 80% of
+# the slew and capacitance limits
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+# hold is repaired again on the routed wires, so the repairs before routing
+# keep a smaller margin than the common 15 ps: with the shift mode's input
+# delay of 0, that margin took 1,837 hold buffers at the tree, and global
+# routing then overflowed above the tag macro
+export HOLD_SLACK_MARGIN = 8
 
 # clock tree
 # leaves of at most 12 flops within 25 um, on buffers no larger than BUFx12f,
@@ -36,3 +49,11 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/omm_slice/route.tcl
+
+# post-route repair
+# the round times the extracted wires that sign-off reads, so it takes
+# smaller margins than the repairs on estimates
+export ECO_SETUP_SLACK_MARGIN = 10
+export ECO_HOLD_SLACK_MARGIN = 5
+export ECO_SLEW_MARGIN = 10
+export ECO_CAP_MARGIN = 10
