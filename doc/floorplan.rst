@@ -172,5 +172,16 @@ Wire length alone did not put the index lanes over their positions nor the resul
    * - the fill FIFO and the fill request arbiter
      - a region at the east end, from 20 um west of the fill pins, for global placement only
      - the arbiter spread towards the slices' request pins otherwise; the detailed placer takes a region as a fence, so the region is removed before it runs
+   * - the core reset synchronizer
+     - held in the rows above ``rst_n``'s pin through global placement
+     - its second stage gates ``hit_ready`` and ``result_valid``, whose pins stand beside ``rst_n``'s; wire length alone put it 140 um east
+   * - the intake's cells other than its port registers
+     - a region within 30 um of ``hit_valid``'s pin, for global placement only
+     - the warp framing takes ``hit_valid`` and ``hit_config`` with 360 ps of the cycle gone
+   * - the grouper's write-stage registers
+     - moved with their inverters to the middle of their loads after global placement (``flow/omm_eval/place_pull.tcl``)
+     - each takes one wire from its lane, which has a whole cycle, and drives the compares; wire length alone left it at the edge of its loads nearest the lane, up to 180 um from them
+
+The place stage ends with a setup repair on placement parasitics (``flow/omm_eval/place_repair.tcl``), so that the placed database is sized.
 
 The global placement's target density is 0.40, just above the band's share of cells (about 38%), so that the grouper is spread over the band rather than packed at a higher density, where its wiring overflowed M2 and M4. In global routing, M4 to M7, which carry no cell pins, keep 12% of their tracks in reserve instead of the platform's 25% (``flow/omm_eval/route.tcl``).

@@ -231,7 +231,7 @@ The outline is fixed at RTL freeze (commit 216c5b1) and derived in the floorplan
 Clocking and reset
 ------------------
 
-``core_clk`` (port ``clk``) clocks everything except the fill FIFO's write side, the epoch and the fill reset synchronizer, which ``fill_clk`` clocks. The tree of ``core_clk`` is built from its pin in the middle of the south edge, so that the port registers' insertion stays short. The tree of ``fill_clk`` is built from its pin at the east end of the south edge, beside the fill ports, since everything it clocks is in the fill path at the east end of the band.
+``core_clk`` (port ``clk``) clocks everything except the fill FIFO's write side, the epoch and the fill reset synchronizer, which ``fill_clk`` clocks. The tree of ``core_clk`` is built from its pin in the middle of the south edge, so that the port registers' insertion stays short. The tree of ``fill_clk`` is built from its pin at the east end of the south edge, beside the fill ports, since everything it clocks is in the fill path at the east end of the band. The slices are left off the tree while it is built. Each slice's clock pin is then fed from the point of the top's tree that is the slice's own insertion (its view's clock tree path, 264 ps at the slow corner) ahead of the mean arrival of the top's registers, through a buffer beside that point and one at the pin, so that the slice's registers meet the top's registers that face them, as the port budgets of :doc:`floorplan` assume.
 
 Both resets are synchronized in their own domain and used synchronously, because the kit's scan flops have no asynchronous reset. Each reset is also synchronized into the other domain. The crossings are:
 

@@ -55,4 +55,24 @@ What is left in top 16 is at the middle pins. ``hit_ready`` and ``result_valid``
 
 The cell count rose by 12,000 with the four tables and the two copies; the size bar of 54,000 logic cells stays missed (``signoff/pending``).
 
-Hold, the fast corner and congestion were not read in these runs. Top 17 (the reset copy taken from the synchronizer's first stage) stopped in scan stitching, which takes a synchronizer's first stage with one load only, and was replaced by top 18.
+Tops 17 to 19 took the RTL of commit d388705. Top 17 (a first version of the reset copy, fed from the synchronizer's first stage) stopped in scan stitching, which takes a synchronizer's first stage with one load only. Top 18 had the issue view's copy on a plain enable, and top 19 has it behind its clock gates again; in both the place stage's setup repair made no progress in its first pass for over 15 minutes. On top 19's resized placement, repairs of 30 passes in sessions of their own showed that sizing alone, sizing with buffering and sizing with cloning run, while sizing with the threshold-voltage swap, with pin swapping or with buffer removal made no step in four minutes. The cause was not found. A repair of sizing, buffering and cloning alone, outside the flow, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells in synthesis (grouper)
+     - WNS before repair (ps)
+     - WNS (ps)
+     - TNS (ns)
+     - Worst endpoints
+   * - top 19, repair outside the flow
+     - 86,929 (47,021)
+     - -371.5
+     - -102.4
+     - -32.2
+     - grouper group_block (-102.4), fill_req_addr (-94.9), view_leader, remaining; result_valid -30.9 and hit_ready met
+
+Without the threshold-voltage swap the grouper stays near -100 ps, where top 16's full repair left it at -15 ps; the port gates' paths are met, as intended. The issue's bar of about -45 ps is therefore not reached at either RTL: top 16 at -106.4 ps is the best placed figure, and its misses are the ones that d388705 removes.
+
+Hold, the fast corner and congestion were not read in these runs.

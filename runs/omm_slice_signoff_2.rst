@@ -53,7 +53,7 @@ Quoted from the run::
 Open items
 ----------
 
-- ir, drop on VSS: 1.24% against 1.0%. The worst nodes all lie on the VSS rail at y = 29.70 um between x = 53 and 64 um, the row just above the tag macro. That rail lies on the edge of the macro grid's 1.62 um halo, and pdngen gave it no vias from M2 to M5 between x = 45 and 71 um, while the rail 0.54 um above has one at every M5 strap (49.9, 55.3, 60.7 and 66.1 um). The first route had the same gap and passed at 0.86%; this run put two clock leaf buffers, a queue clock gate and two clock roots on that row. Run in a scratch session on the floorplan database, pdngen with a macro grid halo of 1.35 um in y gave the rail its vias at each strap. That change needs a new floorplan, route and repair round, about two hours on six threads, and was not made in this run; its effect on the crowded channel above the tag macro was not tried.
+- ir, drop on VSS: 1.24% against 1.0%. The worst nodes all lie on the VSS rail at y = 29.70 um between x = 53 and 64 um, the row just above the tag macro. That rail lies on the edge of the macro grid's 1.62 um halo, and pdngen gave it no vias from M2 to M5 between x = 45 and 71 um, while the rail 0.54 um above has one at every M5 strap (49.9, 55.3, 60.7 and 66.1 um). The first route had the same gap and passed at 0.86%; this run put two clock leaf buffers, a queue clock gate and two clock roots on that row. Run in a scratch session on the floorplan database, pdngen with a macro grid halo of 1.35 um in y gave the rail its vias at each strap. That change was then tried in a rebuild from the floorplan (flow of commit 3256af5 with the macro grid's halo at 1.35 um in y): global routing ended with 53 overflow after 30 rounds (GRT-0116; 18 on M3 and 28 on M5, above the tag macro), so the change was reverted and the slice's databases and views are still those of this run's route.
 - record: ``runs/signoff.csv`` still has no row for the slice, since the run did not pass.
 
 Not checked

@@ -8,29 +8,30 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the frozen RTL (commit 216c5b1) and the runs named in the last column; `runs/README.rst` has every run. Nothing is signed off yet: the slice's whole `signoff run` ends in SIGNOFF FAIL on three checks, and the top has not been routed.
+Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column; `runs/README.rst` has every run. Nothing is signed off yet: the slice's whole `signoff run` ends in SIGNOFF OPEN on its VSS drop and record, and the top has not been routed.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, resident blocks spread across slices | 4.0 cycles a warp | 4.00 | bench `+test=workload` |
 | Warp whose 32 hits share one block, 8 rays | 4 cycles | 4.00 | bench `+test=same_block` |
-| Latency, hit accepted to result, resident | 20 cycles | 19 | bench `+test=workload` |
-| Bench runs passing (RTL) | all | 12 of 12, and the 4-ray build | `signoff --only design,bench`, `make test-rays4` |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants`, `runs/rtl_freeze.rst` |
-| Mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 | slice sign-off, `runs/omm_slice_signoff_1.rst` |
+| Latency, hit accepted to result, resident | 20 cycles | 20 | bench `+test=workload` |
+| Bench runs passing (RTL) | all | 12 of 12 | `signoff --only design,bench` |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20 | `signoff --only mutants` on d388705, `doc/verification.rst` |
+| Mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 | slice sign-off 1 (slice modules unchanged since) |
 | Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` (in CI) |
 | Murphi models | no error | both pass | `make model` |
-| Scan shift through every chain | all chains | 4 slice and 41 top chains pass (placed netlists) | `make test-scan`, `runs/scan_shift_1.rst` |
-| Control outputs known after reset (four-state) | none unknown | none, RTL and synthesized netlists | `make test-xprop` |
-| Slice setup slack, routed, SS, OCV | 0 | -43.1 ps (4 endpoints) | slice route 1, `runs/omm_slice_route_1.rst` |
-| Slice hold slack, routed, both modes | 0 | func met; shift -24.0 ps | slice sign-off 1 |
-| Slice slew | 320 ps | 198 pins over, worst 374 ps | slice sign-off 1 |
-| Slice static IR drop | 1.0% | 0.86% | slice sign-off 1 |
-| Slice DRC, LVS | clean | both pass | slice sign-off 1 |
-| Top setup slack at placement, SS, OCV | about -45 ps or better | -667.6 ps placed, -290.4 ps after a setup repair | top 12, `runs/omm_eval_place_5.rst` |
+| Scan shift through every chain | all chains | 4 slice and 41 top chains pass, placed netlists of the frozen RTL; not rerun on d388705 | `make test-scan`, `runs/scan_shift_1.rst` |
+| Scan ports carry no func path | proof | both levels proven | `make check-scan-paths`, `runs/scan_paths_1.rst` |
+| Slice setup slack, routed, SS / TT / FF | 0 | +10.2 / +107.3 / +162.1 ps | slice sign-off 2, `runs/omm_slice_signoff_2.rst` |
+| Slice hold slack, routed, both modes, SS / FF | 0 | +13.2 / +4.4 ps | slice sign-off 2 |
+| Slice slew | 320 ps | no pin over | slice sign-off 2 |
+| Slice static IR drop, VDD / VSS | 1.0% | 0.67% / 1.24% | slice sign-off 2, in `signoff/pending` |
+| Slice DRC, LVS | clean | both pass | slice sign-off 2 |
+| Slice port skew | 30 ps | 29.2 ps | slice sign-off 2 |
+| Top setup slack at placement, SS, OCV | about -45 ps or better | -106.4 ps (TNS -0.65 ns), RTL 57416e3 | top 16, `runs/omm_eval_place_6.rst` |
 | Slice cells in synthesis (limit 66,000) | 66,000 | 18,629 | slice sign-off 1 |
-| Top cells in synthesis | 54,000 logic cells | 68,639 cells, buffers and ties included | top 12, listed in `signoff/pending` |
-| SLVT share of cells | 35% | 11.0% slice, 23.5% top (placed, top 7) | `make check-vt`, `runs/checks_1.rst` |
+| Top cells in synthesis | 54,000 logic cells | 86,929 cells, buffers and ties included | top 18, listed in `signoff/pending` |
+| SLVT share of cells | 35% | 11.0% slice, 23.5% top (placed, top 7); not rerun | `make check-vt`, `runs/checks_1.rst` |
 | Slice utilization at the start | 54% | 54.00% | `make check-utilization` |
 | Top outline | 1.6:1 | 493.344 by 308.34 um (1.600) | `make check-outline` |
 | Plain channels | 12 um | 10.8 um | `make check-channels` |
@@ -39,14 +40,14 @@ Figures come from the frozen RTL (commit 216c5b1) and the runs named in the last
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations, constraints by mode for both levels, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), the slice's clock tree, route and GDS with its timing views, and CI. RTL freeze is declared at commit 216c5b1 (`runs/rtl_freeze.rst`); the outline it fixes is derived in the specification.
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice's clock tree, route, repair round, GDS and timing views, whose sign-off passes every check but the VSS drop and the record. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`): the grouper got a write stage, copies of the earlier beats and of the issuing table and a fourth warp table, and latency rose to the limit of 20 cycles.
 
 Open:
-- The top misses setup at placement by 290 ps after sizing (top 12), all of it in the grouper: the write-side leader compares from the lane registers and the load of a table's first groups. A further grouper change is expected and will cite that report.
-- The top has been taken through a first clock tree (on the placement before the last two RTL changes, `runs/omm_eval_cts_1.rst`), with 12,507 hold buffers and -66.3 ps of hold left on a scan input, and not routed. Its GDS, its `signoff run`, the summed IR drop and flat timing of the hierarchy are therefore not run. `make signoff` (`flow/signoff.sh`) is written but has not been run end to end.
-- The routed slice fails sign-off on slack (-43.1 ps setup at SS, -24 ps shift hold), slew (198 pins) and record; each is in `signoff/pending`. Its database was mended by `flow/eco_clock_net_names.tcl` after routing, and the flow with the fixed clock script has not been rerun.
-- The slices' scan ports carry the 455 ps port budget in func mode at the top, and the chains of the slices run up to 420 um from the east pins (-236 ps after sizing in top 12). No constraint decision has been taken.
-- The top's synthesized netlist is over the size bar (`signoff/pending`); the write-side grouping added about 4,000 cells to the grouper.
+- The top's placed setup is -106.4 ps in top 16 (RTL 57416e3), against the issue's bar of about -45 ps; what is left is at the middle pins (`hit_ready` through the reset tree, the warp framing from `hit_config`, `fill_req_valid`). RTL d388705 takes the port gates off the reset tree and the placement holds the intake by its pins, but the place stage's setup repair stalls in its first pass on that netlist (tops 18 and 19) whenever the threshold-voltage swap, pin swapping or buffer removal is among its moves; sizing, buffering and cloning alone gave -102.4 ps (TNS -32.2 ns), with the port gates' paths met and the grouper near -100 ps (top 19, outside the flow). The cause of the stall was not found.
+- The top has a clock tree on top 16 with no timing repair after it (`CLOCK_TREE_REPAIR = 0`): its registers spread from 243 to 635 ps, the port registers latest. Global routing of that tree was started and had not ended at landing (over 2 minutes a round of its 60). The top's detailed route, GDS, `signoff run` in both modes, the summed IR drop and flat timing of the hierarchy are therefore not run, and `make signoff` (`flow/signoff.sh`) has not been run end to end.
+- The slice's VSS drop is 1.24% against 1.0% (`signoff/pending`), on a rail above the tag macro that the macro grid's halo leaves without vias; a rebuild with that halo at 1.35 um in y overflowed in global routing above the tag macro (53) and was reverted.
+- The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
+- Scan shift, the SLVT share and the four-state simulation of netlists were not rerun on RTL d388705; CI runs the RTL's four-state simulation and the slice's scan shift.
 - The kit-update ECO is not started.
 
 ## Running
