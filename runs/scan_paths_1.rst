@@ -104,3 +104,8 @@ Limits
 - The top's proof stands only together with the slice's, and only if the slice read is the one that the top's views were made from. ``make check-scan-paths`` reads the slice in the build folder, which is not the placement behind the views of tops 11 and 13; both passed here, but the target has to be pointed at the matching slice (``SLICE_RESULTS``) when they differ.
 - ``test_mode`` is not part of the proof. It drives the clock gates' test enables and a few other gates, and no scan multiplexer.
 - Scan ports are found by the names ``scan_in``, ``scan_out`` and ``scan_en``, and a slice is a hardened block with a ``scan_en`` pin.
+
+Rerun on later databases
+------------------------
+
+The check was run again, by calling ``flow/checks/scan_paths.tcl`` on each database with the kit's typical sequential and buffer views, on the top's database after its second clock tree (top 16, ``omm_eval_cts_2.rst``) and on the routed slice after its repair round (route 2, ``omm_slice_route_2.rst``). Both passed: at the top 9 of 9 scan flop cells, 15,615 of 15,615 SE pins driven from ``scan_en``, 41 of 41 ``scan_in`` cones and 41 of 41 ``scan_out`` ports; in the slice 5 of 5 cells, 3,929 of 3,929 SE pins, 4 of 4 cones and 4 of 4 outputs. The top's routed database does not exist yet, so the proof has not been made on it.
