@@ -239,4 +239,4 @@ The slice's rows from the clock tree on are read differently. The global route r
 
 Tops 13 to 16 decided the RTL changes after freeze and the top's placement stage (``omm_eval_place_6.rst``); their rows give the placed figure after the place stage's setup repair. Tops 17 to 19 took RTL d388705: top 17 stopped in scan stitching, and the setup repair of tops 18 and 19 stalled in its first pass; see that record. ``omm_eval_cts_2.rst`` is the top's second clock tree, on top 16, and the start of its global route. Top 12 is the first placement of the frozen RTL (commit 216c5b1). Other records: ``omm_eval_cts_1.rst`` (the top's first clock tree, on top 10), ``omm_slice_cts_2.rst``, ``omm_slice_route_1.rst`` and ``omm_slice_route_2.rst`` (the slice's clock tree and routes), ``omm_slice_signoff_1.rst`` and ``omm_slice_signoff_2.rst`` (its sign-off runs), ``omm_slice_cts_1.rst`` (a first clock tree of the slice, stopped in hold repair), ``omm_slice_synth.rst`` (first cell counts), ``omm_eval_synth.rst`` (the top's synthesis faults and size), ``omm_eval_pdn.rst`` (the top's grid), ``check_floorplan_case.rst`` (the floorplan check on a bad input).
 
-The pictures ``omm_slice_place.png`` and ``omm_eval_place.png`` are made by ``make pictures`` from the placed databases.
+The pictures ``omm_slice_place.png`` and ``omm_eval_place.png`` are made by ``make pictures`` from the placed databases; the top's picture and ``omm_eval_congestion.png`` now show top 16, drawn by ``flow/picture.tcl`` from its placed database.

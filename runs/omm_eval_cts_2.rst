@@ -50,3 +50,5 @@ Global route
 ------------
 
 The global route of this tree, with the flow's 12% reserve on M4 to M7 and up to 60 rounds of congestion repair, took over two minutes a round and had not ended at landing. Detailed routing, the GDS and the top's sign-off were not run.
+
+``omm_eval_congestion.png`` is the placer's routing estimate (RUDY) of top 16's placement, drawn by ``flow/picture.tcl``: the hot spot is the grouper, in the west half of the band from about 60 to 280 um, while the fill path's east end is sparse. ``omm_eval_place.png`` is that placement.
