@@ -55,7 +55,7 @@ What is left in top 16 is at the middle pins. ``hit_ready`` and ``result_valid``
 
 The cell count rose by 12,000 with the four tables and the two copies; the size bar of 54,000 logic cells stays missed (``signoff/pending``).
 
-Tops 17 to 19 took the RTL of commit d388705. Top 17 (a first version of the reset copy, fed from the synchronizer's first stage) stopped in scan stitching, which takes a synchronizer's first stage with one load only. Top 18 had the issue view's copy on a plain enable, and top 19 has it behind its clock gates again; in both the place stage's setup repair made no progress in its first pass for over 15 minutes. On top 19's resized placement, repairs of 30 passes in sessions of their own showed that sizing alone, sizing with buffering and sizing with cloning run, while sizing with the threshold-voltage swap, with pin swapping or with buffer removal made no step in four minutes. On one thread, sizing with the threshold-voltage swap did run, and on top 16's placement the same pair ran on three threads; but the place stage on one thread with the swap, sizing, buffering and cloning made no step in 15 minutes either. The cause was not found, and the place stage is left as it ran for top 16. A repair of sizing, buffering and cloning alone, outside the flow, gave:
+Tops 17 to 19 took the RTL of commit d388705. Top 17 (a first version of the reset copy, fed from the synchronizer's first stage) stopped in scan stitching, which takes a synchronizer's first stage with one load only. Top 18 had the issue view's copy on a plain enable, and top 19 has it behind its clock gates again; in both the place stage's setup repair made no progress in its first pass for over 15 minutes. On top 19's resized placement, repairs of 30 passes in sessions of their own showed that sizing alone, sizing with buffering and sizing with cloning run, while sizing with the threshold-voltage swap, with pin swapping or with buffer removal made no step in four minutes. On one thread, sizing with the threshold-voltage swap did run, and on top 16's placement the same pair ran on three threads; but the place stage on one thread with the swap, sizing, buffering and cloning made no step in 15 minutes either. The cause was not found, and the place stage is left as it ran for top 16. Two more netlists narrowed it: d388705 with the write stage behind its clock gate again, and the same without the intake's placement region, both stalled the same way on their resized placements, so the stall comes with the reset synchronizer's port copy or the intake's eight port gates, the two RTL changes left between top 16 and top 19; neither was tried alone. A repair of sizing, buffering and cloning alone, outside the flow, gave:
 
 .. list-table::
    :header-rows: 1
