@@ -3,8 +3,8 @@ source [file dirname [info script]]/figures.tcl
 # the floorplan's pin places
 set pin_layer M7
 set middle_half_width 3.0
-set positions_end 407.0
-set east_start 410.0
+set positions_end 419.96
+set east_start 422.96
 
 set block [open_database $::env(CHECK_DB)]
 set level [$block getName]

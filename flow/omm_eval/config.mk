@@ -25,8 +25,11 @@ export MACRO_LIBS_FAST = $(SLICE_VIEWS)/omm_slice_fast.lib
 export MACRO_LIBS_TYPICAL = $(SLICE_VIEWS)/omm_slice_typical.lib
 
 # floorplan
-export DIE_AREA = 0 0 493.344 308.34
-export CORE_AREA = 1.08 1.08 492.264 307.26
+# the band is 80.46 um tall: at 64.26 um the top's cells took 52.7% of its rows
+# and global routing had not cleared the grouper's overflow after 35 rounds;
+# the 1.6:1 outline then widens the rows' edges to 16.2 um
+export DIE_AREA = 0 0 519.264 324.54
+export CORE_AREA = 1.08 1.08 518.184 323.46
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M7
@@ -44,6 +47,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/place_repair.tcl
 # rest of the band routed with room to spare
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 0
+# the routability mode's estimate counts the tiles over the slices, where only
+# m7 is free: it inflated the band's cells by 86% and diverged (top 21).
+# Without it the placer diverged at an overflow of 25% at the flow's largest
+# step (1.05), with or without its regions, and converged at 1.02 (top 24)
+export GPL_ROUTABILITY_DRIVEN = 0
+export MAX_PLACE_STEP_COEF = 1.02
 # port buffers start at the pins and wire buffers over the slices, up to
 # 124 um from the band's rows
 export DETAIL_PLACEMENT_ARGS = -max_displacement {40 140}

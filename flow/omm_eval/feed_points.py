@@ -3,13 +3,13 @@
 
 The GPU's grid above meets each of the evaluator's M9 straps every 43.2 um,
 which is where the supply enters. The strap positions follow
-flow/omm_eval/pdn.tcl: 23 pairs at a 21.6 um pitch, VDD 2.0 um east of VSS.
+flow/omm_eval/pdn.tcl: 24 pairs at a 21.6 um pitch, VDD 2.0 um east of VSS.
 """
 import sys
 
 PITCH = 21.6
-PAIRS = 23
-VSS_EAST = 478.28
+PAIRS = 24
+VSS_EAST = 499.88
 VDD_EAST = VSS_EAST + 2.0
 ROWS = [22.0 + 43.2 * row for row in range(7)]
 

@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 # two rows of four with one band between them; the south row is mirrored so
 # that every slice's pin edge faces the band
 set channel 10.8
-set edge_x 3.24
+set edge_x 16.2
 set south_y 8.1
 lassign [macro_size [$block findInst u_slice_0]] slice_width slice_height
 set band_bottom [expr {$south_y + $slice_height}]
@@ -19,17 +19,29 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # keep-outs
-# all of the top's logic sits in the band: the rows of the margins, of the
-# channels between slices and beside the rows are removed, so the port
+# the top's logic sits in the band and in the strips beside the rows: the rows
+# of the margins and of the channels between slices are removed, so the port
 # registers don't gather at the pins and the wires that cross a row have room
 set unit [$block getDbUnitsPerMicron]
 set band_low [expr {round($band_bottom * $unit)}]
 set band_high [expr {round($north_y * $unit)}]
+set rows_low [expr {round($south_y * $unit)}]
+set rows_high [expr {round(($north_y + $slice_height) * $unit)}]
+set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $unit)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] < $band_low || [$box yMax] > $band_high} {
-    odb::dbRow_destroy $row
+  if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} continue
+  if {[$box yMin] >= $rows_low && [$box yMax] <= $rows_high} {
+    set site [$row getSite]
+    set site_width [$site getWidth]
+    set sites [expr {(round($edge_x * $unit) - $halo - [$box xMin]) / $site_width}]
+    set east_x [expr {[$box xMax] - $sites * $site_width}]
+    foreach {side x} [list west [$box xMin] east $east_x] {
+      odb::dbRow_create $block [$row getName]_$side $site $x [$box yMin] \
+        [$row getOrient] HORIZONTAL $sites $site_width
+    }
   }
+  odb::dbRow_destroy $row
 }
 
 # pins
@@ -53,7 +65,7 @@ close $order
 set west_start $edge_x
 set west_end [expr {$middle_x - 4}]
 set east_start [expr {$middle_x + 4}]
-set east_end 407.0
+set east_end 419.96
 set west_width [expr {($west_end - $west_start) / 4}]
 set east_width [expr {($east_end - $east_start) / 4}]
 foreach group $groups {
