@@ -48,7 +48,9 @@ foreach inst [$block getInsts] {
 # repair
 global_route -start_incremental
 repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
-repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns 100
+# removing a buffer took the global route's segments from under a routed
+# pin and stopped the repair with GRT-0703 (slice route 3), so buffers stay
+repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -verbose -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 report_state $report repaired
 
