@@ -26,5 +26,25 @@ if {$stage eq "3_place"} {
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner -cell_name $::env(DESIGN_NAME) \
   $views/$::env(DESIGN_NAME)_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
+  set path $views/$::env(DESIGN_NAME).lef
+  write_abstract_lef -bloat_occupied_layers $path
+
+  # the obstructions take the whole outline, since the extent of the routed
+  # wires moves with each route and the top would route in what it leaves
+  set file [open $path]
+  set text [read $file]
+  close $file
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} {
+    error "no size in $path"
+  }
+  set start [string first "\n  OBS\n" $text]
+  set end [string first "\n  END\n" $text $start]
+  if {$start < 0 || $end < 0} {
+    error "no obstructions in $path"
+  }
+  regsub -all {RECT +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ ;} [string range $text $start $end] \
+    "RECT  0 0 $width $height ;" obstructions
+  set file [open $path w]
+  puts -nonewline $file [string replace $text $start $end $obstructions]
+  close $file
 }
