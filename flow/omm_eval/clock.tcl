@@ -103,8 +103,18 @@ report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_lat
 report_checks -path_delay min -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_setup_before_repair.rpt
 
+# repair on one thread, as at placement: setup by sizing and the swap of our
+# own, then hold at both corners
 if {$::env(CLOCK_TREE_REPAIR)} {
-  repair_timing_helper
+  source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/vt_swap.tcl
+  set threads [thread_count]
+  set_thread_count 1
+  repair_timing -setup -setup_margin 0 -sequence "sizeup,buffer,clone" -skip_vt_swap -skip_crit_vt_swap \
+    -repair_tns 100 -max_passes 200
+  swap_critical_to_slvt 4 3000 30
+  estimate_parasitics -placement
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  set_thread_count $threads
   detailed_placement
   check_placement -verbose
   report_checks -path_delay min -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_hold_after_repair.rpt

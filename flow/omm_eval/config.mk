@@ -49,8 +49,10 @@ export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 0
 # the routability mode's estimate counts the tiles over the slices, where only
 # m7 is free: it inflated the band's cells by 86% and diverged (top 21).
-# Without it the placer diverged at an overflow of 25% at the flow's largest
-# step (1.05), with or without its regions, and converged at 1.02 (top 24)
+# Without it the placer stopped, or went back to its snapshot at an overflow of
+# 25% at the flow's largest step (1.05), with or without its regions (tops 21
+# and 23); at 1.02 it converged in top 24 and not in top 25, whose snapshot
+# the detailed placer legalized
 export GPL_ROUTABILITY_DRIVEN = 0
 export MAX_PLACE_STEP_COEF = 1.02
 # port buffers start at the pins and wire buffers over the slices, up to
@@ -59,10 +61,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {40 140}
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pre_clock.tcl
-# the first routed pass takes no timing repair after the tree: the tree's
-# registers spread over 220 to 410 ps, and hold repair on such a tree took
-# 64 minutes and 12,507 buffers in top 11, so the tree is mended first
-export CLOCK_TREE_REPAIR ?= 0
+# setup and hold are repaired after the tree (flow/omm_eval/clock.tcl)
+export CLOCK_TREE_REPAIR ?= 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/route.tcl
