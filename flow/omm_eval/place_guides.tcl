@@ -104,16 +104,9 @@ foreach bterm [$block getBTerms] {
     set fill_x [expr {min($fill_x, [pin_x $bterm])}]
   }
 }
-# the band's rows are the ones that span the core; the short rows beside the
-# slices would stretch a region over the slice rows, whose fillers then took
-# the band's part of it from every other cell (top 26)
 set core [$block getCoreArea]
-set band_rows [lmap row $rows {
-  if {[[$row getBBox] dx] < [$core dx] / 2} continue
-  set row
-}]
-set band_low [[lindex $band_rows 0] getBBox]
-set band_high [[lindex $band_rows end] getBBox]
+set band_low [[lindex $rows 0] getBBox]
+set band_high [[lindex $rows end] getBBox]
 set region [odb::dbRegion_create $block fill_path]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round($fill_x - 20 * $unit)}] [$band_low yMin] [$core xMax] [$band_high yMax]

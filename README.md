@@ -45,7 +45,7 @@ Closed: the specification and interface, the design review table, both Murphi mo
 
 Open:
 - The top is not routed. Its third clock tree (top 25, `runs/omm_eval_cts_3.rst`) spreads its registers from 269 to 684 ps, since the builder puts every clock gate a subtree ahead of its registers: setup before repair is -486.9 ps into the beat gates' enables and hold -113.1 ps. Its repair after the tree had not ended at landing. The top's global and detailed route, GDS, `signoff run` in both modes, the summed IR drop, flat timing of the hierarchy and a run of `make signoff` (`flow/signoff.sh`) end to end are therefore not done.
-- The band stays congested at placement: the report's ten-round global route of top 26 ended with an overflow of 16,361, mostly on M3. The fill path's and the intake's placement regions ran the height of the die on the taller outline, and their fillers kept the grouper out of a third of the band; they now take the band's rows only (`flow/omm_eval/place_guides.tcl`), but the global placer diverged once those regions finished (top 27), so that placement is not yet made. The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25).
+- The band stays congested at placement: the report's ten-round global route of top 26 ended with an overflow of 16,361, mostly on M3. The fill path's and the intake's placement regions ran the height of the die on the taller outline, and their fillers kept the grouper out of a third of the band; drawn over the band's rows only, they made the global placer diverge once they finished (top 27), so that change was not kept and such a placement is not yet made. The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25).
 - The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
 - Scan shift and the four-state simulation of netlists were not rerun on RTL d388705; CI runs the RTL's four-state simulation and the slice's scan shift.
 - The kit-update ECO is not started.
