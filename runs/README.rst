@@ -87,6 +87,15 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - 0 (router)
      - 3,159
      - ``omm_slice_route_2.rst``
+   * - slice route 3, placement
+     - placement
+     - +27.5
+     - 0
+     - +33.4 / -10.6
+     - 0 (ten rounds)
+     - 0
+     - 2,871
+     - ``omm_slice_route_3.rst``
    * - slice route 3
      - routed, repair round, GDS and views; SIGNOFF PASS
      - +8.8

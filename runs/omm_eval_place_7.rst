@@ -95,4 +95,4 @@ Top 26 is top 24's placement run through the place stage of this record (commit 
 
 Its worst endpoints are the fill arbiter's request address (``fill_req_addr[15]`` at -42.1 ps, five of the worst six) and the grouper's issue loop (``remaining[31]``, -33.0 ps). This is within the issue's bar of about -45 ps. Its report's global route, with ten rounds, ended with an overflow of 16,361, M3 9,568 and M5 3,149.
 
-The picture of top 26 (``omm_eval_place.png``) showed why the band stays congested: the grouper and the crossbars are packed into the west two thirds of the band, while the intake's region at the middle pins and the fill path's region at the east end are almost empty. Both regions were drawn from the lowest to the highest row, which since the taller outline are the short rows beside the slices, so each region ran the height of the die (36,078 and 18,792 um2) and its fillers, at the target density, took the band's part of it from every other cell. Top 27 drew the regions over the band's rows only (9,020 and 4,698 um2): the top level's placement diverged as soon as the fill path's region finished at iteration 406 (wire length from 1.5 to 31 million units, overflow back above 0.75 and rising), and the run was stopped at iteration 2,300. The change was therefore not kept, and the place stage is the one that made top 26; the band's placement with regions of the right size is not yet made. Top 25 was placed with the routed slice's views before the second swap and repair was added, and is the placement that the top's clock tree was built on (``omm_eval_cts_3.rst``).
+The picture of top 26 (``omm_eval_place.png``) showed why the band stays congested: the grouper and the crossbars are packed into the west two thirds of the band, while the intake's region at the middle pins and the fill path's region at the east end are almost empty. Both regions were drawn from the lowest to the highest row, which since the taller outline are the short rows beside the slices, so each region ran the height of the die (36,078 and 18,792 um2) and its fillers, at the target density, took the band's part of it from every other cell. Top 27 drew the regions over the band's rows only (9,020 and 4,698 um2): the top level's placement diverged as soon as the fill path's region finished at iteration 406 (wire length from 1.5 to 31 million units, overflow back above 0.75 and rising), and the run was stopped at iteration 2,300. Top 28, without any region and at the step of 1.02, went back to its snapshot at iteration 412 and an overflow of 21.2% in the same way, so the regions are not the cause of the divergence. The change was therefore not kept, and the place stage is the one that made top 26; the band's placement with regions of the right size is not yet made. Top 25 was placed with the routed slice's views before the second swap and repair was added, and is the placement that the top's clock tree was built on (``omm_eval_cts_3.rst``).

@@ -30,6 +30,7 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Slice DRC, LVS | clean | both pass | slice sign-off 3 |
 | Slice port skew | 30 ps | 29.3 ps | slice sign-off 3 |
 | Top setup slack at placement, SS, OCV | about -45 ps or better | -42.1 ps (TNS -1.49 ns) | top 26, `runs/omm_eval_place_7.rst` |
+| Slice setup slack at placement, SS, OCV | about -45 ps or better | +27.5 ps | slice route 3's placement, `make report-slice` |
 | Slice cells in synthesis (limit 66,000) | 66,000 | 18,629 | slice sign-off 1 |
 | Top cells in synthesis | 54,000 logic cells | 86,929 cells, buffers and ties included | top 18, listed in `signoff/pending` |
 | SLVT share of cells | 35% | 11.1% slice, 29.3% top (placed, top 26) | `make check-vt`, `runs/checks_2.rst` |
