@@ -34,6 +34,6 @@ The slices' clock buffers were reached at 242.8 to 267.6 ps, against the 293.6 p
      - -95.2 ps
      - -113.1 ps, ``earlier_local`` into ``in_local``
 
-The spread is the tree's, not the placement's. The builder puts each clock gate one subtree ahead of its registers, so the gates' enables lose the gate's whole subtree against their launching registers (the worst setup misses), and the gated registers end up later than the ungated ones next to them (the worst hold misses). The RTL change of commit d388705 took the port registers off their shared gate, and the latest sinks are now the grouper's gated tables. What was not tried: building the gated nets' subtrees first and balancing the gates' clock pins to their subtrees' insertion, and the builder's level balancing on this netlist.
+The spread is the tree's, not the placement's. The builder puts each clock gate one subtree ahead of its registers, so the gates' enables lose the gate's whole subtree against their launching registers (the worst setup misses), and the gated registers end up later than the ungated ones next to them (the worst hold misses). The RTL change of commit d388705 took the port registers off their shared gate, and the latest sinks are now the grouper's gated tables. The builder's latency balancing runs by default (``CTS-0033 Balancing latency for clock core_clk``), and its ``-balance_levels`` option is obsolete in this version (``CTS-0132``): on top 26's placement, built in sessions of their own with and without it, the registers spread the same, from 293.7 ps (the grouper's ``table_offset``, behind a beat gate) to 682.4 ps (``first_block``, behind a first-block gate), 388.7 ps of skew. What was not tried: building the gated nets' subtrees first and balancing the gates' clock pins to their subtrees' insertion.
 
 The setup repair after the tree was still in its first pass after 45 minutes, from -486.9 ps over 2,196 endpoints, when the work landed; hold repair, global and detailed routing, the GDS and the top's ``signoff run`` were not reached in this pass.
