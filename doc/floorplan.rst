@@ -78,7 +78,7 @@ The slice's pin edge is its south edge, which faces the band at the top. The fou
 
 The core area is the cell area at the start, divided by 0.54, plus the area that the macros and their halos take. The shape then comes from the top. With four slices and three channels across the top and two slices and the band down it, a 1.6:1 outline gives a slice width of 0.8 times its height plus about 19 um. Solving that with the area above gives 113.6 by 117.7 um. The height was then cut by 1.35 um (five rows) so that the measured utilization at the floorplan is 54.0% rather than 52.5%, and the top's band took up the difference.
 
-The slice routes on M1 to M6. Its grid has rails on M1 and M2, straps on M5 (2.16 um pitch over the macros' M4 supply) and M6 (5.4 um pitch), and its supply pins are the M6 straps, which the top lands on from M8. The macros' own grid keeps the rows' halo of 1.62 um below and beside each macro and one row less above it, since the generator gives no vias to a rail on the halo's edge, and the rail above the tag macro would otherwise feed its row over 26 um of bare M2.
+The slice routes on M1 to M6. Its grid has rails on M1 and M2, straps on M5 (2.16 um pitch over the macros' M4 supply) and M6 (5.4 um pitch), and its supply pins are the M6 straps, which the top lands on from M7. The macros' own grid keeps the rows' halo of 1.62 um below and beside each macro and one row less above it, since the generator gives no vias to a rail on the halo's edge, and the rail above the tag macro would otherwise feed its row over 26 um of bare M2.
 
 Slice pin order
 ~~~~~~~~~~~~~~~
