@@ -37,3 +37,8 @@ The slices' clock buffers were reached at 242.8 to 267.6 ps, against the 293.6 p
 The spread is the tree's, not the placement's. The builder puts each clock gate one subtree ahead of its registers, so the gates' enables lose the gate's whole subtree against their launching registers (the worst setup misses), and the gated registers end up later than the ungated ones next to them (the worst hold misses). The RTL change of commit d388705 took the port registers off their shared gate, and the latest sinks are now the grouper's gated tables. The builder's latency balancing runs by default (``CTS-0033 Balancing latency for clock core_clk``), and its ``-balance_levels`` option is obsolete in this version (``CTS-0132``): on top 26's placement, built in sessions of their own with and without it, the registers spread the same, from 293.7 ps (the grouper's ``table_offset``, behind a beat gate) to 682.4 ps (``first_block``, behind a first-block gate), 388.7 ps of skew. What was not tried: building the gated nets' subtrees first and balancing the gates' clock pins to their subtrees' insertion.
 
 The setup repair after the tree was still in its first pass after 45 minutes, from -486.9 ps over 2,196 endpoints, when the work landed; hold repair, global and detailed routing, the GDS and the top's ``signoff run`` were not reached in this pass.
+
+Global route of the tree without repair
+---------------------------------------
+
+To see whether the band's routing clears, the same placement was taken through the tree with ``CLOCK_TREE_REPAIR = 0`` and into the global route stage (top 25b, four threads). The route reserves 28.0% of M2, 25.6% of M3 and 17 to 21% of M4 to M7 under the grid and the 12% reserve. Its congestion report every five extra rounds counted 15,070 congested cells after five rounds and 10,675 after ten. Of the 10,675, 9,784 lay over the slices, 552 in the west and east edges, 291 in the band and 48 in the margins; 9,395 of those over the slices were vertical, with a capacity of 0 in a column of cells about 0.57 um wide, under the top's M7 straps, where the hit and result nets run north from their pins (the densest at x = 300 to 350 um over the south row, positions 4 and 5). Horizontal congestion at a capacity of 0 also appeared beside the west edge's rows (x = 16 um), whose grouper cells reach the band over the slice. The route was still running at landing; the band itself, the cause of the outline change, carried 3% of the markers.

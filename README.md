@@ -20,7 +20,7 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 | slice sign-off 1 (slice modules unchanged since) |
 | Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` (in CI) |
 | Murphi models | no error | both pass | `make model` |
-| Scan shift through every chain | all chains | 4 slice and 41 top chains pass, placed netlists of the frozen RTL; not rerun on d388705 | `make test-scan`, `runs/scan_shift_1.rst` |
+| Scan shift through every chain | all chains | 4 slice and 41 top chains pass, placed netlists of RTL d388705 (top 26) | `make test-scan`, `runs/scan_shift_2.rst` |
 | Scan ports carry no func path | proof | both levels proven | `make check-scan-paths`, `runs/scan_paths_1.rst` |
 | Slice sign-off, both modes, SS / TT / FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice sign-off 3, `runs/omm_slice_signoff_3.rst` |
 | Slice setup slack, routed, SS / TT / FF | 0 | +8.8 / +104.3 / +160.4 ps | slice sign-off 3 |
@@ -42,13 +42,12 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3: the macro grid's halo was shortened above the macros, which took the VSS drop from 1.24% to 0.61%). The top's placed setup slack is -42.1 ps at SS (top 26), within the bar of about -45 ps: the place stage's repair now runs on one thread, which ended the stall of tops 18 and 19, and an SLVT swap of the worst paths, a short script of the project's own, stands in for the flow's threshold-voltage swap (`runs/omm_eval_place_7.rst`). RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`): the grouper got a write stage, copies of the earlier beats and of the issuing table and a fourth warp table, and latency rose to the limit of 20 cycles.
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations (rerun on the netlists of RTL d388705, `runs/scan_shift_2.rst`), constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3: the macro grid's halo was shortened above the macros, which took the VSS drop from 1.24% to 0.61%). The top's placed setup slack is -42.1 ps at SS (top 26), within the bar of about -45 ps: the place stage's repair now runs on one thread, which ended the stall of tops 18 and 19, and an SLVT swap of the worst paths, a short script of the project's own, stands in for the flow's threshold-voltage swap (`runs/omm_eval_place_7.rst`). RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`): the grouper got a write stage, copies of the earlier beats and of the issuing table and a fourth warp table, and latency rose to the limit of 20 cycles.
 
 Open:
 - The top is not routed. Its third clock tree (top 25, `runs/omm_eval_cts_3.rst`) spreads its registers from 269 to 684 ps, since the builder puts every clock gate a subtree ahead of its registers: setup before repair is -486.9 ps into the beat gates' enables and hold -113.1 ps. Its repair after the tree had not ended at landing. The top's global and detailed route, GDS, `signoff run` in both modes, the summed IR drop, flat timing of the hierarchy and a run of `make signoff` (`flow/signoff.sh`) end to end are therefore not done.
 - The band stays congested at placement: the report's ten-round global route of top 26 ended with an overflow of 16,361, mostly on M3. The fill path's and the intake's placement regions ran the height of the die on the taller outline, and their fillers kept the grouper out of a third of the band; drawn over the band's rows only, they made the global placer diverge once they finished (top 27), so that change was not kept and such a placement is not yet made. The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25).
 - The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
-- Scan shift and the four-state simulation of netlists were not rerun on RTL d388705; CI runs the RTL's four-state simulation and the slice's scan shift.
 - The kit-update ECO is not started.
 
 ## Running
