@@ -143,7 +143,7 @@ The top is a 1.6:1 rectangle, 519.264 by 324.54 um. The slices stand in two rows
 
 The band's height is set by the spine. At the cut beside the crossbars about 1,350 nets run east or west: each slice has about 285 nets of its own and the 128-bit fill word is shared. They run on M4 (20.8 tracks a micron) and M6 (15.6 tracks a micron). With M6 partly taken by supply straps and the local wiring of the band's cells, about 60% of those tracks can carry the spine, which gives 1,350 / (36.5 x 0.6), or 62 um. A band of 64.26 um was tried first (top 16): the top's cells took 52.7% of its rows after placement, and global routing still had overflow in the grouper after 35 rounds of congestion repair, with M2 and M3 derated by 27.9% and 25.6% under the grid. The band was raised by 60 rows to 80.46 um, which brings the cells to about 42% of its rows. The 1.6:1 outline then gives a width of 519.264 um, and the 12.96 um that it adds goes to the west and east edges, which are not channels: they hold rows beside the slices.
 
-The top routes signals on M1 to M7. The hit and result nets run north from their pins on M7 across the south row of slices, which block only M1 to M6. The grid has rails on M1 and M2 and straps on M5 and M6 in the band. Over the whole die run M7 straps (0.544 um wide, 10.8 um pitch, about 5% of the M7 tracks), which land on the band's M6 straps and on each slice's M6 supply pins, and M8 and M9 straps (1.6 um wide, 21.6 um pitch). M7 is needed because M6 and M8 both run east to west and never cross. The evaluator is fed from the grid above through its M9 straps. The GPU's grid meets each M9 strap every 43.2 um, at y = 22.0 + 43.2k um for k = 0 to 6, which gives 168 feed points a rail on the 24 strap pairs (VSS at x = 499.88 - 21.6n um, VDD 2.0 um east of it). ``flow/omm_eval/feed_points.py`` writes them into ``signoff/omm_eval.power.toml``, from which sign-off's IR check feeds the top's grid. The slices are fed through their M6 supply pins from the top's M7 straps. The drop budget is 1.0% inside a slice and 1.5% at the top, counted to a slice's supply pins, and ``make check-ir`` adds the two.
+The top routes signals on M1 to M7. The hit and result nets run north from their pins on M7 across the south row of slices, which block only M1 to M6. The slice's LEF abstract obstructs M1 to M5 over its whole outline, and the top blocks M6 over each slice with a routing obstruction of its own (``flow/omm_eval/route.tcl``): the global router also takes away the layer above a macro's highest obstruction, so that with M6 in the abstract it counted no M7 over the slices (top 25b, and a one-slice test of the router), and every net from the south pins crowded into the channels. The grid has rails on M1 and M2 and straps on M5 and M6 in the band. Over the whole die run M7 straps (0.544 um wide, 10.8 um pitch, about 5% of the M7 tracks), which land on the band's M6 straps and on each slice's M6 supply pins, and M8 and M9 straps (1.6 um wide, 21.6 um pitch). M7 is needed because M6 and M8 both run east to west and never cross. The evaluator is fed from the grid above through its M9 straps. The GPU's grid meets each M9 strap every 43.2 um, at y = 22.0 + 43.2k um for k = 0 to 6, which gives 168 feed points a rail on the 24 strap pairs (VSS at x = 499.88 - 21.6n um, VDD 2.0 um east of it). ``flow/omm_eval/feed_points.py`` writes them into ``signoff/omm_eval.power.toml``, from which sign-off's IR check feeds the top's grid. The slices are fed through their M6 supply pins from the top's M7 straps. The drop budget is 1.0% inside a slice and 1.5% at the top, counted to a slice's supply pins, and ``make check-ir`` adds the two.
 
 Top pin order
 ~~~~~~~~~~~~~

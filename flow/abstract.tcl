@@ -30,7 +30,12 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $path
 
   # the obstructions take the whole outline, since the extent of the routed
-  # wires moves with each route and the top would route in what it leaves
+  # wires moves with each route and the top would route in what it leaves.
+  # M6 is left out: the global router also takes away the layer above a
+  # macro's highest obstruction, and with M6 there it left the top no M7 over
+  # the slices (top 25b). The top blocks M6 over each slice with a routing
+  # obstruction of its own (flow/omm_eval/route.tcl), which the integration
+  # notes ask of any user of this view
   set file [open $path]
   set text [read $file]
   close $file
@@ -44,6 +49,10 @@ if {$corner eq "slow"} {
   }
   regsub -all {RECT +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ +[-0-9.]+ ;} [string range $text $start $end] \
     "RECT  0 0 $width $height ;" obstructions
+  regsub {\n    LAYER M6 ;\n     RECT  0 0 [0-9.]+ [0-9.]+ ;} $obstructions {} obstructions
+  if {[string first "LAYER M6 ;" $obstructions] >= 0} {
+    error "an M6 obstruction is left in $path"
+  }
   set file [open $path w]
   puts -nonewline $file [string replace $text $start $end $obstructions]
   close $file

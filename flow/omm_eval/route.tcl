@@ -4,3 +4,38 @@
 foreach layer {M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer 0.12
 }
+
+# slices
+# the global router also takes away the layer above a macro's highest
+# obstruction: with the slice's M6 obstruction in its view it left no M7 over
+# the slices, where M7 is the top's only layer, and the nets from the south
+# pins crowded into the channels (top 25b). The slice's view therefore
+# obstructs M1 to M5 (flow/abstract.tcl), and the top blocks M6 over each
+# slice's outline with a routing obstruction of its own, which both routers
+# honour and which leaves M7 to the top
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set master [[ord::get_db] findMaster omm_slice]
+foreach box [$master getObstructions] {
+  if {![$box isVia] && [$box getTechLayer] eq $m6} {
+    error "route: the slice's view still obstructs M6; write the views again"
+  }
+}
+set blocked 0
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $m6} {
+    incr blocked
+  }
+}
+if {$blocked == 0} {
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} continue
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    incr blocked
+  }
+}
+if {$blocked != 8} {
+  error "route: $blocked M6 obstructions over the slices, not 8"
+}
+utl::info FLW 914 "route: M6 blocked over the 8 slices"
