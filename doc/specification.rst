@@ -226,7 +226,7 @@ The grouper registers its issue decision and the request crossbar builds the req
 Outline
 -------
 
-The outline is fixed at RTL freeze (commit 216c5b1) and derived in the floorplan document. The slice's core holds its 2,830 um2 of cells (after the scan swap) at 54% of the area that its five macros and their halos leave free, which is 5,234 um2 beside 7,495 um2 kept out, so the core is 12,729 um2. Its shape follows from the top: four slices and three 10.8 um channels across a 1.6:1 outline, and two slices and the 64.26 um band down it, give a core of 111.456 by 114.21 um and a die of 113.616 by 116.37 um. The top's die was first 4 x 113.616 + 3 x 10.8 + 2 x 3.24 = 493.344 um wide and 2 x 116.37 + 64.26 + 8.1 + 3.24 = 308.34 um tall. Global routing of that band did not clear the grouper's overflow (top 16), so the band was raised to 80.46 um with the slice unchanged. The top's die is now 2 x 116.37 + 80.46 + 8.1 + 3.24 = 324.54 um tall and 1.6 x 324.54 = 519.264 um wide, which leaves 16.2 um at the west and east edges, and it is 1.600 to 1.
+The outline is fixed at RTL freeze (commit 216c5b1) and derived in the floorplan document. The slice's core holds its 2,830 um2 of cells (after the scan swap) at 54% of the area that its five macros and their halos leave free, which is 5,234 um2 beside 7,495 um2 kept out, so the core is 12,729 um2. Its shape follows from the top: four slices and three 10.8 um channels across a 1.6:1 outline, and two slices and the 64.26 um band down it, give a core of 111.456 by 114.21 um and a die of 113.616 by 116.37 um. The top's die was first 4 x 113.616 + 3 x 10.8 + 2 x 3.24 = 493.344 um wide and 2 x 116.37 + 64.26 + 8.1 + 3.24 = 308.34 um tall. Global routing of that band did not clear the grouper's overflow (top 16), so the band was raised to 80.46 um with the slice unchanged. The top's die was then 2 x 116.37 + 80.46 + 8.1 + 3.24 = 324.54 um tall and 1.6 x 324.54 = 519.264 um wide, which left 16.2 um at the west and east edges, where rows beside the slices took cells far from the band. Without those rows the edges are plain channels of at most 12 um, so the band gives up 12 rows and the channels between slices widen to 11.88 um: the top's die is now 2 x 116.37 + 77.22 + 8.1 + 3.24 = 321.3 um tall and 1.6 x 321.3 = 514.08 um wide, which leaves (514.08 - 4 x 113.616 - 3 x 11.88) / 2 = 11.988 um at the west and east edges, and it is 1.600 to 1.
 
 Clocking and reset
 ------------------

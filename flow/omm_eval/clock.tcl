@@ -107,13 +107,25 @@ report_checks -path_delay max -group_path_count 20 -format full_clock > $::env(R
 # own, then hold at both corners
 if {$::env(CLOCK_TREE_REPAIR)} {
   source $::env(FLOW_DIR)/$::env(DESIGN_NAME)/vt_swap.tcl
+  # the split gates' enables drive up to 12 copies across the band, so slew
+  # and load are repaired first; without it the setup repair's first pass
+  # had made no step after 40 minutes (top 30's fourth tree)
+  repair_design
+  estimate_parasitics -placement
   set threads [thread_count]
   set_thread_count 1
+  # clock reconvergence pessimism removal is off while the repair runs: with
+  # it every register's clock path made a tag of its own, 130,396 tags in
+  # 62,503 groups against 5,468 in 47 without it, and a timing update took
+  # four times as long (top 25's tree); without it the slack reads about
+  # 12 ps worse, so the repair errs towards doing more
+  sta::set_crpr_enabled 0
   repair_timing -setup -setup_margin 0 -sequence "sizeup,buffer,clone" -skip_vt_swap -skip_crit_vt_swap \
     -repair_tns 100 -max_passes 200
   swap_critical_to_slvt 4 3000 30
   estimate_parasitics -placement
   repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  sta::set_crpr_enabled 1
   set_thread_count $threads
   detailed_placement
   check_placement -verbose

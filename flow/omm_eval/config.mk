@@ -25,11 +25,15 @@ export MACRO_LIBS_FAST = $(SLICE_VIEWS)/omm_slice_fast.lib
 export MACRO_LIBS_TYPICAL = $(SLICE_VIEWS)/omm_slice_typical.lib
 
 # floorplan
-# the band is 80.46 um tall: at 64.26 um the top's cells took 52.7% of its rows
-# and global routing had not cleared the grouper's overflow after 35 rounds;
-# the 1.6:1 outline then widens the rows' edges to 16.2 um
-export DIE_AREA = 0 0 519.264 324.54
-export CORE_AREA = 1.08 1.08 518.184 323.46
+# the band is 77.22 um tall: at 64.26 um the top's cells took 52.7% of its rows
+# and global routing had not cleared the grouper's overflow after 35 rounds
+# (top 16); at 80.46 um the 1.6:1 outline left 16.2 um beside the slices at the
+# west and east edges, whose rows took cells 90 um from the band (top 29).
+# Without those rows the edges must be channels of at most 12 um: the band
+# gives up 12 rows, and with channels of 11.88 um between the slices the edges
+# are 11.988 um
+export DIE_AREA = 0 0 514.08 321.3
+export CORE_AREA = 1.08 1.08 513.0 320.22
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MAX_ROUTING_LAYER = M7
@@ -61,14 +65,23 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {40 140}
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/pre_clock.tcl
+# the flow's own arguments, and the clock gates taken as plain sinks with no
+# insertion delay (flow/omm_eval/pre_clock.tcl)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -no_insertion_delay
 # setup and hold are repaired after the tree (flow/omm_eval/clock.tcl)
 export CLOCK_TREE_REPAIR ?= 1
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/route.tcl
-# with m4 to m7 at 12% reserve the placed band still overflowed by 363 after
-# the flow's 30 rounds, so the router gets 60
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+# with the slices' M7 free and no rows beside them, the placed band still held
+# about 2,000 congested cells at the grouper (x = 50 to 150 um) after 15
+# rounds, and more rounds did not clear them (tops 29 and 32); the route goes
+# on to detailed routing with that congestion, whose outcome the detailed
+# router's count of violations records
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# detailed routing stops after 30 rounds rather than the flow's 64, so that a
+# congested route ends in bounded time with its violations counted
+export DETAILED_ROUTE_END_ITERATION = 30
 # as after the tree, setup is not repaired on global-route parasitics until the
 # grouper's write path is shortened in its RTL, where repair spent its time
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -6,8 +6,8 @@ set block [ord::get_db_block]
 # slices
 # two rows of four with one band between them; the south row is mirrored so
 # that every slice's pin edge faces the band
-set channel 10.8
-set edge_x 16.2
+set channel 11.88
+set edge_x 11.988
 set south_y 8.1
 lassign [macro_size [$block findInst u_slice_0]] slice_width slice_height
 set band_bottom [expr {$south_y + $slice_height}]
@@ -19,28 +19,19 @@ for {set column 0} {$column < 4} {incr column} {
 }
 
 # keep-outs
-# the top's logic sits in the band and in the strips beside the rows: the rows
-# of the margins and of the channels between slices are removed, so the port
-# registers don't gather at the pins and the wires that cross a row have room
+# the top's logic sits in the band only: the rows of the margins, of the
+# channels between slices and of the west and east edges beside the slices are
+# removed, so the port registers don't gather at the pins and the wires that
+# cross a row have room. Rows beside the slices took 6,509 cells (1,046 um2,
+# most of them the grouper's) up to 90 um from the band, and their wires to it,
+# with no layer across the slices but M7, left global routing stuck at 2,700
+# congested cells (top 29); the band alone holds the cells at about 36%
 set unit [$block getDbUnitsPerMicron]
 set band_low [expr {round($band_bottom * $unit)}]
 set band_high [expr {round($north_y * $unit)}]
-set rows_low [expr {round($south_y * $unit)}]
-set rows_high [expr {round(($north_y + $slice_height) * $unit)}]
-set halo [expr {round($::env(MACRO_ROWS_HALO_X) * $unit)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} continue
-  if {[$box yMin] >= $rows_low && [$box yMax] <= $rows_high} {
-    set site [$row getSite]
-    set site_width [$site getWidth]
-    set sites [expr {(round($edge_x * $unit) - $halo - [$box xMin]) / $site_width}]
-    set east_x [expr {[$box xMax] - $sites * $site_width}]
-    foreach {side x} [list west [$box xMin] east $east_x] {
-      odb::dbRow_create $block [$row getName]_$side $site $x [$box yMin] \
-        [$row getOrient] HORIZONTAL $sites $site_width
-    }
-  }
   odb::dbRow_destroy $row
 }
 

@@ -6,8 +6,7 @@ cts-top: place-top
 	$(call stage,omm_eval,cts,$(top_inputs) $(BUILD)/omm_eval/place.stamp flow/omm_eval/*.tcl,\
 	  $(call orfs,omm_eval) do-cts)
 
-# global routing stops on overflow, so detailed routing never starts from a
-# congested route
+# global routing goes on past its remaining congestion (flow/omm_eval/config.mk)
 grt-top: cts-top
 	$(call stage,omm_eval,grt,$(top_inputs) $(BUILD)/omm_eval/cts.stamp flow/omm_eval/*.tcl,\
 	  $(call orfs,omm_eval) do-5_1_grt)

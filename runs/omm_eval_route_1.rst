@@ -1,0 +1,127 @@
+Top, M7 over the slices, the edge rows and the clock gates
+==========================================================
+
+This record covers tops 29 to 32, made on commit 700d3b6 and the commits after it named below, RTL d388705, on four to eight threads.
+
+No M7 over the slices
+---------------------
+
+Top 25b's global route (``omm_eval_cts_3.rst``) had 9,395 congested cells over the south row of slices, all vertical, at a capacity of 0. A fresh global route of that database with no congestion rounds counted the capacity and use of each layer in each routing cell: over the south row M7 was used to 95%, like M3 and M5, which the slice obstructs, while in the band it was used to 32%. With every signal net deleted but one, M7 over the slices was still fully taken. The top's own M7 straps take about 14% of M7, and nothing else of the top's lies on M7 there.
+
+A test of the router on one slice in an empty block of 200 by 200 um, with the slice's abstract edited, showed the cause:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice abstract
+     - Highest routing layer
+     - M6 over the slice, used
+     - M7 over the slice, used
+   * - obstructions on M1 to M6 (the view of slice route 3)
+     - M7
+     - 100%
+     - 100%
+   * - the same
+     - M8
+     - 100%
+     - 55%
+   * - obstructions on M1 to M5
+     - M7
+     - 56% (its supply pins)
+     - 0%
+   * - M6 obstruction over the lower half only
+     - M7
+     - 56% above it
+     - 0% above it
+   * - obstructions on M1 to M5, and an M6 routing blockage of the block's own over the slice
+     - M7
+     - 100%
+     - 0%
+
+The global router takes away the layer above a macro's highest obstruction as well, wholly where that layer is the highest routing layer. Removing the slice's supply pins, splitting the M6 obstruction into two rectangles or into strips 1 um or 5 um tall with gaps of 0.05 um changed nothing. Deleting the M6 box from the master inside a database had no effect either (``dbBox_destroy`` left it in place).
+
+The fix (commit ddc2c3e): the slice's abstract obstructs M1 to M5 over its outline (``flow/abstract.tcl``), and the top blocks M6 over each slice with a routing obstruction of its own (``flow/omm_eval/route.tcl``), which both routers honour. Top 29 is top 25b's tree read again through its DEF with the new abstract (the masters of a database come from the LEF at the floorplan, so the database had to be rebuilt), routed globally with the flow's 60 rounds on eight threads. M7 over the slices then carried 3.2 M of capacity against 1.2 M before. The congested cells, counted from the router's reports every five rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Top 25b, vertical over the slices
+     - Top 25b, all
+     - Top 29, vertical over the slices
+     - Top 29, horizontal over the slices
+     - Top 29, all
+   * - 5
+     - 9,698
+     - 15,070
+     - 64
+     - 3,543
+     - 5,526
+   * - 10
+     - 9,395
+     - 10,675
+     - 50
+     - 2,048
+     - 3,346
+   * - 15
+     - 9,395
+     - 10,785
+     - 26
+     - 1,335
+     - 2,738
+   * - 20
+     - 1,296
+     - 4,929
+     - 16
+     - 1,223
+     - 2,687
+
+Top 29 was stopped in round 21, since it had stalled at about 2,700.
+
+The rows beside the slices
+--------------------------
+
+Top 29's remaining congestion over the slices was horizontal, at a capacity of 0, within 14 um of the west edge of slice 4, from y = 45 to 120 um. Those nets join cells in the rows beside the south-west slice (x = 2 to 13 um, y = 35 to 96 um) to cells in the band around x = 31 to 46 um. The rows at the west and east edges beside the slices held 6,509 cells (1,046 um2 of the 13,809 placed), 6,169 of them the grouper's, most of them its ``earlier_*`` registers, up to 90 um from the band. With M7 the only layer across a slice and the edge's vertical tracks taken by those cells' own wires, the router put the rest over the slice.
+
+Those rows are now removed (``flow/omm_eval/floorplan.tcl``): the band alone holds the top's cells, at about 36% of its rows. Without rows the edges are plain channels, which must be at most 12 um, so the outline changed (``flow/omm_eval/config.mk``): the band gives up 12 rows, from 80.46 to 77.22 um, the channels between slices widen from 10.8 to 11.88 um, and the 1.6:1 outline of 514.08 by 321.3 um leaves edges of 11.988 um. Top 31 was started without the edge rows on the old outline and stopped for this; top 32 is the new outline, floorplanned and placed from top 26's synthesized netlist.
+
+Clock gates
+-----------
+
+Top 30 is top 26's placement read again through its DEF with the new abstract, given four clock trees in turn. The first three stopped in their setup repair or before it, each after its figures before repair were read; ``flow/omm_eval/pre_clock.tcl`` and ``flow/omm_eval/clock.tcl`` carry the outcome. All figures are at the slow corner on placement parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Gates
+     - Setup before repair
+     - Enable path: launch clock / gate clock
+     - Delay buffers on the register tree
+   * - top 25 (``omm_eval_cts_3.rst``)
+     - 148 ICGx1 on the builder's macro tree
+     - -486.9 ps
+     - 636 / 280 ps
+     - 9
+   * - top 30, first
+     - split by location to at most 20 registers, ICGx1, on the macro tree
+     - -1,009.0 ps
+     - 688 / 471 ps
+     - 11
+   * - top 30, second
+     - split to at most 24, ICGx4 in SLVT, on the macro tree
+     - -846.1 ps
+     - 636 / 430 ps
+     - 9
+   * - top 30, third
+     - split to 24, ICGx4, taken off the tree and hung on it by hand
+     - not read
+     - registers' mean 336 ps without the gated ones, 554 ps with them
+     - none
+   * - top 30, fourth
+     - split to 24, ICGx4, plain sinks with no insertion delay (``-no_insertion_delay``)
+     - -670.6 ps over 1,057 endpoints
+     - 456 / 424 ps
+     - none
+
+The builder takes the clock gates as macros with an insertion delay of their own, builds them a tree of their own, clustered four to a group over up to 233 um, and delays the register tree to match; the gates' clock pins then stand their subtrees' delay ahead of the registers that launch their enables. Split to 20 or 24 registers a gate they still stood 206 to 217 ps ahead. Hung by hand on the register tree (the third tree), 630 gates found too few points of the right time within 120 um and came 127 ps off their aim on average. As plain sinks (the fourth tree) the gates are clocked with the registers that launch their enables, and the enable path's skew falls from 356 ps to 32 ps; the gated registers then come the gate's own delay after the others. The worst path of the fourth tree before repair is slew, not skew: ``in_beat`` reaches twelve gate copies through an ``INVx1`` whose output slew is 368 ps, and the gates' setup time grows to 215 ps. The flow now repairs slew and load (``repair_design``) before its setup repair after the tree: without it the setup repair of the fourth tree had made no step in 40 minutes on one thread.
