@@ -1,5 +1,8 @@
 include = ["signoff/omm_eval.limits.toml", "signoff/omm_eval.power.toml"]
 design = "design.json"
+# the top is about 100,000 cells over eight hardened slices: every tool gets
+# four times its time-out
+patience = 4
 
 [files]
 synth = "build/omm_eval/results/asap7/omm_eval/base/1_2_yosys.v"

@@ -77,6 +77,67 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
+# gated subtrees
+# the builder puts a subtree of two buffers under each gate whatever it is
+# told, and the gate's registers then came 72 ps after its clock pin: hold
+# repair after the tree put in 17,982 buffers and still missed by 68 ps at the
+# fast corner, on scan and data paths from ungated registers into gated ones
+# (top 32). The buffers under each gate, 2,441 with the builder's dummy loads,
+# are removed, so that its ICGx4 drives its 24 registers itself; hold after
+# the repair then missed by 39 ps, with 18,013 buffers (top 34)
+proc gated_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      set next [[$inst findITerm Y] getNet]
+      # the builder's dummy loads drive nothing and go too
+      if {$next eq "NULL"} {
+        lappend found $inst
+        continue
+      }
+      if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+        error "clock: [$inst getName] inverts under a clock gate"
+      }
+      lappend found $inst
+      lappend found {*}[gated_buffers $next]
+    }
+  }
+  return $found
+}
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} continue
+  set buffers [gated_buffers $output]
+  if {![llength $buffers]} continue
+  set sinks {}
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [lsearch -exact $buffers [$iterm getInst]] < 0} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  incr removed [llength $buffers]
+}
+utl::info FLW 919 "clock: $removed buffers removed from under the clock gates"
+
 # port budgets count from the built tree's mean arrival, so the constraints
 # are read again before timing repair
 source $::env(PROJECT_SDC)
