@@ -125,3 +125,12 @@ Top 30 is top 26's placement read again through its DEF with the new abstract, g
      - none
 
 The builder takes the clock gates as macros with an insertion delay of their own, builds them a tree of their own, clustered four to a group over up to 233 um, and delays the register tree to match; the gates' clock pins then stand their subtrees' delay ahead of the registers that launch their enables. Split to 20 or 24 registers a gate they still stood 206 to 217 ps ahead. Hung by hand on the register tree (the third tree), 630 gates found too few points of the right time within 120 um and came 127 ps off their aim on average. As plain sinks (the fourth tree) the gates are clocked with the registers that launch their enables, and the enable path's skew falls from 356 ps to 32 ps; the gated registers then come the gate's own delay after the others. The worst path of the fourth tree before repair is slew, not skew: ``in_beat`` reaches twelve gate copies through an ``INVx1`` whose output slew is 368 ps, and the gates' setup time grows to 215 ps. The flow now repairs slew and load (``repair_design``) before its setup repair after the tree: without it the setup repair of the fourth tree had made no step in 40 minutes on one thread.
+
+Tops 32 and 34: the new outline, the tree and the route
+-------------------------------------------------------
+
+Top 32 was floorplanned and placed from top 26's synthesized netlist (RTL d388705) on the outline of commit 7e4bf6c, with seven threads. The global placer converged (overflow 0.0997 at iteration 1,268, the target being 0.10), and the place stage's repair ended at -19.6 ps on placement parasitics with ideal clocks (top 26: -25.8 ps at the same point). A global route of the placed cells with 20 rounds counted 2,982 congested cells after five rounds, 1,956 after ten and 2,167 after fifteen. No vertical congestion was left over the slices. The rest is horizontal: in the band at the grouper (x = 50 to 150 um, over the band's whole height, at capacities of 17 to 26 tracks a cell), and beside it over the slices' edges next to the band, where nets that the band could not take turned into cells of capacity 0.
+
+The tree of top 32 is the fourth of top 30's, now with slew repaired before the setup repair and that repair run without reconvergence pessimism removal. Setup went from -251.9 ps over 684 endpoints to -157.2 ps over 659 in one pass, in minutes rather than over 40 without an end. The hold repair then found 18,876 endpoints under its margin, put in 17,982 buffers (1.1% of the area) and still missed by 68.4 ps at the fast corner, on paths from ungated registers into gated ones, many of them scan hops: the builder had still hung a subtree of two buffers under each gate, 72 ps deep, although it had been given the gates' nets to skip (``set_cts_config -skip_nets`` changed nothing). Top 34 is the same placement with those buffers, 2,441 with the builder's dummy loads, removed after the tree (``flow/omm_eval/clock.tcl``): setup repair ended at -155.8 ps, and hold repair put in 18,013 buffers and missed by 39.0 ps at the fast corner. Setup's worst endpoints after repair are the intake's configuration registers (``u_intake/cfg_interleave``) and the grouper's ``next``; both figures are on placement parasitics, and sign-off's are below.
+
+Top 32's global route with 30 rounds and congestion allowed had about 1,550 congested cells (overflow 1,688 after ten rounds and 1,949 after twenty), and after its thirtieth round the router took the tree's non-default rule off one clock net and started its 30 rounds again; top 34 did the same after each of its first rounds of eight. Both were stopped. The flow now takes the non-default rules off every net before the global route (``flow/omm_eval/route.tcl``; 1,252 nets on top 34) and routes globally with ten rounds.

@@ -74,11 +74,11 @@ export CLOCK_TREE_REPAIR ?= 1
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/route.tcl
 # with the slices' M7 free and no rows beside them, the placed band still held
-# about 2,000 congested cells at the grouper (x = 50 to 150 um) after 15
-# rounds, and more rounds did not clear them (tops 29 and 32); the route goes
-# on to detailed routing with that congestion, whose outcome the detailed
-# router's count of violations records
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 10 -allow_congestion -verbose
+# about 1,500 congested cells at the grouper (x = 50 to 150 um) after 10
+# rounds, and 20 more did not clear them (tops 29 and 32); the route goes on
+# to detailed routing after 10 rounds with that congestion, whose outcome the
+# detailed router's count of violations records
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 # detailed routing stops after 30 rounds rather than the flow's 64, so that a
 # congested route ends in bounded time with its violations counted
 export DETAILED_ROUTE_END_ITERATION = 30

@@ -39,3 +39,16 @@ if {$blocked != 8} {
   error "route: $blocked M6 obstructions over the slices, not 8"
 }
 utl::info FLW 914 "route: M6 blocked over the 8 slices"
+
+# clock nets
+# the tree's non-default rules (double spacing) are taken off: with the
+# band's congestion left, the router took them off one net at a time and
+# started its rounds again after each, 30 rounds at a time (tops 32 and 34)
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr cleared
+  }
+}
+utl::info FLW 920 "route: non-default rules taken off $cleared nets"
