@@ -40,7 +40,7 @@ A test of the router on one slice in an empty block of 200 by 200 um, with the s
 
 The global router takes away the layer above a macro's highest obstruction as well, wholly where that layer is the highest routing layer. Removing the slice's supply pins, splitting the M6 obstruction into two rectangles or into strips 1 um or 5 um tall with gaps of 0.05 um changed nothing. Deleting the M6 box from the master inside a database had no effect either (``dbBox_destroy`` left it in place).
 
-The fix (commit ddc2c3e): the slice's abstract obstructs M1 to M5 over its outline (``flow/abstract.tcl``), and the top blocks M6 over each slice with a routing obstruction of its own (``flow/omm_eval/route.tcl``), which both routers honour. Top 29 is top 25b's tree read again through its DEF with the new abstract (the masters of a database come from the LEF at the floorplan, so the database had to be rebuilt), routed globally with the flow's 60 rounds on eight threads. M7 over the slices then carried 3.2 M of capacity against 1.2 M before. The congested cells, counted from the router's reports every five rounds:
+The fix (commit a025421): the slice's abstract obstructs M1 to M5 over its outline (``flow/abstract.tcl``), and the top blocks M6 over each slice with a routing obstruction of its own (``flow/omm_eval/route.tcl``), which both routers honour. Top 29 is top 25b's tree read again through its DEF with the new abstract (the masters of a database come from the LEF at the floorplan, so the database had to be rebuilt), routed globally with the flow's 60 rounds on eight threads. M7 over the slices then carried 3.2 M of capacity against 1.2 M before. The congested cells, counted from the router's reports every five rounds:
 
 .. list-table::
    :header-rows: 1
