@@ -52,3 +52,17 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 920 "route: non-default rules taken off $cleared nets"
+
+# the flow's incremental route around its power recovery, which does nothing
+# here, is called without -allow_congestion and stops on the congestion that
+# the first route was allowed to keep (top 34): every later call of the
+# command in this stage gets that flag
+if {[info commands ::omm_global_route] eq ""} {
+  rename ::global_route ::omm_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::omm_global_route {*}$args]
+  }
+}
