@@ -134,3 +134,5 @@ Top 32 was floorplanned and placed from top 26's synthesized netlist (RTL d38870
 The tree of top 32 is the fourth of top 30's, now with slew repaired before the setup repair and that repair run without reconvergence pessimism removal. Setup went from -251.9 ps over 684 endpoints to -157.2 ps over 659 in one pass, in minutes rather than over 40 without an end. The hold repair then found 18,876 endpoints under its margin, put in 17,982 buffers (1.1% of the area) and still missed by 68.4 ps at the fast corner, on paths from ungated registers into gated ones, many of them scan hops: the builder had still hung a subtree of two buffers under each gate, 72 ps deep, although it had been given the gates' nets to skip (``set_cts_config -skip_nets`` changed nothing). Top 34 is the same placement with those buffers, 2,441 with the builder's dummy loads, removed after the tree (``flow/omm_eval/clock.tcl``): setup repair ended at -155.8 ps, and hold repair put in 18,013 buffers and missed by 39.0 ps at the fast corner. Setup's worst endpoints after repair are the intake's configuration registers (``u_intake/cfg_interleave``) and the grouper's ``next``; both figures are on placement parasitics, and sign-off's are below.
 
 Top 32's global route with 30 rounds and congestion allowed had about 1,550 congested cells (overflow 1,688 after ten rounds and 1,949 after twenty), and after its thirtieth round the router took the tree's non-default rule off one clock net and started its 30 rounds again; top 34 did the same after each of its first rounds of eight. Both were stopped. The flow now takes the non-default rules off every net before the global route (``flow/omm_eval/route.tcl``; 1,252 nets on top 34) and routes globally with ten rounds.
+
+The placement picture of top 32 (``runs/omm_eval_place.png``, drawn by ``flow/picture.tcl`` from its placed database) shows the cause of the band's remaining congestion: the intake's region, 60 um of the band's width around ``hit_valid`` (``flow/omm_eval/place_guides.tcl``), holds only its 827 cells and stays nearly empty, and the fill path's region east of 403 um is sparse, so the grouper is packed into the band's west 225 um, where the global route's horizontal congestion lies. Top 26 showed the same (``omm_eval_place_7.rst``). The regions were not changed in this pass.

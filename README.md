@@ -2,13 +2,13 @@
 
 `omm_eval` answers alpha-tested hits from a GPU ray-tracing core's traversal unit with the 2-bit opacity state of the micro-triangle that each hit falls in, eight hits a cycle, from a cache of micromap blocks held in eight bank slices (`omm_slice`, hardened once and placed eight times, 40 SRAM macros in all). It is built on ASAP7 at 1.1 GHz, with an 800 MHz fill port from the L1 on its own clock.
 
-![placed top, top 26](runs/omm_eval_place.png)
+![placed top, top 32](runs/omm_eval_place.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port contract in [doc/interface.rst](doc/interface.rst), the floorplan and its derivation in [doc/floorplan.rst](doc/floorplan.rst), the design review in [doc/design_review.rst](doc/design_review.rst), the protocol models in [doc/model_checking.rst](doc/model_checking.rst), the test plan in [doc/verification.rst](doc/verification.rst) and the notes for integration in [doc/integration.rst](doc/integration.rst). Runs and their records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column, made with the flow of commits f085ed4 (top) and 8318d9b (slice); `runs/README.rst` has every run. The slice is signed off: its whole `signoff run` gives SIGNOFF PASS (slice sign-off 3). The top is not: it has been placed and given a clock tree, but not routed.
+Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column, made with the flow of commits f085ed4 (top 26), 854d84a (tops 32 and 34) and 8318d9b (slice); `runs/README.rst` has every run. The slice is signed off: its whole `signoff run` gives SIGNOFF PASS (slice sign-off 3). The top is not: it has been placed on the outline of commit 7e4bf6c and given a clock tree with setup and hold repair, and its route had not ended at landing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,10 +33,12 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Slice setup slack at placement, SS, OCV | about -45 ps or better | +27.5 ps | slice route 3's placement, `make report-slice` |
 | Slice cells in synthesis (limit 66,000) | 66,000 | 18,629 | slice sign-off 1 |
 | Top cells in synthesis | 54,000 logic cells | 86,929 cells, buffers and ties included | top 18, listed in `signoff/pending` |
-| SLVT share of cells | 35% | 11.1% slice, 29.3% top (placed, top 26) | `make check-vt`, `runs/checks_2.rst` |
+| SLVT share of cells | 35% | 11.1% slice, 27.2% top, 17.0% over all levels (placed, top 32) | `make check-vt`, `runs/checks_3.rst` |
 | Slice utilization at the start | 54% | 54.00% | `make check-utilization` |
-| Top outline | 1.6:1 | 519.264 by 324.54 um (1.600) | `make check-outline` on top 26 |
-| Plain channels | 12 um | 10.8 um | `make check-channels` |
+| Top outline | 1.6:1 | 514.08 by 321.3 um (1.600) | `make check-outline` on top 32, `runs/checks_3.rst` |
+| Plain channels | 12 um | 11.856 to 12.000 um, edges included | `make check-channels` on top 32 |
+| Top clock tree: port registers from the mean arrival | 45.5 ps | 168.8 ps slow, 119.7 ps fast (9 and 6 of 740 over); skew 227.5 ps | `make check-clocks` on top 34, `runs/checks_3.rst` |
+| Top setup and hold after the tree (flow, placement parasitics) | 0 | -155.8 ps setup, -39.0 ps hold at FF | top 34, `runs/omm_eval_route_1.rst` |
 | Static IR drop, top and summed | 1.5% top, 2.5% summed | not run (top not routed) | `make check-ir` |
 | Top setup, hold, DRC, LVS, routed | clean | not run | |
 
@@ -45,8 +47,10 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations (rerun on the netlists of RTL d388705, `runs/scan_shift_2.rst`), constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3: the macro grid's halo was shortened above the macros, which took the VSS drop from 1.24% to 0.61%). The top's placed setup slack is -42.1 ps at SS (top 26), within the bar of about -45 ps: the place stage's repair now runs on one thread, which ended the stall of tops 18 and 19, and an SLVT swap of the worst paths, a short script of the project's own, stands in for the flow's threshold-voltage swap (`runs/omm_eval_place_7.rst`). RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`): the grouper got a write stage, copies of the earlier beats and of the issuing table and a fourth warp table, and latency rose to the limit of 20 cycles.
 
 Open:
-- The top is not routed. Its third clock tree (top 25, `runs/omm_eval_cts_3.rst`) spreads its registers from 269 to 684 ps, since the builder puts every clock gate a subtree ahead of its registers: setup before repair is -486.9 ps into the beat gates' enables and hold -113.1 ps. Its repair after the tree had not ended at landing. The top's global and detailed route, GDS, `signoff run` in both modes, the summed IR drop, flat timing of the hierarchy and a run of `make signoff` (`flow/signoff.sh`) end to end are therefore not done.
-- The band stays congested at placement: the report's ten-round global route of top 26 ended with an overflow of 16,361, mostly on M3. The fill path's and the intake's placement regions ran the height of the die on the taller outline, and their fillers kept the grouper out of a third of the band; drawn over the band's rows only, they made the global placer diverge once they finished (top 27), so that change was not kept and such a placement is not yet made. The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25).
+- The band's placement packs the grouper into its west 225 um: the intake's region (60 um of the band around `hit_valid`) holds only its 827 cells and the fill path's region is sparse (top 32's picture). The global route's remaining congestion lies there.
+- The top is not routed yet. Two faults of the route are found and mended (`runs/omm_eval_route_1.rst`): the global router takes away the layer above a macro's highest obstruction, so with the slice's M6 obstruction it saw no M7 over the slices (the slice's view now obstructs M1 to M5 and the top blocks M6 itself), and the rows beside the slices took 6,509 cells 90 um from the band (removed, on a new outline). Top 34's global route still keeps about 1,500 congested cells at the grouper (x = 50 to 150 um in the band) and goes on with them to detailed routing, which had not ended at landing. The top's GDS, `signoff run` in both modes, the summed IR drop, flat timing of the hierarchy and a run of `make signoff` (`flow/signoff.sh`) end to end are therefore not done.
+- The top's clock tree: the clock gates are split to 24 registers, made ICGx4 and built as plain sinks, which took the enable paths' skew from 356 to 32 ps; setup after the tree's repair is still -155.8 ps (the intake's configuration registers and the grouper's `next`), hold -39.0 ps at the fast corner after 18,013 hold buffers, and nine port registers stand up to 168.8 ps from the mean arrival. The slices' registers come 50 to 130 ps after the top's, since the tree has no point early enough to feed their pins from.
+- The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); top 32 converged.
 - The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
 - The kit-update ECO is not started.
 
