@@ -53,15 +53,20 @@ foreach net [$block getNets] {
 }
 utl::info FLW 920 "route: non-default rules taken off $cleared nets"
 
-# the flow's incremental route around its power recovery, which does nothing
-# here, is called without -allow_congestion and stops on the congestion that
-# the first route was allowed to keep (top 34): every later call of the
-# command in this stage gets that flag
+# the flow's incremental route around its power recovery, which is off here,
+# is called without -allow_congestion and stopped on the congestion that the
+# first route keeps; given that flag, it left no routes for the parasitics
+# estimate that follows (EST-0005, top 34). With nothing changed between its
+# start and its end, the pair is skipped in this stage
 if {[info commands ::omm_global_route] eq ""} {
   rename ::global_route ::omm_global_route
   proc ::global_route {args} {
-    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
-      lappend args -allow_congestion
+    if {"-start_incremental" in $args || "-end_incremental" in $args} {
+      if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) ne "" && $::env(RECOVER_POWER) != 0} {
+        error "route: the incremental route around power recovery is skipped, but RECOVER_POWER is set"
+      }
+      utl::info FLW 921 "route: global_route $args skipped"
+      return
     }
     uplevel 1 [list ::omm_global_route {*}$args]
   }
