@@ -136,3 +136,14 @@ The tree of top 32 is the fourth of top 30's, now with slew repaired before the 
 Top 32's global route with 30 rounds and congestion allowed had about 1,550 congested cells (overflow 1,688 after ten rounds and 1,949 after twenty), and after its thirtieth round the router took the tree's non-default rule off one clock net and started its 30 rounds again; top 34 did the same after each of its first rounds of eight. Both were stopped. The flow now takes the non-default rules off every net before the global route (``flow/omm_eval/route.tcl``; 1,252 nets on top 34) and routes globally with ten rounds.
 
 The placement picture of top 32 (``runs/omm_eval_place.png``, drawn by ``flow/picture.tcl`` from its placed database) shows the cause of the band's remaining congestion: the intake's region, 60 um of the band's width around ``hit_valid`` (``flow/omm_eval/place_guides.tcl``), holds only its 827 cells and stays nearly empty, and the fill path's region east of 403 um is sparse, so the grouper is packed into the band's west 225 um, where the global route's horizontal congestion lies. Top 26 showed the same (``omm_eval_place_7.rst``). The regions were not changed in this pass.
+
+The global route stage of top 34, on fourteen threads with ten rounds, stopped twice after its route, each time after about 16 minutes: first in the flow's incremental route around its power recovery, which has no ``-allow_congestion`` and stopped on the congestion that the first route keeps (GRT-0116); then, given that flag, in the parasitics estimate that follows, since the incremental route had left no routes (EST-0005). The power recovery is off, so that pair of calls is now skipped in this stage (``flow/omm_eval/route.tcl``). Its route after ten rounds, before those stops, had these overflows, from the router's own table::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1634797        592491           36.24%             3 /  0 / 235
+    M3             2065344        633854           30.69%             1 /  3 / 11
+    M4             1762910        718810           40.77%             4 /  0 / 499
+    M5             1692154        360812           21.32%             0 /  4 /  7
+    M6             1112682        424972           38.19%             5 /  0 / 647
+    M7             3148398        189420            6.02%             1 /  2 /  5
+    Total         11416285       2920359           25.58%            14 /  9 / 1404
