@@ -79,6 +79,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/route.tcl
 # to detailed routing after 10 rounds with that congestion, whose outcome the
 # detailed router's count of violations records
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# the kit has no antenna diode, so the global route stage's antenna repair can
+# insert nothing; with congestion kept it also left no routes for the
+# parasitics estimate that follows (EST-0005, top 34)
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # detailed routing stops after 30 rounds rather than the flow's 64, so that a
 # congested route ends in bounded time with its violations counted
 export DETAILED_ROUTE_END_ITERATION = 30
