@@ -313,12 +313,12 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - ``omm_eval_route_1.rst``
    * - top 34, top 32's placement
-     - clock tree with repair; see the record for the route
+     - clock tree with repair, global route; detailed route running at landing
      - -155.8 (flow, tree, without reconvergence removal)
      - -38,372 (flow)
      - -39.0 fast, after repair
-     - see the record
-     - see the record
+     - 1,404 (M6 647, M4 499, M2 235), ten rounds
+     - not yet counted
      - not read
      - ``omm_eval_route_1.rst``
 

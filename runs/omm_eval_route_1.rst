@@ -137,7 +137,7 @@ Top 32's global route with 30 rounds and congestion allowed had about 1,550 cong
 
 The placement picture of top 32 (``runs/omm_eval_place.png``, drawn by ``flow/picture.tcl`` from its placed database) shows the cause of the band's remaining congestion: the intake's region, 60 um of the band's width around ``hit_valid`` (``flow/omm_eval/place_guides.tcl``), holds only its 827 cells and stays nearly empty, and the fill path's region east of 403 um is sparse, so the grouper is packed into the band's west 225 um, where the global route's horizontal congestion lies. Top 26 showed the same (``omm_eval_place_7.rst``). The regions were not changed in this pass.
 
-The global route stage of top 34, on fourteen threads with ten rounds, stopped twice after its route, each time after about 16 minutes: first in the flow's incremental route around its power recovery, which has no ``-allow_congestion`` and stopped on the congestion that the first route keeps (GRT-0116); then, given that flag, in the parasitics estimate that follows, since the incremental route had left no routes (EST-0005). The power recovery is off, so that pair of calls is now skipped in this stage (``flow/omm_eval/route.tcl``). A third try stopped the same way in the parasitics estimate, and the step between was the stage's antenna repair, which found no violation and can insert nothing, since the kit has no diode cell (GRT-0246): the top now skips antenna repair in both routing stages (``flow/omm_eval/config.mk``). Each try took about 15 minutes. Its route after ten rounds, before those stops, had these overflows, from the router's own table::
+The global route stage of top 34, on fourteen threads with ten rounds, stopped twice after its route, each time after about 16 minutes: first in the flow's incremental route around its power recovery, which has no ``-allow_congestion`` and stopped on the congestion that the first route keeps (GRT-0116); then, given that flag, in the parasitics estimate that follows, since the incremental route had left no routes (EST-0005). The power recovery is off, so that pair of calls is now skipped in this stage (``flow/omm_eval/route.tcl``). A third try stopped the same way in the parasitics estimate, and the step between was the stage's antenna repair, which found no violation and can insert nothing, since the kit has no diode cell (GRT-0246): the top now skips antenna repair in both routing stages (``flow/omm_eval/config.mk``). Each try took about 15 minutes. The fourth ended the stage in 950 s, with the same overflow of 1,404, and detailed routing (30 rounds at most, fourteen threads) started on it; it had not ended when this record landed. Its route after ten rounds, before those stops, had these overflows, from the router's own table::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     M2             1634797        592491           36.24%             3 /  0 / 235

@@ -38,6 +38,7 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Top outline | 1.6:1 | 514.08 by 321.3 um (1.600) | `make check-outline` on top 32, `runs/checks_3.rst` |
 | Plain channels | 12 um | 11.856 to 12.000 um, edges included | `make check-channels` on top 32 |
 | Top clock tree: port registers from the mean arrival | 45.5 ps | 168.8 ps slow, 119.7 ps fast (9 and 6 of 740 over); skew 227.5 ps | `make check-clocks` on top 34, `runs/checks_3.rst` |
+| Top global route overflow | 0 | 1,404 after ten rounds (M6 647, M4 499, M2 235) | top 34, `runs/omm_eval_route_1.rst` |
 | Top setup and hold after the tree (flow, placement parasitics) | 0 | -155.8 ps setup, -39.0 ps hold at FF | top 34, `runs/omm_eval_route_1.rst` |
 | Static IR drop, top and summed | 1.5% top, 2.5% summed | not run (top not routed) | `make check-ir` |
 | Top setup, hold, DRC, LVS, routed | clean | not run | |
@@ -48,7 +49,7 @@ Closed: the specification and interface, the design review table, both Murphi mo
 
 Open:
 - The band's placement packs the grouper into its west 225 um: the intake's region (60 um of the band around `hit_valid`) holds only its 827 cells and the fill path's region is sparse (top 32's picture). The global route's remaining congestion lies there.
-- The top is not routed yet. Two faults of the route are found and mended (`runs/omm_eval_route_1.rst`): the global router takes away the layer above a macro's highest obstruction, so with the slice's M6 obstruction it saw no M7 over the slices (the slice's view now obstructs M1 to M5 and the top blocks M6 itself), and the rows beside the slices took 6,509 cells 90 um from the band (removed, on a new outline). Top 34's global route still keeps about 1,500 congested cells at the grouper (x = 50 to 150 um in the band) and goes on with them to detailed routing, which had not ended at landing. The top's GDS, `signoff run` in both modes, the summed IR drop, flat timing of the hierarchy and a run of `make signoff` (`flow/signoff.sh`) end to end are therefore not done.
+- The top is not routed yet. Two faults of the route are found and mended (`runs/omm_eval_route_1.rst`): the global router takes away the layer above a macro's highest obstruction, so with the slice's M6 obstruction it saw no M7 over the slices (the slice's view now obstructs M1 to M5 and the top blocks M6 itself), and the rows beside the slices took 6,509 cells 90 um from the band (removed, on a new outline). Top 34's global route still keeps an overflow of 1,404 at the grouper (x = 50 to 150 um in the band) and goes on with it to detailed routing, which had not ended at landing. The top's GDS, `signoff run` in both modes, the summed IR drop, flat timing of the hierarchy and a run of `make signoff` (`flow/signoff.sh`) end to end are therefore not done.
 - The top's clock tree: the clock gates are split to 24 registers, made ICGx4 and built as plain sinks, which took the enable paths' skew from 356 to 32 ps; setup after the tree's repair is still -155.8 ps (the intake's configuration registers and the grouper's `next`), hold -39.0 ps at the fast corner after 18,013 hold buffers, and nine port registers stand up to 168.8 ps from the mean arrival. The slices' registers come 50 to 130 ps after the top's, since the tree has no point early enough to feed their pins from.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); top 32 converged.
 - The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
