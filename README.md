@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column, made with the flow of commits f085ed4 (top 26), 854d84a (tops 32 and 34) and 8318d9b (slice); `runs/README.rst` has every run. The slice is signed off: its whole `signoff run` gives SIGNOFF PASS (slice sign-off 3). The top is not: it has been placed on the outline of commit 7e4bf6c and given a clock tree with setup and hold repair, and its route had not ended at landing.
+Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column, made with the flow of commits f085ed4 (top 26), 854d84a (tops 32 and 34 through the clock tree), b2bc521 (top 34's global route) and 8318d9b (slice); `runs/README.rst` has every run. The slice is signed off: its whole `signoff run` gives SIGNOFF PASS (slice sign-off 3). The top is not: it has been placed on the outline of commit 7e4bf6c and given a clock tree with setup and hold repair, and its route had not ended at landing.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,6 +53,7 @@ Open:
 - The top's clock tree: the clock gates are split to 24 registers, made ICGx4 and built as plain sinks, which took the enable paths' skew from 356 to 32 ps; setup after the tree's repair is still -155.8 ps (the intake's configuration registers and the grouper's `next`), hold -39.0 ps at the fast corner after 18,013 hold buffers, and nine port registers stand up to 168.8 ps from the mean arrival. The slices' registers come 50 to 130 ps after the top's, since the tree has no point early enough to feed their pins from.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); top 32 converged.
 - The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
+- The session's top runs took top 26's synthesized netlist, and tops 29 and 30 were earlier databases read again through their DEF with the new slice view (`runs/omm_eval_route_1.rst`); the committed flow's `make` builds the same from synthesis, but no clean run of it was made after these changes, and CI was last rehearsed on commit 854d84a.
 - The kit-update ECO is not started.
 
 ## Running
