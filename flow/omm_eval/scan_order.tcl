@@ -5,6 +5,32 @@
 # the slices' chains only pass through the top's pins
 source [file join $::env(FLOW_DIR) omm_slice scan_order.tcl]
 
+# the slice looks through up to three buffers from a flop to the next; at the
+# top a chain's first flop stood behind the port's input buffer and three
+# wire buffers of the place stage's repair (top 35, scan_in[5] into the
+# grouper's u_grouper/in_local[62]), so the top looks through eight
+proc scan_successor {net out_buffer} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach current $nets {
+      foreach iterm [$current getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" || $inst eq $out_buffer} {
+          return [list $inst $iterm]
+        }
+        if {[regexp {^BUF} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return {}
+}
+
 proc restitch_chains {chains report} {
   set block [ord::get_db_block]
   set arrivals [::clock_arrival::latencies]
