@@ -94,41 +94,6 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 911 "core reset: $held cells held above rst_n"
 
-set core [$block getCoreArea]
-
-# a placement region takes the band's lowest rows between two x, as many as
-# its members fill at a density of 0.5, plus the six rows of held port
-# registers. The global placer keeps every other cell out of a region: a
-# region of the band's full height, 60 um wide around hit_valid, held the
-# intake's 827 cells alone and stayed nearly empty, and the fill path's was
-# sparse, while the grouper was packed into the band's west 225 um and
-# overflowed global routing there (top 32)
-proc band_region {block rows name x_low x_high pattern} {
-  set region_density 0.5
-  set band_low [[lindex $rows 0] getBBox]
-  set band_high [[lindex $rows end] getBBox]
-  set row_height [$band_low dy]
-  set members {}
-  set area 0.0
-  foreach inst [$block getInsts] {
-    if {[regexp $pattern [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
-      lappend members $inst
-      set master [$inst getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    }
-  }
-  set rows_needed [expr {int(ceil($area / $region_density / ($x_high - $x_low) / $row_height)) + 6}]
-  set y_high [expr {min([$band_low yMin] + $rows_needed * $row_height, [$band_high yMax])}]
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region $x_low [$band_low yMin] $x_high $y_high
-  set group [odb::dbGroup_create $region $name]
-  foreach inst $members {
-    $group addInst $inst
-  }
-  return [list [llength $members] [expr {min($rows_needed, ([$band_high yMax] - [$band_low yMin]) / $row_height)}]]
-}
-
 # fill path
 # the fill fifo and the fill request arbiter stay at the east end, from 20 um
 # west of the fill pins; by wire length alone the arbiter spread towards the
@@ -139,13 +104,36 @@ foreach bterm [$block getBTerms] {
     set fill_x [expr {min($fill_x, [pin_x $bterm])}]
   }
 }
-lassign [band_region $block $rows fill_path [expr {round($fill_x - 20 * $unit)}] [$core xMax] {^u_fill_(arb|fifo)/}] members region_rows
-utl::info FLW 906 "fill path: $members cells east of [format %.1f [expr {$fill_x / double($unit) - 20}]] um in the band's lowest $region_rows rows"
+set core [$block getCoreArea]
+set band_low [[lindex $rows 0] getBBox]
+set band_high [[lindex $rows end] getBBox]
+set region [odb::dbRegion_create $block fill_path]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($fill_x - 20 * $unit)}] [$band_low yMin] [$core xMax] [$band_high yMax]
+set group [odb::dbGroup_create $region fill_path]
+set members 0
+foreach inst [$block getInsts] {
+  if {[regexp {^u_fill_(arb|fifo)/} [$inst getName]]} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 906 "fill path: $members cells east of [format %.1f [expr {$fill_x / double($unit) - 20}]] um"
 
 # intake control
 # the warp framing and hit_ready take hit_valid and hit_config from the middle
 # pins with 360 ps of the cycle gone, so the intake's cells other than its port
 # registers stand within 30 um of those pins through global placement
 set hit_x [pin_x [$block findBTerm hit_valid]]
-lassign [band_region $block $rows intake_control [expr {round($hit_x - 30 * $unit)}] [expr {round($hit_x + 30 * $unit)}] {^u_intake/}] members region_rows
-utl::info FLW 913 "intake control: $members cells within 30 um of hit_valid in the band's lowest $region_rows rows"
+set region [odb::dbRegion_create $block intake_control]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round($hit_x - 30 * $unit)}] [$band_low yMin] [expr {round($hit_x + 30 * $unit)}] [$band_high yMax]
+set group [odb::dbGroup_create $region intake_control]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_intake/* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 913 "intake control: $members cells within 30 um of hit_valid"
