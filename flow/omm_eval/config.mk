@@ -84,9 +84,11 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # parasitics estimate that follows (EST-0005, top 34)
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# detailed routing stops after 30 rounds rather than the flow's 64, so that a
-# congested route ends in bounded time with its violations counted
-export DETAILED_ROUTE_END_ITERATION = 30
+# detailed routing stops after three rounds rather than the flow's 64, so that
+# a congested route ends in bounded time with its violations counted: top 34's
+# first round had 80,450 violations at 90% after 27 minutes on fourteen
+# threads, so thirty rounds would not have ended in a working session
+export DETAILED_ROUTE_END_ITERATION = 3
 # as after the tree, setup is not repaired on global-route parasitics until the
 # grouper's write path is shortened in its RTL, where repair spent its time
 export SKIP_INCREMENTAL_REPAIR = 1
