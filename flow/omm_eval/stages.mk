@@ -15,10 +15,13 @@ route-top: grt-top
 	$(call stage,omm_eval,route,$(top_inputs) $(BUILD)/omm_eval/grt.stamp flow/omm_eval/*.tcl,\
 	  $(call orfs,omm_eval) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-# the slices' gds joins the merge once the routed slice exists
+# the slices' gds joins the merge once the routed slice exists; then the nets
+# that carry an instance's name are renamed on the final database, which
+# yosys could not read otherwise (flow/omm_eval/rename_nets.tcl)
 final-top: route-top
 	$(call stage,omm_eval,final,$(top_inputs) $(BUILD)/omm_eval/route.stamp flow/omm_eval/*.tcl $(wildcard $(SLICE_GDS)),\
-	  $(call orfs,omm_eval) do-finish do-gds)
+	  $(call orfs,omm_eval) do-finish do-gds && \
+	  ($(call openroad,omm_eval,RENAME_DB=$(call results,omm_eval)/6_final.odb,$(CURDIR)/flow/omm_eval/rename_nets.tcl)))
 
 # pictures of the top for runs/: placement, the placer's congestion estimate
 # and, once it is routed, the layout, drawn large and then shrunk
