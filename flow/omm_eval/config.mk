@@ -84,10 +84,12 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # parasitics estimate that follows (EST-0005, top 34)
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# detailed routing stops after three rounds rather than the flow's 64, so that
-# a congested route ends in bounded time with its violations counted: top 34's
-# first round had 80,450 violations at 90% after 27 minutes on fourteen
-# threads, so thirty rounds would not have ended in a working session
+# detailed routing stops after its round 3 (four rounds, 0 to 3) rather than
+# the flow's 64, so that a congested route ends in bounded time with its
+# violations counted: top 34's first round had 80,450 violations at 90% after
+# 27 minutes on fourteen threads, so thirty rounds would not have ended in a
+# working session. Top 36's rounds took about 26, 29, 26 and 19 minutes and left
+# 101,529, 44,372, 44,278 and 15,662 violations
 export DETAILED_ROUTE_END_ITERATION = 3
 # as after the tree, setup is not repaired on global-route parasitics until the
 # grouper's write path is shortened in its RTL, where repair spent its time
@@ -97,4 +99,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export SLICE_GDS ?= $(PROJECT_DIR)/build/omm_slice/results/asap7/omm_slice/base/6_final.gds
 # until the routed slice exists, the slices stand in the top's gds as empty cells
 export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
-export GDS_ALLOW_EMPTY = $(if $(wildcard $(SLICE_GDS)),,omm_slice)
+# the SRAM macros have no layout in the kit and are empty cells in the slice's
+# gds too; the platform allows that (fakeram.*), but a setting here replaces
+# the platform's, and without fakeram.* the merge wrote the whole stream and
+# then stopped on the two empty SRAM cells (top 36)
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(wildcard $(SLICE_GDS)),,|omm_slice)
