@@ -31,6 +31,11 @@ model = ["models/fakeram7_64x256.sv"]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
+[[allow]]
+what = "constant_output"
+names = ["result_data[2]", "result_data[3]", "result_data[4]", "result_data[18]", "result_data[19]", "result_data[20]", "result_data[34]", "result_data[35]", "result_data[36]", "result_data[50]", "result_data[51]", "result_data[52]", "result_data[66]", "result_data[67]", "result_data[68]", "result_data[82]", "result_data[83]", "result_data[84]", "result_data[98]", "result_data[99]", "result_data[100]", "result_data[114]", "result_data[115]", "result_data[116]"]
+reason = "bits 4:2 of each 16-bit result field are reserved and 0 (doc/interface.rst, result fields)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
