@@ -68,8 +68,13 @@ from = ["rst_n", "fill_rst_n"]
 modes = ["func"]
 reason = "both resets are asserted asynchronously and released through omm_reset_sync in each domain"
 
+# shift mode only shifts the chains and is not searched for crossings, so an
+# entry for the resets in shift (test_mode holds every internal reset
+# inactive there) matched nothing and failed (top 36)
+
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "fill_rst_n"]
-modes = ["shift"]
-reason = "test_mode holds every internal reset inactive in shift"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "the slices' chains pass through the top's scan pins; in func mode scan_en is 0, so a slice's scan input reaches only the unselected SI of its first flop, and make check-scan-paths proves that no func path leaves or enters a scan port"
