@@ -1,0 +1,73 @@
+Top, the whole flow from a clean build folder
+=============================================
+
+This record covers the slice rebuilt from synthesis with ``make`` (slice route 4), top 35 (a trial of smaller placement regions) and top 36, the run of ``make signoff`` from an empty build folder that made the top's routed database, GDS and sign-off. All runs are on commits from 2cbfc1e on, RTL d388705.
+
+Slice route 4
+-------------
+
+``make THREADS=8 final-slice views-slice`` rebuilt the slice from synthesis in an empty build folder on commit 2cbfc1e, in 97 minutes (02:23 to 04:00 by the files' times): synthesis to placement in 4, the clock tree and global route in 7, the first detailed route in 39, the repair round on the routed database (``eco-slice``, which routes every wire again) in 41, and the final stage, GDS and views in 5. Its sign-off, run by ``make signoff`` (``flow/signoff.sh``), gave::
+
+    SIGNOFF PASS omm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with the figures of slice route 3 to the last digit: setup +8.8 / +104.3 / +160.4 ps and hold +8.1 / +12.2 / +5.7 ps at SS / TT / FF, 21,056 cells placed, 0 router violations, 0.66% static drop. The slice's build is therefore repeatable from committed files.
+
+Top 35: regions sized to their cells
+------------------------------------
+
+Top 32's picture showed the intake's region (60 um of the band's width around ``hit_valid``, the band's full height) holding only its 827 cells, and the fill path's region sparse, while the grouper was packed into the band's west 225 um. Top 35 (commit 17d93dc) gave each region only the band's lowest rows that its cells fill at a density of 0.5, plus the six rows of held port registers: 15 rows for the intake and 61 for the fill path. It was built in a work tree of its own on six threads, with the placed slice's views (``SLICE_VIEW_STAGE=3_place``), through global routing.
+
+The global placer converged at iteration 1,252, and the grouper spread over the whole band, as meant. Everything else got worse:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Top 32 / 34 (full-height regions)
+     - Top 35 (regions sized to their cells)
+   * - setup after the place stage's repair, flow, placement parasitics
+     - -19.6 ps
+     - -165.6 ps
+   * - setup before that repair
+     - not kept
+     - -695.2 ps
+   * - global route, congested cells after five rounds
+     - 2,982 (top 32)
+     - 20,000 (the report's cap of 10,000 a direction, reached in both)
+   * - global route, congested cells after ten rounds
+     - 1,956 (top 32)
+     - 14,100
+   * - global route demand, ten rounds
+     - 2,920,359 (top 34)
+     - 5,898,670
+   * - total overflow, ten rounds
+     - 1,404 (top 34)
+     - 860,879 (M6 503,736, M2 175,047, M4 169,683)
+
+The route's demand doubled: the grouper's compares join every hit of a warp to every other, so their nets span the grouper whatever its width, and in a band of fixed height spreading it only lengthens them and lays the crossbars' wires over the same columns. The change was reverted (commit be548d8) before top 36 was placed. Top 35's tree also stopped once in scan stitching, since a chain's first flop (``u_grouper/in_local[62]``) stood behind the port's input buffer and three wire buffers, one more than the restitch looked through; the top's restitch now looks through eight (``flow/omm_eval/scan_order.tcl``, commit a912c92). Its clock tree read the placed slice's view, whose clock insertion (2,054.9 ps) has no tree behind it, so its hold figures are not comparable and are not given.
+
+Top 36: ``make signoff`` from an empty build folder
+---------------------------------------------------
+
+``make THREADS=8 signoff`` (``flow/signoff.sh``) was started in an empty build folder on commit 2cbfc1e with the slice's build done; it was stopped after the top's synthesis and started again as ``make THREADS=14 signoff`` on commit be548d8, so that the top's stages would have fourteen threads. The content stamps passed over the slice's stages and the top's synthesis (``inputs unchanged``); the slice's sign-off ran again. The top's detailed routing ran with the bound of commit 30bf1f7, which was committed while the top was being placed; that commit changes only the detailed router's rounds, which the earlier stages don't read.
+
+The top's placement and tree repeat top 32's and top 34's to the last digit: the place stage's repair ended at -19.6 ps (TNS -1,386 ps) on placement parasitics; the tree stage (13 minutes) removed 2,441 buffers from under the clock gates, fed the slices' clock pins from the root net at 136.0 ps (reached at 180.7 to 258.3 ps), repaired setup to -155.8 ps and put in 18,013 hold buffers, leaving hold at -39.0 ps at the fast corner. Global routing with ten rounds ended with the same overflow of 1,404 (M6 647, M4 499, M2 235) and 1,947,375 um of wire.
+
+Detailed routing ran for 1 h 45 min on fourteen threads, with a peak of 30.6 GB, and stopped after its round 3, as bound::
+
+    [INFO DRT-0199]   Number of violations = 101529.
+    [INFO DRT-0199]   Number of violations = 44372.
+    [INFO DRT-0199]   Number of violations = 44278.
+    [INFO DRT-0199]   Number of violations = 15662.
+    [INFO DRT-0198] Complete detail routing.
+
+Of the 15,662 violations left, the router's report (``5_route_drc.rpt``) holds the count that the runs table gives. The fill, final report and merge stages followed. The flow's own final report estimated a static drop of 28.64% on VDD at the slow corner (0.180 V of 0.63 V, 114 mW), from its own bump pattern of 140 um pitch; sign-off's drop, with the project's sources, is below.
+
+Two faults of the top's last stages were found here, each mended by a commit that does not touch the earlier stages:
+
+- The GDS merge wrote the whole stream (``6_1_merged.gds``, 272 MB) and then exited on the SRAMs' two empty cells, which the platform allows (``GDS_ALLOW_EMPTY = fakeram.*``) and the top's own setting had replaced. ``6_final.gds`` was copied from that stream, as the flow's own ``do-gds`` step does after the merge; the top's setting now keeps ``fakeram.*`` (commit 53b41f3).
+- Sign-off's first run on the top stopped in every check that reads the netlist: yosys could not read it, since 530 nets carried the name of an instance (``Cannot add cell `\scan_en_tree_0_0' because a signal with the same name was already created``): the scan enable's tree (``flow/lib/scan.tcl``) and the slices' clock buffers (``flow/omm_eval/clock.tcl``) name a buffer and its output net alike. The final stage now renames each such net with the suffix ``_net`` on the final database (``flow/omm_eval/rename_nets.tcl``, commit 83ac681), which changes no shape; the same script was run on top 36's ``6_final.odb`` by hand before its sign-off. The flow's own ``6_final.spef`` had the same collision (``STA-1652 ... pin scan_en_tree_0_279:429 not found``, over 1,000 lines), so the flow's final report read those nets without their parasitics. The slice has no scan enable tree and no such net.
+
+``make signoff`` was stopped at that first sign-off of the top; the top's sign-off, the project's checks and the two simulations were then run by hand with the same commands as ``flow/signoff.sh``, on the renamed database.
+
+Pictures: ``omm_eval_place.png`` (top 36's placement, ``flow/picture.tcl`` on ``3_place.odb``), ``omm_eval_congestion.png`` (the placer's wire density estimate on the same database), ``omm_eval_35_congestion.png`` (the same estimate on top 35, whose dark middle is the spread grouper), ``omm_eval_routed.png`` and ``omm_eval_routed_congestion.png`` (the flow's own final pictures of top 36, the second with the global route's congestion and the detailed router's violations marked), and ``omm_eval_layout.png`` (the merged GDS drawn by KLayout with ``flow/gds_picture.py``, since the GUI's picture of the routed top showed no wires). The violations lie at the grouper, x = 100 to 230 um in the band, and in the channel between slices 0 and 1 and between 4 and 5 next to it, where the global route's overflow lay.

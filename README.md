@@ -2,13 +2,13 @@
 
 `omm_eval` answers alpha-tested hits from a GPU ray-tracing core's traversal unit with the 2-bit opacity state of the micro-triangle that each hit falls in, eight hits a cycle, from a cache of micromap blocks held in eight bank slices (`omm_slice`, hardened once and placed eight times, 40 SRAM macros in all). It is built on ASAP7 at 1.1 GHz, with an 800 MHz fill port from the L1 on its own clock.
 
-![placed top, top 32](runs/omm_eval_place.png)
+![placed top, top 36](runs/omm_eval_place.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port contract in [doc/interface.rst](doc/interface.rst), the floorplan and its derivation in [doc/floorplan.rst](doc/floorplan.rst), the design review in [doc/design_review.rst](doc/design_review.rst), the protocol models in [doc/model_checking.rst](doc/model_checking.rst), the test plan in [doc/verification.rst](doc/verification.rst) and the notes for integration in [doc/integration.rst](doc/integration.rst). Runs and their records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column, made with the flow of commits f085ed4 (top 26), 854d84a (tops 32 and 34 through the clock tree), b2bc521 (top 34's global route) and 8318d9b (slice); `runs/README.rst` has every run. The slice is signed off: its whole `signoff run` gives SIGNOFF PASS (slice sign-off 3). The top is not: it has been placed on the outline of commit 7e4bf6c and given a clock tree with setup and hold repair, and its route had not ended at landing.
+Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column. The slice's figures (slice route 4) and the top's (top 36) come from one run of `make signoff` in an empty build folder, started on commit 2cbfc1e and continued on be548d8 with the route bound of 30bf1f7; the top's last stages and its sign-off ran on the fixes of commits 83ac681, 53b41f3, 77abb11 and 81a26e5 (`runs/omm_eval_route_2.rst`). Top 26's placed figure comes from the flow of commit f085ed4. The slice is signed off: its whole `signoff run` gives SIGNOFF PASS, and its rebuild from synthesis repeats slice route 3 to the last digit. The top is routed, with 15,662 detailed-route violations left, and not signed off: its sign-off run was still running at this commit; the checks that had ended are in `runs/omm_eval_route_2.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -33,27 +33,28 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Slice setup slack at placement, SS, OCV | about -45 ps or better | +27.5 ps | slice route 3's placement, `make report-slice` |
 | Slice cells in synthesis (limit 66,000) | 66,000 | 18,629 | slice sign-off 1 |
 | Top cells in synthesis | 54,000 logic cells | 86,929 cells, buffers and ties included | top 18, listed in `signoff/pending` |
-| SLVT share of cells | 35% | 11.1% slice, 27.2% top, 17.0% over all levels (placed, top 32) | `make check-vt`, `runs/checks_3.rst` |
+| SLVT share of cells | 35% | 11.1% slice, 27.2% top, 17.0% over all levels (placed, top 36) | `make check-vt`, `runs/checks_4.rst` |
 | Slice utilization at the start | 54% | 54.00% | `make check-utilization` |
-| Top outline | 1.6:1 | 514.08 by 321.3 um (1.600) | `make check-outline` on top 32, `runs/checks_3.rst` |
-| Plain channels | 12 um | 11.856 to 12.000 um, edges included | `make check-channels` on top 32 |
-| Top clock tree: port registers from the mean arrival | 45.5 ps | 168.8 ps slow, 119.7 ps fast (9 and 6 of 740 over); skew 227.5 ps | `make check-clocks` on top 34, `runs/checks_3.rst` |
-| Top global route overflow | 0 | 1,404 after ten rounds (M6 647, M4 499, M2 235) | top 34, `runs/omm_eval_route_1.rst` |
-| Top setup and hold after the tree (flow, placement parasitics) | 0 | -155.8 ps setup, -39.0 ps hold at FF | top 34, `runs/omm_eval_route_1.rst` |
+| Top outline | 1.6:1 | 514.08 by 321.3 um (1.600) | `make check-outline` on top 36, `runs/checks_4.rst` |
+| Plain channels | 12 um | 11.856 to 12.000 um, edges included | `make check-channels` on top 36 |
+| Top clock tree: port registers from the mean arrival | 45.5 ps | 168.8 ps slow, 119.7 ps fast (9 and 6 of 740 over); skew 227.5 ps | `make check-clocks` on top 36, `runs/checks_4.rst` |
+| Top clock pin slew, TT | 60 ps | 147.1 ps | `make check-clocks` on top 36 |
+| Top global route overflow | 0 | 1,404 after ten rounds (M6 647, M4 499, M2 235) | top 36, `runs/omm_eval_route_2.rst` |
+| Top detailed route | no violation | 15,662 violations after four rounds (the bound) | top 36, `runs/omm_eval_route_2.rst` |
+| Top setup and hold after the tree (flow, placement parasitics) | 0 | -155.8 ps setup, -39.0 ps hold at FF | top 36, `runs/omm_eval_route_2.rst` |
 | Static IR drop, top and summed | 1.5% top, 2.5% summed | not run (top not routed) | `make check-ir` |
 | Top setup, hold, DRC, LVS, routed | clean | not run | |
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations (rerun on the netlists of RTL d388705, `runs/scan_shift_2.rst`), constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3: the macro grid's halo was shortened above the macros, which took the VSS drop from 1.24% to 0.61%). The top's placed setup slack is -42.1 ps at SS (top 26), within the bar of about -45 ps: the place stage's repair now runs on one thread, which ended the stall of tops 18 and 19, and an SLVT swap of the worst paths, a short script of the project's own, stands in for the flow's threshold-voltage swap (`runs/omm_eval_place_7.rst`). RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`): the grouper got a write stage, copies of the earlier beats and of the issuing table and a fourth warp table, and latency rose to the limit of 20 cycles.
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations (rerun on the netlists of RTL d388705, `runs/scan_shift_2.rst`), constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3: the macro grid's halo was shortened above the macros, which took the VSS drop from 1.24% to 0.61%). The top's placed setup slack is -42.1 ps at SS (top 26), within the bar of about -45 ps: the place stage's repair now runs on one thread, which ended the stall of tops 18 and 19, and an SLVT swap of the worst paths, a short script of the project's own, stands in for the flow's threshold-voltage swap (`runs/omm_eval_place_7.rst`). The slice was rebuilt from synthesis by `make signoff` in an empty build folder and signed off again with the same figures (slice route 4). `.ci/run` was rehearsed on commit be548d8 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in 28 minutes on three cores; the commits after it change the top's flow stages after placement, its sign-off configuration and the records, none of which CI runs. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`): the grouper got a write stage, copies of the earlier beats and of the issuing table and a fourth warp table, and latency rose to the limit of 20 cycles.
 
 Open:
-- The band's placement packs the grouper into its west 225 um: the intake's region (60 um of the band around `hit_valid`) holds only its 827 cells and the fill path's region is sparse (top 32's picture). The global route's remaining congestion lies there.
-- The top is not routed yet. Two faults of the route are found and mended (`runs/omm_eval_route_1.rst`): the global router takes away the layer above a macro's highest obstruction, so with the slice's M6 obstruction it saw no M7 over the slices (the slice's view now obstructs M1 to M5 and the top blocks M6 itself), and the rows beside the slices took 6,509 cells 90 um from the band (removed, on a new outline). Top 34's global route still keeps an overflow of 1,404 at the grouper (x = 50 to 150 um in the band) and goes on with it to detailed routing, which had not ended at landing. The top's GDS, `signoff run` in both modes, the summed IR drop, flat timing of the hierarchy and a run of `make signoff` (`flow/signoff.sh`) end to end are therefore not done.
-- The top's clock tree: the clock gates are split to 24 registers, made ICGx4 and built as plain sinks, which took the enable paths' skew from 356 to 32 ps; setup after the tree's repair is still -155.8 ps (the intake's configuration registers and the grouper's `next`), hold -39.0 ps at the fast corner after 18,013 hold buffers, and nine port registers stand up to 168.8 ps from the mean arrival. The slices' registers come 50 to 130 ps after the top's, since the tree has no point early enough to feed their pins from.
-- The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); top 32 converged.
+- The top is routed but not clean, and not signed off. Top 36, built by `make signoff` from an empty build folder (`runs/omm_eval_route_2.rst`), reached global routing with an overflow of 1,404 at the grouper (x = 50 to 150 um in the band, M6 647, M4 499, M2 235) and went on with it to detailed routing, which stops after three rounds (commit 30bf1f7) so that it ends within a session: its four rounds took 1 h 45 min on fourteen threads and left 15,662 violations (101,529 after the first). The routed database and its GDS exist (`runs/omm_eval_layout.png`, and `runs/omm_eval_routed_congestion.png` with the violations marked). Its `signoff run` in both modes had not ended at this commit, so its verdict, flat timing of the hierarchy (`make check-flat`) and the summed IR drop (`make check-ir`), which read that run's results, are not given here.
+- The band's congestion is the grouper's: its compares join every hit of a warp to every other, and the band, 77.22 um tall, carries those nets horizontally. Packing it into the band's west 225 um (the regions of the band's full height that the top keeps) gives an overflow of 1,404; spreading it over the band (top 35, regions sized to their cells) doubled the route's demand and gave 860,879 (`runs/omm_eval_route_2.rst`). Neither placement clears it; the grouper's netlist (47,021 of the top's 86,929 cells) or a taller band is where the remedy lies, and neither has been tried.
+- The top's clock tree: the clock gates are split to 24 registers, made ICGx4 and built as plain sinks, which took the enable paths' skew from 356 to 32 ps; setup after the tree's repair is still -155.8 ps (the intake's configuration registers and the grouper's `next`), hold -39.0 ps at the fast corner after 18,013 hold buffers, nine port registers stand up to 168.8 ps from the mean arrival, and the top's clock pin slew at the typical corner is 147.1 ps against 60 (`make check-clocks`, `runs/checks_4.rst`). The slices' registers come 50 to 130 ps after the top's, since the tree has no point early enough to feed their pins from.
+- The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32 and 36 converged.
 - The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
-- The session's top runs took top 26's synthesized netlist, and tops 29 and 30 were earlier databases read again through their DEF with the new slice view (`runs/omm_eval_route_1.rst`); the committed flow's `make` builds the same from synthesis, but no clean run of it was made after these changes, and CI was last rehearsed on commit 854d84a.
 - The kit-update ECO is not started.
 
 ## Running
