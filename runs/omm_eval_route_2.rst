@@ -71,3 +71,45 @@ Two faults of the top's last stages were found here, each mended by a commit tha
 ``make signoff`` was stopped at that first sign-off of the top; the top's sign-off, the project's checks and the two simulations were then run by hand with the same commands as ``flow/signoff.sh``, on the renamed database.
 
 Pictures: ``omm_eval_place.png`` (top 36's placement, ``flow/picture.tcl`` on ``3_place.odb``), ``omm_eval_congestion.png`` (the placer's wire density estimate on the same database), ``omm_eval_35_congestion.png`` (the same estimate on top 35, whose dark middle is the spread grouper), ``omm_eval_routed.png`` and ``omm_eval_routed_congestion.png`` (the flow's own final pictures of top 36, the second with the global route's congestion and the detailed router's violations marked), and ``omm_eval_layout.png`` (the merged GDS drawn by KLayout with ``flow/gds_picture.py``, since the GUI's picture of the routed top showed no wires). The violations lie at the grouper, x = 100 to 230 um in the band, and in the channel between slices 0 and 1 and between 4 and 5 next to it, where the global route's overflow lay.
+
+Top 36's sign-off
+-----------------
+
+``signoff run signoff/omm_eval.toml -j 14 --out build/signoff/omm_eval`` on commit 83ac681's renamed database (both modes, SS, TT and FF), started at 07:15. The tool's lines up to this commit::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    OPEN  size         1 of 2 items passed, 56 s
+    PASS  placement    4 of 4 items passed, 64 s
+    PASS  design       14 of 14 items passed, 68 s
+    PASS  coverage     3 of 3 items passed, 81 s
+    PASS  bench        16 of 16 items passed, 85 s
+    PASS  grid         7 of 7 items passed, 107 s
+    FAIL  structure    5 of 6 items passed, 117 s
+    PASS  macros       7 of 7 items passed, 125 s
+    FAIL  crossings    6 of 8 items passed, 203 s
+    PASS  equiv        6 of 6 items passed, 208 s
+    PASS  rtl          6 of 6 items passed, 360 s
+    PASS  gatesim      24 of 24 items passed, 522 s
+    PASS  parasitics   3 of 3 items passed, 693 s
+    FAIL  electrical   0 of 13 items passed, 694 s
+    FAIL  slack        21 of 30 items passed, 701 s
+    PASS  mutants      2 of 2 items passed, 703 s
+    PASS  corners      11 of 11 items passed, 707 s
+    PASS  power        4 of 4 items passed, 722 s
+    FAIL  lvs          6 of 7 items passed, 965 s
+    FAIL  ir           0 of 2 items passed, 1454 s
+
+What failed, in the tool's words where short:
+
+- ``structure``: 24 constant outputs, ``result_data`` bits 4:2 of each field, which the interface reserves as 0. They are now listed under ``[[allow]]`` (commit 77abb11); ``--only structure,crossings`` with its own ``--out`` on commit 81a26e5 then passed both checks (``SIGNOFF PARTIAL ... 2 passed``).
+- ``crossings``: the 32 scan pins that pass the slices' chains were unlisted in func mode, and the shift-mode reset entry matched nothing, since shift is not searched. Both are mended in commit 81a26e5, with the same partial run passing.
+- ``slack``: setup -342.0 ps at SS (``u_grouper/head[0]`` to ``u_grouper/issue_warp[2]``, 2,179 of 34,189 endpoints), -66.9 ps at TT; hold -62.7 ps at SS, -67.9 ps at TT and -95.9 ps at FF, the worst from the request crossbar into ``u_slice_0/req_rays[66]``, whose registers the tree clocks late (below); one output, ``fill_req_valid``, misses setup by 37.2 ps at SS.
+- ``electrical``: slew over 320 ps on 5,050 pins at SS, the worst 48.65 ns on the ``SE`` pins of the grouper's ``g_earlier`` clock gates, and capacitance over the limit on 8 pins of the index lanes.
+- ``lvs``: 531 shorts in the traced GDS, VDD to VSS among them, and nets of the grouper, which the router's 15,662 violations leave.
+- ``ir``: static drop 18.82% on VDD (132 mV, at ``u_slice_4_clock``, the buffer at slice 4's clock pin, at x = 58.1, y = 125.55 um, the band's lowest row) and 2.55% on VSS (at ``u_slice_2``), against 1.5%.
+
+The project's own checks on the same results:
+
+- ``make check-flat`` (flat timing of the hierarchy in sta, both netlists, each slice's SPEF with ``-path``) failed at SS: the top's SPEF left 82,925 drivers unannotated, with over three million ``net ... not found`` lines for hierarchical net names such as ``u_grouper/_29871_``, so its slack figures (setup -184.0 ps and hold -183.3 ps, both worst inside the slices) are not those of the extracted wires. The mean clock arrival of the slices' registers came 46 to 270 ps after the top's mean of 405.8 ps (``u_slice_0`` latest), which is the cause of the hold misses at the slices' inputs. How the SPEF's names and the netlist's differ has not been found yet.
+- ``make check-ir`` reads the sign-off run's report, which was not written when this record landed.
+- ``make test-scan`` traced every chain of both placed netlists (chain 8, the fill chain, 1,109 flops).
