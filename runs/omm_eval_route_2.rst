@@ -75,7 +75,7 @@ Pictures: ``omm_eval_place.png`` (top 36's placement, ``flow/picture.tcl`` on ``
 Top 36's sign-off
 -----------------
 
-``signoff run signoff/omm_eval.toml -j 14 --out build/signoff/omm_eval`` on commit 83ac681's renamed database (both modes, SS, TT and FF), started at 07:15. The tool's lines up to this commit::
+``signoff run signoff/omm_eval.toml -j 14 --out build/signoff/omm_eval`` on commit 83ac681's renamed database (both modes, SS, TT and FF), started at 07:15. The tool's lines up to this commit (the DRC check and the verdict had not ended)::
 
     PASS  lock         2 of 2 items passed, 0 s
     OPEN  size         1 of 2 items passed, 56 s
@@ -98,6 +98,9 @@ Top 36's sign-off
     PASS  power        4 of 4 items passed, 722 s
     FAIL  lvs          6 of 7 items passed, 965 s
     FAIL  ir           0 of 2 items passed, 1454 s
+    PASS  constrained  19 of 19 items passed, 1716 s
+    FAIL  clocks       11 of 16 items passed, 1716 s
+    PASS  sdc          23 of 23 items passed, 1717 s
 
 What failed, in the tool's words where short:
 
@@ -106,10 +109,11 @@ What failed, in the tool's words where short:
 - ``slack``: setup -342.0 ps at SS (``u_grouper/head[0]`` to ``u_grouper/issue_warp[2]``, 2,179 of 34,189 endpoints), -66.9 ps at TT; hold -62.7 ps at SS, -67.9 ps at TT and -95.9 ps at FF, the worst from the request crossbar into ``u_slice_0/req_rays[66]``, whose registers the tree clocks late (below); one output, ``fill_req_valid``, misses setup by 37.2 ps at SS.
 - ``electrical``: slew over 320 ps on 5,050 pins at SS, the worst 48.65 ns on the ``SE`` pins of the grouper's ``g_earlier`` clock gates, and capacitance over the limit on 8 pins of the index lanes.
 - ``lvs``: 531 shorts in the traced GDS, VDD to VSS among them, and nets of the grouper, which the router's 15,662 violations leave.
+- ``clocks``: port registers up to 75.8 ps from the mean arrival at SS (144 of 714 over 45.5 ps; 17 at FF), and clock pin slew 282.8 ps at TT against 60 on 5,779 of 15,608 clock pins (the worst ``g_lane[5].u_lane/tag[5]``), since each split ICGx4 now drives its 24 registers with no buffer under it.
 - ``ir``: static drop 18.82% on VDD (132 mV, at ``u_slice_4_clock``, the buffer at slice 4's clock pin, at x = 58.1, y = 125.55 um, the band's lowest row) and 2.55% on VSS (at ``u_slice_2``), against 1.5%.
 
 The project's own checks on the same results:
 
-- ``make check-flat`` (flat timing of the hierarchy in sta, both netlists, each slice's SPEF with ``-path``) failed at SS: the top's SPEF left 82,925 drivers unannotated, with over three million ``net ... not found`` lines for hierarchical net names such as ``u_grouper/_29871_``, so its slack figures (setup -184.0 ps and hold -183.3 ps, both worst inside the slices) are not those of the extracted wires. The mean clock arrival of the slices' registers came 46 to 270 ps after the top's mean of 405.8 ps (``u_slice_0`` latest), which is the cause of the hold misses at the slices' inputs. How the SPEF's names and the netlist's differ has not been found yet.
+- ``make check-flat`` (flat timing of the hierarchy in sta, both netlists, each slice's SPEF with ``-path``) failed at SS: the top's SPEF left 82,925 drivers unannotated, with over three million ``net ... not found`` lines for hierarchical net names such as ``u_grouper/_29871_``, so its slack figures (setup -184.0 ps and hold -183.3 ps, both worst inside the slices) are not those of the extracted wires. The mean clock arrival of the slices' registers came 46 to 270 ps after the top's mean of 405.8 ps (``u_slice_0`` latest), which is the cause of the hold misses at the slices' inputs. At FF the same check read setup +150.2 ps and hold -198.4 ps, both on the same partly annotated wires. How the SPEF's names and the netlist's differ has not been found yet.
 - ``make check-ir`` reads the sign-off run's report, which was not written when this record landed.
 - ``make test-scan`` traced every chain of both placed netlists (chain 8, the fill chain, 1,109 flops).

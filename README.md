@@ -46,6 +46,7 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Static IR drop, summed over the levels | 2.5% | not read: `make check-ir` needs the top's sign-off report | |
 | Top setup slack, routed, SS / TT | 0 | -342.0 / -66.9 ps (2,179 endpoints miss at SS) | top 36's sign-off |
 | Top hold slack, routed, SS / TT / FF | 0 | -62.7 / -67.9 / -95.9 ps | top 36's sign-off |
+| Top clock pin slew, routed, TT | 60 ps | 282.8 ps, 5,779 of 15,608 clock pins over | top 36's sign-off |
 | Top slew and capacitance | 320 ps | 5,050 pins over at SS (worst 48.65 ns, clock gates' `SE`); 8 pins over their capacitance | top 36's sign-off |
 | Top LVS (traced metal) | clean | 531 shorts, VDD to VSS among them | top 36's sign-off |
 | Flat timing of the hierarchy, SS | 0 | not valid: 82,925 of the top's drivers unannotated from its SPEF | `make check-flat`, `runs/omm_eval_route_2.rst` |
