@@ -75,7 +75,7 @@ Pictures: ``omm_eval_place.png`` (top 36's placement, ``flow/picture.tcl`` on ``
 Top 36's sign-off
 -----------------
 
-``signoff run signoff/omm_eval.toml -j 14 --out build/signoff/omm_eval`` on commit 83ac681's renamed database (both modes, SS, TT and FF), started at 07:15. The tool's lines up to this commit (the DRC check and the verdict had not ended)::
+``signoff run signoff/omm_eval.toml -j 14 --out build/signoff/omm_eval`` on commit 83ac681's renamed database (both modes, SS, TT and FF), started at 07:15. The tool's lines::
 
     PASS  lock         2 of 2 items passed, 0 s
     OPEN  size         1 of 2 items passed, 56 s
@@ -101,6 +101,14 @@ Top 36's sign-off
     PASS  constrained  19 of 19 items passed, 1716 s
     FAIL  clocks       11 of 16 items passed, 1716 s
     PASS  sdc          23 of 23 items passed, 1717 s
+    FAIL  routing      4 of 39 items passed, 2533 s
+    FAIL  drc          3 of 18 items passed, 2600 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    ERROR record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL omm_eval (not signed off): 19 passed; failed: structure, crossings, routing, ir, drc, lvs, slack, clocks, electrical, record; open: size; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 43 minutes on fourteen cores. Its figures: 107,780 cells placed, 15,238 um2 of cell area (74.1% of the band's rows), 1,703,400 um of wire, 15,595 router violations in the routed database, 2,137 DRC markers, 322.9 mW.
 
 What failed, in the tool's words where short:
 
@@ -110,10 +118,13 @@ What failed, in the tool's words where short:
 - ``electrical``: slew over 320 ps on 5,050 pins at SS, the worst 48.65 ns on the ``SE`` pins of the grouper's ``g_earlier`` clock gates, and capacitance over the limit on 8 pins of the index lanes.
 - ``lvs``: 531 shorts in the traced GDS, VDD to VSS among them, and nets of the grouper, which the router's 15,662 violations leave.
 - ``clocks``: port registers up to 75.8 ps from the mean arrival at SS (144 of 714 over 45.5 ps; 17 at FF), and clock pin slew 282.8 ps at TT against 60 on 5,779 of 15,608 clock pins (the worst ``g_lane[5].u_lane/tag[5]``), since each split ICGx4 now drives its 24 registers with no buffer under it.
+- ``routing``: 35 of 39 items, cut shorts on V2 to V5 and the rest of the router's 15,595 violations, at the grouper.
+- ``drc``: 15 of 18 rules, among them 208 M4 bends, 190 and 654 M4 spacing markers, at the grouper (x = 93 to 99 um, y = 146 to 156 um in the excerpt).
+- ``record``: the top has no row in ``runs/signoff.csv``, since no run of it was made with ``--record``.
 - ``ir``: static drop 18.82% on VDD (132 mV, at ``u_slice_4_clock``, the buffer at slice 4's clock pin, at x = 58.1, y = 125.55 um, the band's lowest row) and 2.55% on VSS (at ``u_slice_2``), against 1.5%.
 
 The project's own checks on the same results:
 
 - ``make check-flat`` (flat timing of the hierarchy in sta, both netlists, each slice's SPEF with ``-path``) failed at SS: the top's SPEF left 82,925 drivers unannotated, with over three million ``net ... not found`` lines for hierarchical net names such as ``u_grouper/_29871_``, so its slack figures (setup -184.0 ps and hold -183.3 ps, both worst inside the slices) are not those of the extracted wires. The mean clock arrival of the slices' registers came 46 to 270 ps after the top's mean of 405.8 ps (``u_slice_0`` latest), which is the cause of the hold misses at the slices' inputs. At FF the same check read setup +150.2 ps and hold -198.4 ps, both on the same partly annotated wires. How the SPEF's names and the netlist's differ has not been found yet.
-- ``make check-ir`` reads the sign-off run's report, which was not written when this record landed.
-- ``make test-scan`` traced every chain of both placed netlists (chain 8, the fill chain, 1,109 flops).
+- ``make check-ir`` (static drop added across the levels) failed: 3.691% on VDD and 3.159% on VSS against 2.5%, the top's drop at the slices' pins plus the slice's own (0.664% and 0.613%).
+- ``make test-scan test-xprop test-xprop-synth`` passed: 4 slice and 41 top chains shift (placed netlists), and no control output is unknown after reset in the RTL or the synthesized netlists.
