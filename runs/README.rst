@@ -340,13 +340,13 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - ``omm_eval_route_2.rst``
    * - top 36, ``make signoff`` from an empty build folder
-     - routed (four rounds), GDS; sign-off running at this commit
-     - -19.6 (flow, placed); -155.8 (flow, tree)
+     - routed (four rounds), GDS; SIGNOFF FAIL
+     - -19.6 (flow, placed); -155.8 (flow, tree); -342.0 (sign-off, routed)
      - -1,386 placed (flow)
-     - -39.0 fast (flow, after repair)
+     - -39.0 fast (flow, after repair); -62.7 / -95.9 (sign-off, routed)
      - 1,404 (M6 647, M4 499, M2 235), ten rounds
-     - 15,662 (router)
-     - not read
+     - 15,595 (router, routed database); 2,137 (deck)
+     - 15,238
      - ``omm_eval_route_2.rst``
 
 
