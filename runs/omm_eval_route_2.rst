@@ -125,6 +125,18 @@ What failed, in the tool's words where short:
 
 The project's own checks on the same results:
 
-- ``make check-flat`` (flat timing of the hierarchy in sta, both netlists, each slice's SPEF with ``-path``) failed at SS: the top's SPEF left 82,925 drivers unannotated, with over three million ``net ... not found`` lines for hierarchical net names such as ``u_grouper/_29871_``, so its slack figures (setup -184.0 ps and hold -183.3 ps, both worst inside the slices) are not those of the extracted wires. The mean clock arrival of the slices' registers came 46 to 270 ps after the top's mean of 405.8 ps (``u_slice_0`` latest), which is the cause of the hold misses at the slices' inputs. At FF the same check read setup +150.2 ps and hold -198.4 ps, both on the same partly annotated wires. How the SPEF's names and the netlist's differ has not been found yet.
+- ``make check-flat`` (flat timing of the hierarchy in sta, both netlists, each slice's SPEF with ``-path``) first failed at SS with 82,925 drivers unannotated: the top's SPEF gives ``|`` as its divider and names nets of kept modules with a plain ``/`` (``u_grouper/_29871_``), which sta, holding the netlist's name ``\u_grouper/_29871_`` with the ``/`` escaped, never matched. ``flow/checks/flat.tcl`` now reads a copy with ``/`` as the divider and each ``/`` in a name escaped (commit below). Run again on the same results, the check still fails, on 1,732 unannotated drivers (not yet traced) and on slack::
+
+    flat_SS_unannotated_drivers                  1732                     0                      FAIL
+    flat_SS_setup_wns_ps                         -342.0                   at least 0             FAIL
+    flat_SS_hold_wns_ps                          -62.7                    at least 0             FAIL
+    flat_SS_setup_worst_in_slices_ps             -210.1, own 8.8          -                      INFO
+    flat_SS_hold_worst_in_slices_ps              -36.1, own 8.1           -                      INFO
+    flat_SS_setup_worst_in_top_ps                -342.0, own -342.0       -                      INFO
+    flat_FF_hold_wns_ps                          -101.9                   at least 0             FAIL
+    flat_FF_hold_worst_in_slices_ps              -101.9, own 5.7          -                      INFO
+    flat_FF_hold_worst_in_top_ps                 -71.8, own -95.9         -                      INFO
+
+  The top's own paths now read as its sign-off does (-342.0 ps setup, -62.7 ps hold at SS). Inside the slices, flat timing finds setup -210.1 ps at SS and hold -101.9 ps at FF where each slice alone met both: the top clocks the slices' registers up to 270 ps after its own (first run's figure), so the paths that enter and leave the slices carry that offset. The check's case on a bad input (``make check-flat-case``) was not run again after the change.
 - ``make check-ir`` (static drop added across the levels) failed: 3.691% on VDD and 3.159% on VSS against 2.5%, the top's drop at the slices' pins plus the slice's own (0.664% and 0.613%).
 - ``make test-scan test-xprop test-xprop-synth`` passed: 4 slice and 41 top chains shift (placed netlists), and no control output is unknown after reset in the RTL or the synthesized netlists.

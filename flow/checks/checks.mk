@@ -130,7 +130,7 @@ check-ir-case:
 	$(call must_fail,check-ir-case,$(call ir_check,tests/cases/ir_over/top,tests/cases/ir_over/slice))
 
 # flat timing of the hierarchy from both levels' sign-off views
-flat_check = CHECK_CORNER=$(1) LIBERTY='$(call kit_corner,$(1)) $(fakeram_libs)' \
+flat_check = CHECK_CORNER=$(1) FLAT_WORK=$(CHECKS_DIR)/flat LIBERTY='$(call kit_corner,$(1)) $(fakeram_libs)' \
 	SLICE_NETLIST=$(SLICE_SIGNOFF)/layout/final.v TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
 	SLICE_SPEF=$(SLICE_SIGNOFF)/parasitics/$(1).spef TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef \
 	SPEF_COPIES='$(2)' SDC=constraints/omm_eval.sdc \

@@ -28,12 +28,37 @@ foreach spef $missing {
   puts "  missing: $spef"
 }
 
+# the top's SPEF names its nets as written, with "|" as the divider, so a
+# flat net of a kept module such as u_grouper/_29871_ carries a plain "/";
+# sta escapes that "/" in the netlist's name (\u_grouper/_29871_) and found
+# none of them, which left 82,925 drivers unannotated (top 36). A copy with
+# "/" as the divider and every "/" in a name escaped is read instead
+proc top_spef {} {
+  set spef $::env(TOP_SPEF)
+  set file [open $spef]
+  set header [read $file 2000]
+  close $file
+  if {![regexp -line {^\*DIVIDER (.)} $header -> divider]} {
+    error "no divider in $spef"
+  }
+  if {$divider eq "/"} {
+    return $spef
+  }
+  # the top is flat, so its names hold no divider of their own
+  set copy [file join $::env(FLAT_WORK) [file tail $spef]]
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $spef]} {
+    file mkdir $::env(FLAT_WORK)
+    exec sed -e "s/^\\*DIVIDER .\$/*DIVIDER \\//" -e {/^\*NAME_MAP/,$ s#/#\\/#g} $spef > $copy
+  }
+  return $copy
+}
+
 proc read_all_parasitics {} {
   global missing slices
   if {[llength $missing]} {
     return {}
   }
-  read_parasitics $::env(TOP_SPEF)
+  read_parasitics [top_spef]
   set copies {}
   foreach slice $slices {
     if {$slice in $::env(SPEF_COPIES)} {

@@ -50,14 +50,14 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Top clock pin slew, routed, TT | 60 ps | 282.8 ps, 5,779 of 15,608 clock pins over | top 36's sign-off |
 | Top slew and capacitance | 320 ps | 5,050 pins over at SS (worst 48.65 ns, clock gates' `SE`); 8 pins over their capacitance | top 36's sign-off |
 | Top LVS (traced metal) | clean | 531 shorts, VDD to VSS among them | top 36's sign-off |
-| Flat timing of the hierarchy, SS | 0 | not valid: 82,925 of the top's drivers unannotated from its SPEF | `make check-flat`, `runs/omm_eval_route_2.rst` |
+| Flat timing of the hierarchy, SS / FF | 0 | setup -342.0 ps at SS (-210.1 inside the slices), hold -101.9 ps at FF inside the slices; 1,732 drivers unannotated | `make check-flat`, `runs/omm_eval_route_2.rst` |
 
 ## Status
 
 Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels, the scan shift and four-state simulations (rerun on the netlists of RTL d388705, `runs/scan_shift_2.rst`), constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3: the macro grid's halo was shortened above the macros, which took the VSS drop from 1.24% to 0.61%). The top's placed setup slack is -42.1 ps at SS (top 26), within the bar of about -45 ps: the place stage's repair now runs on one thread, which ended the stall of tops 18 and 19, and an SLVT swap of the worst paths, a short script of the project's own, stands in for the flow's threshold-voltage swap (`runs/omm_eval_place_7.rst`). The slice was rebuilt from synthesis by `make signoff` in an empty build folder and signed off again with the same figures (slice route 4). `.ci/run` was rehearsed on commit be548d8 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in 28 minutes on three cores; the commits after it change the top's flow stages after placement, its sign-off configuration and the records, none of which CI runs. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`): the grouper got a write stage, copies of the earlier beats and of the issuing table and a fourth warp table, and latency rose to the limit of 20 cycles.
 
 Open:
-- The top is routed but not clean, and not signed off. Top 36, built by `make signoff` from an empty build folder (`runs/omm_eval_route_2.rst`), reached global routing with an overflow of 1,404 at the grouper (x = 50 to 150 um in the band, M6 647, M4 499, M2 235) and went on with it to detailed routing, which stops after its round 3 (commit 30bf1f7) so that it ends within a session: its four rounds took 1 h 45 min on fourteen threads and left 15,662 violations (101,529 after the first). The routed database and its GDS exist (`runs/omm_eval_layout.png`, and `runs/omm_eval_routed_congestion.png` with the violations marked). Its `signoff run` in both modes (`runs/omm_eval_route_2.rst`) fails on slack (setup -342.0 ps at SS, hold -95.9 ps at FF, the worst into slice 0's request inputs), slew (5,050 pins, the worst 48.65 ns on the `SE` pins of the grouper's clock gates), LVS (531 shorts from the router's violations, VDD to VSS among them) and static drop (18.82% on VDD, at the buffer that drives slice 4's clock pin, in the band's lowest row); its structure and crossings failures are mended by listing the reserved result bits and the scan pins (commits 77abb11 and 81a26e5, passed in a partial rerun). Its verdict is SIGNOFF FAIL, with 2,137 DRC markers and 15,595 router violations (`routing`, `drc`); the summed static drop (`make check-ir`) is 3.69% on VDD and 3.16% on VSS against 2.5%. The scan shift (4 slice and 41 top chains) and four-state simulations passed again. `make signoff` was stopped at the top's first sign-off, which could not read the netlist (nets named like instances, now renamed by the final stage), and its remaining steps were run by hand with the same commands. Flat timing of the hierarchy (`make check-flat`) ran and failed: the top's SPEF left 82,925 drivers unannotated (hierarchical net names not found), so its slack figures stand for nothing yet; it did show the slices' registers clocked 46 to 270 ps after the top's mean.
+- The top is routed but not clean, and not signed off. Top 36, built by `make signoff` from an empty build folder (`runs/omm_eval_route_2.rst`), reached global routing with an overflow of 1,404 at the grouper (x = 50 to 150 um in the band, M6 647, M4 499, M2 235) and went on with it to detailed routing, which stops after its round 3 (commit 30bf1f7) so that it ends within a session: its four rounds took 1 h 45 min on fourteen threads and left 15,662 violations (101,529 after the first). The routed database and its GDS exist (`runs/omm_eval_layout.png`, and `runs/omm_eval_routed_congestion.png` with the violations marked). Its `signoff run` in both modes (`runs/omm_eval_route_2.rst`) fails on slack (setup -342.0 ps at SS, hold -95.9 ps at FF, the worst into slice 0's request inputs), slew (5,050 pins, the worst 48.65 ns on the `SE` pins of the grouper's clock gates), LVS (531 shorts from the router's violations, VDD to VSS among them) and static drop (18.82% on VDD, at the buffer that drives slice 4's clock pin, in the band's lowest row); its structure and crossings failures are mended by listing the reserved result bits and the scan pins (commits 77abb11 and 81a26e5, passed in a partial rerun). Its verdict is SIGNOFF FAIL, with 2,137 DRC markers and 15,595 router violations (`routing`, `drc`); the summed static drop (`make check-ir`) is 3.69% on VDD and 3.16% on VSS against 2.5%. The scan shift (4 slice and 41 top chains) and four-state simulations passed again. `make signoff` was stopped at the top's first sign-off, which could not read the netlist (nets named like instances, now renamed by the final stage), and its remaining steps were run by hand with the same commands. Flat timing of the hierarchy (`make check-flat`) ran and fails: once the top's SPEF names were read correctly (its first run left 82,925 drivers unannotated), it reads the top's own paths as sign-off does (-342.0 ps setup at SS), finds setup -210.1 ps at SS and hold -101.9 ps at FF on paths inside the slices, which met both alone, since the tree clocks the slices' registers up to 270 ps after the top's, and still leaves 1,732 drivers unannotated, not yet traced.
 - The band's congestion is the grouper's: its compares join every hit of a warp to every other, and the band, 77.22 um tall, carries those nets horizontally. Packing it into the band's west 225 um (the regions of the band's full height that the top keeps) gives an overflow of 1,404; spreading it over the band (top 35, regions sized to their cells) doubled the route's demand and gave 860,879 (`runs/omm_eval_route_2.rst`). Neither placement clears it; the grouper's netlist (47,021 of the top's 86,929 cells) or a taller band is where the remedy lies, and neither has been tried.
 - The top's clock tree: the clock gates are split to 24 registers, made ICGx4 and built as plain sinks, which took the enable paths' skew from 356 to 32 ps; setup after the tree's repair is still -155.8 ps (the intake's configuration registers and the grouper's `next`), hold -39.0 ps at the fast corner after 18,013 hold buffers, nine port registers stand up to 168.8 ps from the mean arrival, and the top's clock pin slew at the typical corner is 147.1 ps against 60 (`make check-clocks`, `runs/checks_4.rst`). The slices' registers come 50 to 130 ps after the top's by the tree's estimate, and 46 to 270 ps by the partly annotated flat timing, since the tree has no point early enough to feed their pins from; the routed top's clock pin slew is 282.8 ps at TT, since each split gate drives its 24 registers unbuffered.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32 and 36 converged.
