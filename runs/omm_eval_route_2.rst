@@ -125,7 +125,7 @@ What failed, in the tool's words where short:
 
 The project's own checks on the same results:
 
-- ``make check-flat`` (flat timing of the hierarchy in sta, both netlists, each slice's SPEF with ``-path``) first failed at SS with 82,925 drivers unannotated: the top's SPEF gives ``|`` as its divider and names nets of kept modules with a plain ``/`` (``u_grouper/_29871_``), which sta, holding the netlist's name ``\u_grouper/_29871_`` with the ``/`` escaped, never matched. ``flow/checks/flat.tcl`` now reads a copy with ``/`` as the divider and each ``/`` in a name escaped (commit below). Run again on the same results, the check still fails, on 1,732 unannotated drivers (not yet traced) and on slack::
+- ``make check-flat`` (flat timing of the hierarchy in sta, both netlists, each slice's SPEF with ``-path``) first failed at SS with 82,925 drivers unannotated: the top's SPEF gives ``|`` as its divider and names nets of kept modules with a plain ``/`` (``u_grouper/_29871_``), which sta, holding the netlist's name ``\u_grouper/_29871_`` with the ``/`` escaped, never matched. ``flow/checks/flat.tcl`` now reads a copy with ``/`` as the divider and each ``/`` in a name escaped (commit 80c03e2). Run again on the same results, the check still fails, on 1,732 unannotated drivers (not yet traced) and on slack::
 
     flat_SS_unannotated_drivers                  1732                     0                      FAIL
     flat_SS_setup_wns_ps                         -342.0                   at least 0             FAIL
