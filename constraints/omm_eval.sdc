@@ -46,12 +46,15 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
 }
-# the flow times both modes in one session: test_mode reaches every synchronous
-# reset through the bypass gates, which func holds off and shift runs at 10 ns,
-# so it is held at 0; scan_en stays free so that the shift paths get their hold
-# repaired, and its setup at the core period, which no mode has, is left out
+# the flow times both modes in one session. test_mode is static in each of
+# them, held at 0 in func and at 1 in shift by the case analysis above, so no
+# path from it is timed in either; in the flow it is left free, so that repair
+# buffers its 650 loads, and no path from it is timed (top 36 held it at 0, and
+# its clock gates' SE pins saw 48.65 ns of slew). scan_en stays free so that
+# the shift paths get their hold repaired, and its setup at the core period,
+# which no mode has, is left out
 if {$mode eq "flow"} {
-  set_case_analysis 0 [get_ports test_mode]
+  set_false_path -from [get_ports test_mode]
   set_false_path -setup -from [get_ports scan_en]
 }
 

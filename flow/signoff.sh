@@ -27,11 +27,25 @@ mkdir -p build/signoff
 # slice
 step slice-gds make THREADS=$threads final-slice
 step slice-views make THREADS=$threads views-slice
-step slice-signoff signoff run signoff/omm_slice.toml --out build/signoff/omm_slice
+
+# the top's build needs only the slice's views, so the slice's sign-off runs
+# beside it on a few of the threads; the top's single-threaded repairs leave
+# those idle for most of its place and tree stages
+slice_jobs=$(( threads > 8 ? 3 : 1 ))
+echo "== slice-signoff: signoff run signoff/omm_slice.toml -j $slice_jobs, beside the top's build (build/signoff/omm_slice.log)"
+signoff run signoff/omm_slice.toml -j $slice_jobs --out build/signoff/omm_slice > build/signoff/omm_slice.log 2>&1 &
+slice_signoff=$!
 
 # top, on the routed slice's views
-step top-gds make THREADS=$threads final-top
-step top-signoff signoff run signoff/omm_eval.toml --out build/signoff/omm_eval
+step top-gds make THREADS=$(( threads - slice_jobs )) final-top
+if wait $slice_signoff; then
+  passed=$((passed + 1))
+else
+  failed=$((failed + 1))
+  missed+=(slice-signoff)
+fi
+cat build/signoff/omm_slice.log
+step top-signoff signoff run signoff/omm_eval.toml -j $threads --out build/signoff/omm_eval
 
 # the project's own checks
 step checks make checks

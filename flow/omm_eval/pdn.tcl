@@ -4,6 +4,26 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# slices
+# the slice's view obstructs M1 to M5 only (flow/abstract.tcl), so without an
+# obstruction of the top's own the generator ran the band's M6 straps across
+# every slice, over the slice's own M6 wires and off its M6 supply
+# pins (top 36); an M6 obstruction over each slice keeps the grid's M6 in the
+# band and the channels, and the router honours the same obstructions
+# (flow/omm_eval/route.tcl)
+set block [ord::get_db_block]
+set m6 [[ord::get_db_tech] findLayer M6]
+set slices 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "omm_slice"} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr slices
+}
+if {$slices != 8} {
+  error "pdn: $slices slices found, not 8"
+}
+
 # standard cell grid
 # rails and m5 and m6 straps serve the band; m7 straps cross the slices to take
 # their m6 supply pins up, and m8 and m9 run over the whole die and take the
@@ -11,10 +31,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# the m5 straps end at the last m6 strap of their net unless extended, which
+# left the band's lowest rail (VDD at y = 125.55 um) and its highest with no
+# via along the whole band: the buffer at slice 4's clock pin, in that row,
+# dropped 18.8% (top 36's sign-off)
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
+# m8 carries no signal, so its straps come at half the m9 straps' pitch: the
+# slices, fed from m7, dropped 3.0% on VDD and 2.5% on VSS at their pins in
+# top 36's sign-off with m8 at 21.6 um
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -26,6 +53,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # slices
+# the grid keeps 0.54 um from a slice's south and north edges, half
+# the rows' halo, so that the extended m5 straps cover the band's
+# edge rails, whose centre lines lie on the rows' halo
+set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells omm_slice \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo [list $::env(MACRO_ROWS_HALO_X) $halo_y $::env(MACRO_ROWS_HALO_X) $halo_y]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078

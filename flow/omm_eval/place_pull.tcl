@@ -46,3 +46,6 @@ foreach inst [$block getInsts] {
   incr moved
 }
 utl::info FLW 912 "write stage: $moved registers moved to their loads"
+
+# the test controls' trees by the placed loads
+source [file join [file dirname [info script]] enable_trees.tcl]

@@ -25,6 +25,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 # came 127 ps off on average (top 30's third tree)
 set block [ord::get_db_block]
 set limit 24
+# an ICGx4 drives its registers with no buffer, and the clock pin slew limit
+# of 60 ps at the typical corner held where a gate's registers lay within a
+# half perimeter of about 30 um: on the routed top 36, 281 of its 630 gates
+# went over it, all but 9 of them with registers spread over 40 to 169 um, and
+# 5,779 clock pins with them (up to 282.8 ps). Each copy therefore also keeps
+# its registers within 30 um: on top 36's placed database its 156 gates then
+# become 1,846, against 630
+set span [expr {30 * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
 proc gate_sink_location {iterm} {
@@ -32,23 +40,28 @@ proc gate_sink_location {iterm} {
   return [list $x $y]
 }
 
-# split a list of {iterm x y} by location into groups of at most limit
-proc split_by_location {items limit} {
-  if {[llength $items] <= $limit} {
-    return [list $items]
-  }
+# split a list of {iterm x y} by location into groups of at most limit, each
+# within a half perimeter of span (database units)
+proc split_by_location {items limit span} {
   set xs [lmap item $items { lindex $item 1 }]
   set ys [lmap item $items { lindex $item 2 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set count [llength $items]
+  if {$count == 1 || ($count <= $limit && $width + $height <= $span)} {
+    return [list $items]
+  }
   set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $items]
-  # halves whose sizes are multiples of the limit where possible
-  set count [llength $sorted]
-  set groups [expr {($count + $limit - 1) / $limit}]
-  set first [expr {($groups / 2) * $limit}]
-  return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $limit] \
-    [split_by_location [lrange $sorted $first end] $limit]]
+  if {$count > $limit} {
+    # halves whose sizes are multiples of the limit where possible
+    set groups [expr {($count + $limit - 1) / $limit}]
+    set first [expr {($groups / 2) * $limit}]
+  } else {
+    set first [expr {$count / 2}]
+  }
+  return [concat [split_by_location [lrange $sorted 0 [expr {$first - 1}]] $limit $span] \
+    [split_by_location [lrange $sorted $first end] $limit $span]]
 }
 
 set gates {}
@@ -68,7 +81,7 @@ foreach gate $gates {
     }
   }
   $gate swapMaster $gate_master
-  set groups [split_by_location $sinks $limit]
+  set groups [split_by_location $sinks $limit $span]
   if {[llength $groups] < 2} continue
   set master $gate_master
   set index 0

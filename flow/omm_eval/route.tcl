@@ -12,7 +12,8 @@ foreach layer {M4 M5 M6 M7} {
 # pins crowded into the channels (top 25b). The slice's view therefore
 # obstructs M1 to M5 (flow/abstract.tcl), and the top blocks M6 over each
 # slice's outline with a routing obstruction of its own, which both routers
-# honour and which leaves M7 to the top
+# honour and which leaves M7 to the top; the grid's script makes them
+# (flow/omm_eval/pdn.tcl), and a database from before that gets them here
 set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 set master [[ord::get_db] findMaster omm_slice]

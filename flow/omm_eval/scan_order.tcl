@@ -31,6 +31,22 @@ proc scan_successor {net out_buffer} {
   return {}
 }
 
+# the buffer that the port's net drives, if it drives one and nothing else
+proc scan_port_buffer {net} {
+  set loads [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] != 1} {
+    return ""
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    return ""
+  }
+  return $inst
+}
+
 proc restitch_chains {chains report} {
   set block [ord::get_db_block]
   set arrivals [::clock_arrival::latencies]
@@ -72,7 +88,34 @@ proc restitch_chains {chains report} {
     foreach inst $flops {
       [$inst findITerm SI] disconnect
     }
+    # the chain starts behind the port's input buffer, which the placement's
+    # buffering put there: started at the port, scan_in 0, 2 and 8 met their
+    # first flops with no buffer between (top 36's sign-off)
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port_buffer [scan_port_buffer $previous]
+    if {$port_buffer ne ""} {
+      set previous [[$port_buffer findITerm Y] getNet]
+      foreach iterm [$previous getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+        }
+      }
+    } else {
+      # a port whose net drives more than a buffer gets one of its own, at
+      # its pin, which the detailed placer legalizes
+      set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_in_${chain}_buffer"]
+      set box [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]
+      $port_buffer setLocation [$box xMin] [$box yMax]
+      $port_buffer setPlacementStatus PLACED
+      foreach iterm [$previous getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+        }
+      }
+      [$port_buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_in_${chain}_buffer"]
+      [$port_buffer findITerm Y] connect $previous
+    }
     puts $file "chain scan_in\[$chain\] scan_out\[$chain\] $clock inverting"
     foreach item $ordered {
       set inst [lindex $item 0]
