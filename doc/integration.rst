@@ -32,6 +32,6 @@ The evaluator is fed from the GPU's grid through its own M9 straps. The feed poi
 Hand-off
 --------
 
-The slice's LEF abstract obstructs M1 to M5 over its whole outline and leaves out M6, which the slice uses for its own wiring and its supply pins: whoever places it must block M6 over its outline with a routing obstruction, as ``flow/omm_eval/route.tcl`` does, since the global router would otherwise also take away M7 over it.
+The slice's LEF abstract obstructs M1 to M5 over its whole outline and leaves out M6, which the slice uses for its own wiring and its supply pins: whoever places it must block M6 over its outline with a routing obstruction, made before the power grid so that the grid's M6 straps stay off the slice too, as ``flow/omm_eval/pdn.tcl`` does, since the global router would otherwise also take away M7 over it, and a grid that sees M6 free lays its straps over the slice's own M6 wiring (top 36, ``runs/omm_eval_route_3.rst``).
 
 Integration needs the GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the SPEF, and the SDC of each mode, for the top and for the slice. Only the SDC files (``constraints/``) and the pin order (``flow/omm_eval/pin_order.txt``) exist so far. The other views come from the routed databases, which are not built yet.

@@ -28,10 +28,10 @@ set limit 24
 # an ICGx4 drives its registers with no buffer, and the clock pin slew limit
 # of 60 ps at the typical corner held where a gate's registers lay within a
 # half perimeter of about 30 um: on the routed top 36, 281 of its 630 gates
-# went over it, all but 9 of them with registers spread over 40 to 169 um, and
-# 5,779 clock pins with them (up to 282.8 ps). Each copy therefore also keeps
-# its registers within 30 um: on top 36's placed database its 156 gates then
-# become 1,846, against 630
+# went over it, 272 of them with registers spread over 40 to 167 um and none
+# within 30 um, and 5,779 clock pins with them (up to 282.8 ps). Each copy
+# therefore also keeps its registers within 30 um: on top 36's placed database
+# its 156 gates then become 1,846, against 630
 set span [expr {30 * [$block getDbUnitsPerMicron]}]
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 
