@@ -57,4 +57,13 @@ Global route (ten rounds, as in top 36)::
     M7             3146184        185660            5.90%             1 /  1 /  3
     [INFO GRT-0018] Total wirelength: 1919190 um
 
-The overflow is 763, against top 36's 1,404 (M2 235, M4 499, M6 647), with 1.4% less wire. Top 37 was placed with top 36's settings but for the enable trees, the grid and the flow's free ``test_mode``; the gain is read as coming mostly from the tree stage (about 17,400 fewer hold buffers, and the gates' copies standing among their registers), a reading that no run has tested on its own. Top 37's sign-off and the checks on it are still to run. Pictures: ``omm_eval_37_place.png`` and ``omm_eval_37_congestion.png`` (``flow/picture.tcl`` on top 37's ``3_place.odb``, as ``make pictures-top`` draws them, the second with the placer's wire density estimate): the hot spot at the grouper, x = 50 to 150 um, is still there.
+The overflow is 763, against top 36's 1,404 (M2 235, M4 499, M6 647), with 1.4% less wire. Top 37 was placed with top 36's settings but for the enable trees, the grid and the flow's free ``test_mode``; the gain is read as coming mostly from the tree stage (about 17,400 fewer hold buffers, and the gates' copies standing among their registers), a reading that no run has tested on its own. Detailed route: started at 15:14 on fourteen threads with the flow's own target (``make -C $FLOW_HOME ... do-5_2_route``, outside the project's stamps, since a comment in ``flow/omm_eval/pre_clock.tcl`` changed after the tree was built and ``make route-top`` would have started again from the floorplan), with the bound of four rounds. Its rounds, against top 36's::
+
+    top 37: [INFO DRT-0199]   Number of violations = 93224.
+    top 37: [INFO DRT-0199]   Number of violations = 39648.
+    top 37: [INFO DRT-0199]   Number of violations = 38338.
+    top 36:                   101,529, 44,372, 44,278, 15,662
+
+Each of top 37's first three rounds left fewer violations than top 36's (8%, 11% and 13% fewer). Its round 3 was still running at 16:39, when this record was committed; its count, the routed database and its sign-off are not in this record.
+
+Top 37's sign-off and the checks on it are still to run. Pictures: ``omm_eval_37_place.png`` and ``omm_eval_37_congestion.png`` (``flow/picture.tcl`` on top 37's ``3_place.odb``, as ``make pictures-top`` draws them, the second with the placer's wire density estimate): the hot spot at the grouper, x = 50 to 150 um, is still there.
