@@ -349,12 +349,12 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - 15,238
      - ``omm_eval_route_2.rst``
    * - top 37, flow of commit d875658
-     - placement, clock tree, global route
+     - placement, clock tree, global route, detailed route (four rounds)
      - -24.0 (flow, placed); -114.1 (flow, tree)
      - -1,424 placed (flow)
      - -22.7 fast (flow, after repair, 607 buffers)
      - 763 (M6 296, M4 308, M2 149), ten rounds
-     - not routed
+     - 11,258 (router, after round 3)
      - not read
      - ``omm_eval_route_3.rst``
 

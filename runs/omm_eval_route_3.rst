@@ -62,8 +62,9 @@ The overflow is 763, against top 36's 1,404 (M2 235, M4 499, M6 647), with 1.4% 
     top 37: [INFO DRT-0199]   Number of violations = 93224.
     top 37: [INFO DRT-0199]   Number of violations = 39648.
     top 37: [INFO DRT-0199]   Number of violations = 38338.
+    top 37: [INFO DRT-0199]   Number of violations = 11258.
     top 36:                   101,529, 44,372, 44,278, 15,662
 
-Each of top 37's first three rounds left fewer violations than top 36's (8%, 11% and 13% fewer). Its round 3 was still running at 16:39, when this record was committed; its count, the routed database and its sign-off are not in this record.
+Each of top 37's four rounds left fewer violations than top 36's (8%, 11%, 13% and 28% fewer): 11,258 after round 3, at 16:57, against 15,662. The router was still writing its database when this record was committed; the routed database's own count, the GDS and the sign-off are not in this record.
 
 Top 37's sign-off and the checks on it are still to run. Pictures: ``omm_eval_37_place.png`` and ``omm_eval_37_congestion.png`` (``flow/picture.tcl`` on top 37's ``3_place.odb``, as ``make pictures-top`` draws them, the second with the placer's wire density estimate): the hot spot at the grouper, x = 50 to 150 um, is still there.
