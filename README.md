@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column. The slice's figures (slice route 4) and the top's (top 36) come from one run of `make signoff` in an empty build folder, started on commit 2cbfc1e and continued on be548d8 with the route bound of 30bf1f7; the top's last stages and its sign-off ran on the fixes of commits 83ac681, 53b41f3, 77abb11 and 81a26e5 (`runs/omm_eval_route_2.rst`). Top 26's placed figure comes from the flow of commit f085ed4. The slice is signed off: its whole `signoff run` gives SIGNOFF PASS, and its rebuild from synthesis repeats slice route 3 to the last digit. The top is routed, with 15,662 detailed-route violations left, and not signed off: its whole `signoff run` gave SIGNOFF FAIL (routing, DRC, LVS shorts, slack, clocks, slew, IR drop and the missing record row), and run again on the same database by `make signoff` on commit d875658 it gives SIGNOFF OPEN with the same figures, now that every miss has its row in `signoff/pending` (`runs/omm_eval_route_3.rst`). Top 37 (the flow of commit d875658, which answers the causes read from top 36's sign-off) is placed, has its tree and is globally routed with an overflow of 763, against top 36's 1,404; it is not routed (`runs/omm_eval_route_3.rst`).
+Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column. The slice's figures (slice route 4) and the top's (top 36) come from one run of `make signoff` in an empty build folder, started on commit 2cbfc1e and continued on be548d8 with the route bound of 30bf1f7; the top's last stages and its sign-off ran on the fixes of commits 83ac681, 53b41f3, 77abb11 and 81a26e5 (`runs/omm_eval_route_2.rst`). Top 26's placed figure comes from the flow of commit f085ed4. The slice is signed off: its whole `signoff run` gives SIGNOFF PASS, and its rebuild from synthesis repeats slice route 3 to the last digit. The top is routed, with 15,662 detailed-route violations left, and not signed off: its whole `signoff run` gave SIGNOFF FAIL (routing, DRC, LVS shorts, slack, clocks, slew, IR drop and the missing record row), and run again on the same database by `make signoff` on commit d875658 it gives SIGNOFF OPEN with the same figures, now that every miss has its row in `signoff/pending` (`runs/omm_eval_route_3.rst`). Top 37 (the flow of commit d875658, which answers the causes read from top 36's sign-off) is placed, has its tree, is globally routed with an overflow of 763 (top 36: 1,404) and ended its four detailed-route rounds with 11,258 violations (top 36: 15,662); its final stage and sign-off have not run (`runs/omm_eval_route_3.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,7 +62,7 @@ Open:
 - The top's clock tree: the clock gates are split to 24 registers, made ICGx4 and built as plain sinks, which took the enable paths' skew from 356 to 32 ps; setup after the tree's repair is still -155.8 ps (the intake's configuration registers and the grouper's `next`), hold -39.0 ps at the fast corner after 18,013 hold buffers, nine port registers stand up to 168.8 ps from the mean arrival, and the top's clock pin slew at the typical corner is 147.1 ps against 60 (`make check-clocks`, `runs/checks_4.rst`). The slices' registers come 50 to 130 ps after the top's by the tree's estimate, and 46 to 270 ps by the partly annotated flat timing, since the tree has no point early enough to feed their pins from; the routed top's clock pin slew is 282.8 ps at TT, since each split gate drives its 24 registers unbuffered.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32 and 36 converged.
 - The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
-- Top 37 is not routed: the flow's answers to top 36's sign-off (commit d875658: the grid's M6 kept off the slices and vias on the band's edge rails, M8 straps at 10.8 um, `test_mode` free in the flow and the `scan_en` and `test_mode` trees built again by the placed loads, `scan_in` keeping its port buffer, clock gate copies within 30 um) are judged so far only at placement, tree and global route (`runs/omm_eval_route_3.rst`): placed setup -24.0 ps, -114.1 ps setup and -22.7 ps hold at the fast corner after the tree's repair with 607 hold buffers (top 36: -155.8 ps, -39.0 ps, 18,013), overflow 763, and a detailed route whose four rounds left 93,224, 39,648, 38,338 and 11,258 violations (top 36: 101,529, 44,372, 44,278, 15,662); its final stage and sign-off have not run. Whether they clear the slew, clock slew, port buffer and IR misses is for its sign-off to show; its hold repair stopped with 17,597 endpoints found under the margin and 607 buffers in (`RSZ-0064`).
+- Top 37 has its detailed route (four rounds, 11,258 violations left) but no final stage, GDS or sign-off: the flow's answers to top 36's sign-off (commit d875658: the grid's M6 kept off the slices and vias on the band's edge rails, M8 straps at 10.8 um, `test_mode` free in the flow and the `scan_en` and `test_mode` trees built again by the placed loads, `scan_in` keeping its port buffer, clock gate copies within 30 um) are judged so far only at placement, tree and global route (`runs/omm_eval_route_3.rst`): placed setup -24.0 ps, -114.1 ps setup and -22.7 ps hold at the fast corner after the tree's repair with 607 hold buffers (top 36: -155.8 ps, -39.0 ps, 18,013), overflow 763, and a detailed route whose four rounds left 93,224, 39,648, 38,338 and 11,258 violations (top 36: 101,529, 44,372, 44,278, 15,662); its final stage and sign-off have not run. Whether they clear the slew, clock slew, port buffer and IR misses is for its sign-off to show; its hold repair stopped with 17,597 endpoints found under the margin and 607 buffers in (`RSZ-0064`).
 - `make signoff` has not run from end to end on the top. On commit d875658 its top build failed at the place stage's first step, because a second `make` of the default goal, started in the same checkout by a command meant only to read variables, ran the same step at the same time; the run went on with the slice's sign-off (SIGNOFF PASS), the top's sign-off on top 36's database (SIGNOFF OPEN) and the checks (`runs/omm_eval_route_3.rst`).
 - Top 36's GDS has the top's M6 supply straps over every slice, on the slices' own M6 wiring: the grid was built before the routing obstruction that kept M6 off the slices. Sign-off traces the top's metal only to the slices' pins, so its LVS does not count these shorts; the routed top of record is therefore worse than its sign-off reads. The flow makes the obstruction before the grid from commit d875658 on.
 - The kit-update ECO is not started.
