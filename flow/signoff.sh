@@ -45,7 +45,8 @@ else
   missed+=(slice-signoff)
 fi
 cat build/signoff/omm_slice.log
-step top-signoff signoff run signoff/omm_eval.toml -j $threads --out build/signoff/omm_eval
+# the machine's fifteen cores bound the sign-off's jobs
+step top-signoff signoff run signoff/omm_eval.toml -j $(( threads > 15 ? 15 : threads )) --out build/signoff/omm_eval
 
 # the project's own checks
 step checks make checks

@@ -89,8 +89,11 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # violations counted: top 34's first round had 80,450 violations at 90% after
 # 27 minutes on fourteen threads, so thirty rounds would not have ended in a
 # working session. Top 36's rounds took about 26, 29, 26 and 19 minutes and left
-# 101,529, 44,372, 44,278 and 15,662 violations
-export DETAILED_ROUTE_END_ITERATION = 3
+# 101,529, 44,372, 44,278 and 15,662 violations. Top 37's took 27, 28, 23 and
+# 18 minutes and left 93,224, 39,648, 38,338 and 11,258: rounds after the
+# third work only around the violations left, so two more rounds (to round 5)
+# cost about twenty minutes for a cleaner database
+export DETAILED_ROUTE_END_ITERATION = 5
 # as after the tree, setup is not repaired on global-route parasitics until the
 # grouper's write path is shortened in its RTL, where repair spent its time
 export SKIP_INCREMENTAL_REPAIR = 1
