@@ -1,0 +1,78 @@
+Top 37 routed and signed off, a repair trial on its routed wires, and top 38
+==========================================================================
+
+This record covers top 37's last stages and its sign-off, a trial of a repair round on its routed database, and top 38, the run of ``make THREADS=17 signoff`` on commit 53b38ca, which rebuilds the top from its synthesis with the detailed route's bound raised to round 5.
+
+Top 37: final stage, GDS and sign-off
+-------------------------------------
+
+Top 37's routed database (``5_2_route.odb``, four detailed-route rounds, ``omm_eval_route_3.rst``) was copied to a build folder of its own, and its remaining stages ran there in a work tree of commit 58605b8, whose flow files are those of d875658 but for comments: the flow's ``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds`` on eight threads, then ``flow/omm_eval/rename_nets.tcl`` (``rename: 1078 nets that named an instance renamed``), as ``make final-top`` runs them. They took ten minutes. The slices' GDS and views were slice route 4's, as in the main build folder.
+
+``signoff run signoff/omm_eval.toml -j 8`` in that work tree took 75 minutes, 4,494 s of them in the kit's DRC deck. Its verdict::
+
+    SIGNOFF FAIL omm_eval (not signed off): 19 passed; failed: ir, levels; open: size, routing, drc, lvs, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The two failures are not misses of the layout. ``ir`` failed only because its pending row (top 36's 18.82%) no longer had a miss under it: top 37's static drop is 0.98% on VDD and 0.92% on VSS against 1.5%, so the row was removed. ``levels`` failed because that work tree's sign-off folder held no sign-off run of the slice (``omm_slice: no run of its own has judged this GDS``); ``lock`` was not applicable there for the same reason (the work tree stands outside the project's folder). Both are judged again by top 38's sign-off in the main checkout.
+
+The figures, against top 36's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top 36
+     - Top 37
+   * - Static drop, VDD / VSS (limit 1.5%)
+     - 18.82% / 2.55%
+     - 0.98% / 0.92% (pass)
+   * - Router violations in the routed database
+     - 15,595
+     - 11,063 (Lef58EolKeepOut M2 1,866, M4 1,442; shorts M2 1,418, M3 745, M4 643)
+   * - DRC markers of the kit's deck
+     - 2,137
+     - 1,020 (M4.S.2 488, M4.AUX.3 186, M4.S.1 143, M5.S.2 116)
+   * - LVS shorts (traced metal)
+     - 531
+     - 503
+   * - Slew at SS, pins over 320 ps
+     - 5,050, worst 48.65 ns (clock gates' ``SE``)
+     - 3,475, worst 1.232 ns (``scan_out[25]``)
+   * - Clock pin slew at TT, pins over 60 ps
+     - 5,779 of 15,608, worst 282.8 ps
+     - 10 of 15,608, worst 78.7 ps
+   * - Port registers from the mean arrival at SS (limit 45.5 ps)
+     - 75.8 ps, 144 of 714 over
+     - 78.8 ps, 182 of 714 over
+   * - Setup at SS / TT
+     - -342.0 / -66.9 ps
+     - -345.5 / -69.5 ps (2,628 and 27 endpoints)
+   * - Hold at SS / TT / FF
+     - -62.7 / -67.9 / -95.9 ps
+     - -96.5 / -89.5 / -87.6 ps (184, 224 and 385 endpoints)
+   * - Power (typical corner, bench activity)
+     - not read
+     - 33.2 mW
+
+So the grid's changes cleared the drop and the test controls' trees and the clock gate copies within 30 um cleared the worst slews and nearly all the clock pin slew; the band's routing is cleaner but not clean, and timing on the routed wires is where it was.
+
+What the timing reports show (``timing/func/SS/setup.rpt`` and ``hold.rpt`` of that run):
+
+* The worst setup path starts at ``u_intake/beat_data[460]``, an SDFHx1 whose ``QN`` drives 48 fF at a 637 ps slew to an inverter by lane 7, 430 ps for that one stage. No repair runs on routed wires (``SKIP_INCREMENTAL_REPAIR``), so such nets, long after routing around the congestion, stand as routed. The worst at TT is in the grouper, ``u_grouper/head[0]`` to ``u_grouper/issue_warp[2]``.
+* The worst hold paths run from ``hit_data`` inputs to ``u_intake/beat_data`` registers with one buffer between: the input delays are taken from an arrival of 362 ps at SS, and ``beat_data[67]``'s clock comes at 495 ps, through the clock gate of port 1. The port registers' spread from the mean is ``clocks``' port skew miss above; the hold misses at the ports are its consequence.
+
+Pictures: ``omm_eval_37_layout.png`` (the merged GDS drawn by KLayout with ``flow/gds_picture.py``) and ``omm_eval_37_routed_congestion.png`` (the flow's own final congestion picture, ``final_congestion.webp.png``, with the router's violations marked: they lie at the grouper, x = 50 to 140 um in the band, and at the mouth of the channel between slices 0 and 1).
+
+A repair round on top 37's routed wires (trial)
+-----------------------------------------------
+
+To judge what a repair on the router's parasitics can do before writing it into the flow, a session of the project's own (a trial script outside the repository) read top 37's ``6_final.odb`` with sign-off's SPEF files (``SS.spef`` to the slow corner, ``FF.spef`` to the fast), the flow's SDC with the tree built, and ran ``repair_design`` (10% slew and capacitance margins), ``repair_timing -hold`` (5 ps) and ``repair_timing -setup`` (10 ps), with the repaired nets estimated from placement; it placed and routed nothing. The flow's SDC leaves ``scan_en`` and ``test_mode`` free, so its figures are not sign-off's. Its report:
+
+.. code-block:: text
+
+    before  setup -345.5 ps, 2,628 endpoints; hold -96.6 ps, 401 endpoints; slew 3,480 pins; capacitance 7
+    design  setup -266.8 ps, 2,208 endpoints; hold -96.6 ps;               slew   356 pins; capacitance 0   (1,206 buffers, 556 resized, 74 s)
+    hold    hold +5.0 ps, no endpoint under 0 (467 hold buffers, 83 s)
+
+``repair_design`` took nine tenths of the slew misses away in little over a minute, and hold repair at the routed wires needed 467 buffers, against the 17,597 endpoints and 607 buffers of the tree stage's repair on placement parasitics. Setup repair then ran for 80 minutes and was stopped by hand at -130.3 ps (TNS -42.3 ns) after 2,990 passes, its worst slack unchanged for the last 50 minutes, the worst endpoints in the grouper (``u_grouper/group_block[5]``, ``u_grouper/table_leader``, the ``g_view`` clock gates' enables). The grouper's paths are long on the routed wires, which detour around its congestion; repair by sizing and buffering does not reach them.
+
+``flow/eco_top.tcl`` is the repair round written for the flow from this trial: design, setup (bounded) and hold repair on the route stage's extracted wires, legalization of the new and resized cells only, and the wires taken off only the nets whose pins changed or whose cells are new, resized or moved, so that the detailed router keeps the rest of the top's routing. Its routing part has not run: a detailed route of the top needs about 30 GB and the machine's cores for an hour or more, which top 38's route held for the rest of this session. It is not yet a stage of ``make signoff``.
