@@ -352,7 +352,7 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - placement, clock tree, global route, detailed route (four rounds)
      - -24.0 (flow, placed); -114.1 (flow, tree)
      - -1,424 placed (flow)
-     - -22.7 fast (flow, after repair, 607 buffers)
+     - -22.7 fast (flow, after repair; 18,069 hold buffers in the database)
      - 763 (M6 296, M4 308, M2 149), ten rounds
      - 11,258 (router, after round 3)
      - not read

@@ -44,7 +44,7 @@ Placement (``3_5_place_dp.log``, the place stage's repair on one thread): the SL
 
 Clock tree: the 156 clock gates were split into 1,865 copies; 5,959 buffers were removed from under them (2,441 in top 36); the registers' mean arrival was 423.6 ps at SS, and the slices' pins were fed from the root net at 136.0 ps, as in top 36.
 
-Clock tree, continued: after the tree's repair (``4_setup_after_repair.rpt`` and ``4_hold_after_repair.rpt``, the flow's reports on placement parasitics) setup is -114.1 ps at the slow corner, against top 36's -155.8 ps, and hold -22.7 ps at the fast corner, against -39.0 ps. The hold repair found 17,597 endpoints under its margin of 15 ps, inserted 607 buffers (top 36: 18,013) and stopped with ``RSZ-0064`` (unable to repair all hold checks within margin) at -48.2 ps with the margin, on scan inputs in the grouper (``u_grouper/table_slice[273]``). The stage took 1,115 s in the project's tree script.
+Clock tree, continued: after the tree's repair (``4_setup_after_repair.rpt`` and ``4_hold_after_repair.rpt``, the flow's reports on placement parasitics) setup is -114.1 ps at the slow corner, against top 36's -155.8 ps, and hold -22.7 ps at the fast corner, against -39.0 ps. The hold repair found 17,597 endpoints under its margin of 15 ps, ended its table at 607 in the buffer column and stopped with ``RSZ-0064`` (unable to repair all hold checks within margin) at -48.2 ps with the margin, on scan inputs in the grouper (``u_grouper/table_slice[273]``). The stage took 1,115 s in the project's tree script. Correction (``omm_eval_route_4.rst``): the tree stage's database holds 18,069 hold buffers, 15,288 of them driving scan inputs, about as many as top 36's 18,013; the placed database has none, and the stage runs one hold repair, whose table (17,590 iterations) and closing line (``Inserted 607 hold buffers``) give 607. Which of the two the log's figure counts was not traced; the database's count is the one to read.
 
 Global route (ten rounds, as in top 36)::
 
@@ -57,7 +57,7 @@ Global route (ten rounds, as in top 36)::
     M7             3146184        185660            5.90%             1 /  1 /  3
     [INFO GRT-0018] Total wirelength: 1919190 um
 
-The overflow is 763, against top 36's 1,404 (M2 235, M4 499, M6 647), with 1.4% less wire. Top 37 was placed with top 36's settings but for the enable trees, the grid and the flow's free ``test_mode``; the gain is read as coming mostly from the tree stage (about 17,400 fewer hold buffers, and the gates' copies standing among their registers), a reading that no run has tested on its own. Detailed route: started at 15:14 on fourteen threads with the flow's own target (``make -C $FLOW_HOME ... do-5_2_route``, outside the project's stamps, since a comment in ``flow/omm_eval/pre_clock.tcl`` changed after the tree was built and ``make route-top`` would have started again from the floorplan), with the bound of four rounds. Its rounds, against top 36's::
+The overflow is 763, against top 36's 1,404 (M2 235, M4 499, M6 647), with 1.4% less wire. Top 37 was placed with top 36's settings but for the enable trees, the grid and the flow's free ``test_mode``; the gain was first read as coming from about 17,400 fewer hold buffers, which was wrong (see the correction above); the clock gates' copies standing among their registers and the rebuilt enable trees remain as causes, and no run has tested either on its own. Detailed route: started at 15:14 on fourteen threads with the flow's own target (``make -C $FLOW_HOME ... do-5_2_route``, outside the project's stamps, since a comment in ``flow/omm_eval/pre_clock.tcl`` changed after the tree was built and ``make route-top`` would have started again from the floorplan), with the bound of four rounds. Its rounds, against top 36's::
 
     top 37: [INFO DRT-0199]   Number of violations = 93224.
     top 37: [INFO DRT-0199]   Number of violations = 39648.

@@ -73,6 +73,33 @@ To judge what a repair on the router's parasitics can do before writing it into 
     design  setup -266.8 ps, 2,208 endpoints; hold -96.6 ps;               slew   356 pins; capacitance 0   (1,206 buffers, 556 resized, 74 s)
     hold    hold +5.0 ps, no endpoint under 0 (467 hold buffers, 83 s)
 
-``repair_design`` took nine tenths of the slew misses away in little over a minute, and hold repair at the routed wires needed 467 buffers, against the 17,597 endpoints and 607 buffers of the tree stage's repair on placement parasitics. Setup repair then ran for 80 minutes and was stopped by hand at -130.3 ps (TNS -42.3 ns) after 2,990 passes, its worst slack unchanged for the last 50 minutes, the worst endpoints in the grouper (``u_grouper/group_block[5]``, ``u_grouper/table_leader``, the ``g_view`` clock gates' enables). The grouper's paths are long on the routed wires, which detour around its congestion; repair by sizing and buffering does not reach them.
+``repair_design`` took nine tenths of the slew misses away in little over a minute, and hold repair at the routed wires needed 467 buffers (by the repair's own count, which did not match the database at the tree stage, see below), on top of the 18,069 that the tree stage's repair left in the database. Setup repair then ran for 80 minutes and was stopped by hand at -130.3 ps (TNS -42.3 ns) after 2,990 passes, its worst slack unchanged for the last 50 minutes, the worst endpoints in the grouper (``u_grouper/group_block[5]``, ``u_grouper/table_leader``, the ``g_view`` clock gates' enables). The grouper's paths are long on the routed wires, which detour around its congestion; repair by sizing and buffering does not reach them.
 
 ``flow/eco_top.tcl`` is the repair round written for the flow from this trial: design, setup (bounded) and hold repair on the route stage's extracted wires, legalization of the new and resized cells only, and the wires taken off only the nets whose pins changed or whose cells are new, resized or moved, so that the detailed router keeps the rest of the top's routing. Its routing part has not run: a detailed route of the top needs about 30 GB and the machine's cores for an hour or more, which top 38's route held for the rest of this session. It is not yet a stage of ``make signoff``.
+
+The band's congestion, read from top 37
+---------------------------------------
+
+Top 37's globally routed database (``5_1_grt.odb``, the cells that the router saw), its placement stages, the global route's guides and reports and sign-off's ``routing/violations.txt`` were read with OpenROAD queries and Python scripts that are not committed. No timing was read and no trial was placed or routed. The hot spot is x = 50 to 150 um in the band's rows (y = 124.47 to 201.69 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - Figure
+   * - Router violations in the hot spot
+     - 10,344 of 11,063 (93.5%), 5,709 of them in x = 70 to 110, y = 140 to 155 um
+   * - Violations with a grouper net (or a net buffered from one)
+     - 88.2%; supply 6.1%, scan enable 1.6%, clock 0.8%
+   * - Cell density, hot spot against the rest of the band
+     - 0.56 against 0.38 (the band is nearly empty at x = 230 to 280 and 480 to 513 um)
+   * - Cell density, strip x = 50 to 100, y = 145 to 150 um
+     - 0.94 (0.86 after global placement), 17 to 23 signal pins a square micron against 12 to 15 elsewhere
+   * - Horizontal nets crossing x = 100 um in the band
+     - 3,061, of which 70 to 73% join grouper cells only
+   * - Hold buffers in the database
+     - 18,069, 15,288 of them driving scan inputs, 3,587 in the hot spot
+
+The hot spot's cells are the grouper's (82% of its cell area): all of its first-block logic (5,226 cells), over half of its issue loop and view copy, and a third of its warp tables. The dense strip is where ``flow/omm_eval/place_pull.tcl`` pulls the grouper's ``in_local`` and ``in_slice`` registers (all 120 ``in_local`` flops lie at x = 46 to 81 um), with the compare cones of ``table_first``, ``earlier_leader`` and ``first_block`` beside them. The grouper's cells sit at a median x of 94 um, west of both the lanes (208 um) that feed it and the request crossbar (215 um) that it feeds, so its traffic comes in from the east and goes back east across the hot spot. The head pointers' fan-out to the table-to-view load select reaches 5,615 sinks (``head[0]``) and 2,895 (``active``) through buffer trees spread from x = 3 to 197 um.
+
+What the readings support, for the next placement: spread the pulled write-stage registers (pull the register, not its buffers), keep each warp table entry beside its view entry, and try the whole grouper further east, nearer its lanes and crossbar. Moving only the issue side east is not supported, since the cut between the write and issue sides is about 4,500 nets, more than the 3,061 that now cross x = 100 um. A narrower first-block structure would take an RTL change after freeze, which these readings would be the reason for; it has not been designed. The scan inputs' hold buffers (15,288) come from the skew between neighbouring registers of a chain under different clock gate copies; a chain order that follows the clock gate copies would need fewer of them, and has not been tried.
