@@ -12,7 +12,7 @@ Top 37's routed database (``5_2_route.odb``, four detailed-route rounds, ``omm_e
 
     SIGNOFF FAIL omm_eval (not signed off): 19 passed; failed: ir, levels; open: size, routing, drc, lvs, slack, clocks, electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
-The two failures are not misses of the layout. ``ir`` failed only because its pending row (top 36's 18.82%) no longer had a miss under it: top 37's static drop is 0.98% on VDD and 0.92% on VSS against 1.5%, so the row was removed. ``levels`` failed because that work tree's sign-off folder held no sign-off run of the slice (``omm_slice: no run of its own has judged this GDS``); ``lock`` was not applicable there for the same reason (the work tree stands outside the project's folder). Both are judged again by top 38's sign-off in the main checkout.
+``levels`` failed because that work tree's sign-off folder held no sign-off run of the slice (``omm_slice: no run of its own has judged this GDS``), and ``lock`` was not applicable there because the work tree stands outside the project's folder. Without the slice's own run, sign-off also took the slices' power from their Liberty view alone, which has none: its total power was 33.2 mW, against 328 mW in top 38's sign-off in the main checkout, where each slice brings the 36.9 mW of its own sign-off. Top 37's static drop of 0.98% on VDD and 0.92% on VSS therefore counts only the top's own cells, and ``ir`` failed only because its pending row (top 36's 18.82%) had no miss under it. The row was removed on that reading, which was wrong: top 38's sign-off, with the slices' power, reads 2.80% on VDD and 2.32% on VSS, and the row is back with those figures. The drop and power figures of top 37 below are not comparable with top 36's or top 38's.
 
 The figures, against top 36's sign-off:
 
@@ -24,7 +24,7 @@ The figures, against top 36's sign-off:
      - Top 37
    * - Static drop, VDD / VSS (limit 1.5%)
      - 18.82% / 2.55%
-     - 0.98% / 0.92% (pass)
+     - 0.98% / 0.92%, without the slices' power (see above)
    * - Router violations in the routed database
      - 15,595
      - 11,063 (Lef58EolKeepOut M2 1,866, M4 1,442; shorts M2 1,418, M3 745, M4 643)
@@ -51,9 +51,9 @@ The figures, against top 36's sign-off:
      - -96.5 / -89.5 / -87.6 ps (184, 224 and 385 endpoints)
    * - Power (typical corner, bench activity)
      - not read
-     - 33.2 mW
+     - 33.2 mW, the top's own cells only
 
-So the grid's changes cleared the drop and the test controls' trees and the clock gate copies within 30 um cleared the worst slews and nearly all the clock pin slew; the band's routing is cleaner but not clean, and timing on the routed wires is where it was.
+So the test controls' trees and the clock gate copies within 30 um cleared the worst slews and nearly all the clock pin slew; the band's routing is cleaner but not clean, and timing on the routed wires is where it was.
 
 What the timing reports show (``timing/func/SS/setup.rpt`` and ``hold.rpt`` of that run):
 
