@@ -49,7 +49,8 @@ cat build/signoff/omm_slice.log
 step top-signoff signoff run signoff/omm_eval.toml -j $(( threads > 15 ? 15 : threads )) --out build/signoff/omm_eval
 
 # the project's own checks
-step checks make checks
+# -k, so that a failing check leaves the others to run
+step checks make -k checks
 step scan-shift make test-scan
 step four-state make test-xprop test-xprop-synth
 

@@ -30,7 +30,7 @@ The figures, against top 36's sign-off:
      - 11,063 (Lef58EolKeepOut M2 1,866, M4 1,442; shorts M2 1,418, M3 745, M4 643)
    * - DRC markers of the kit's deck
      - 2,137
-     - 1,020 (M4.S.2 488, M4.AUX.3 186, M4.S.1 143, M5.S.2 116)
+     - 1,020 (M4.S.2 488, M4.AUX.3 186, M4.S.1 143, M5.S.2 116), in the 344 of 1,716 windows that the deck sampled
    * - LVS shorts (traced metal)
      - 531
      - 503
@@ -103,3 +103,97 @@ Top 37's globally routed database (``5_1_grt.odb``, the cells that the router sa
 The hot spot's cells are the grouper's (82% of its cell area): all of its first-block logic (5,226 cells), over half of its issue loop and view copy, and a third of its warp tables. The dense strip is where ``flow/omm_eval/place_pull.tcl`` pulls the grouper's ``in_local`` and ``in_slice`` registers (all 120 ``in_local`` flops lie at x = 46 to 81 um), with the compare cones of ``table_first``, ``earlier_leader`` and ``first_block`` beside them. The grouper's cells sit at a median x of 94 um, west of both the lanes (208 um) that feed it and the request crossbar (215 um) that it feeds, so its traffic comes in from the east and goes back east across the hot spot. The head pointers' fan-out to the table-to-view load select reaches 5,615 sinks (``head[0]``) and 2,895 (``active``) through buffer trees spread from x = 3 to 197 um.
 
 What the readings support, for the next placement: spread the pulled write-stage registers (pull the register, not its buffers), keep each warp table entry beside its view entry, and try the whole grouper further east, nearer its lanes and crossbar. Moving only the issue side east is not supported, since the cut between the write and issue sides is about 4,500 nets, more than the 3,061 that now cross x = 100 um. A narrower first-block structure would take an RTL change after freeze, which these readings would be the reason for; it has not been designed. The scan inputs' hold buffers (15,288) come from the skew between neighbouring registers of a chain under different clock gate copies; a chain order that follows the clock gate copies would need fewer of them, and has not been tried.
+
+Top 38: ``make THREADS=17 signoff`` on commit 53b38ca
+----------------------------------------------------
+
+Commit 53b38ca raised the top's detailed-route bound from round 3 to round 5 and capped the top's sign-off at fifteen jobs. ``make THREADS=17 signoff`` started at 17:23. The slice's stages were unchanged by content (``inputs unchanged``), so its GDS and views were slice route 4's, and its sign-off ran beside the top's build on three jobs. The top ran again from synthesis, since a comment in ``flow/omm_eval/pre_clock.tcl`` had changed after top 37's tree, on fourteen threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Wall clock
+     - Result
+   * - synthesis, floorplan
+     - 3 min, 0.5 min
+     - as top 37
+   * - placement (repair on one thread)
+     - 28 min
+     - -24.0 ps, TNS -1,424 ps, as top 37
+   * - clock tree and its repair
+     - 21 min
+     - as top 37 (slices fed at 163.2 ps aimed, 18,069 hold buffers)
+   * - global route
+     - 20 min
+     - 1,919,190 um, overflow as top 37
+   * - detailed route, six rounds
+     - 2 h 2 min, peak 31 GB
+     - 93,224, 39,648, 38,338, 11,258, 6,979, 5,772 violations
+   * - final stage and GDS
+     - 10 min
+     - ``rename: 1078 nets that named an instance renamed``
+   * - sign-off, fifteen jobs
+     - 45 min
+     - see below
+
+Up to the detailed route's round 3, top 38 repeats top 37 to the last digit, as a run at a fixed thread count should. Rounds 4 and 5 took 12 and 9 minutes and halved the violations left. The run's own lines::
+
+    SIGNOFF PASS omm_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL omm_eval (not signed off): 21 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    figures: ... synth_cells=83097 die_area_um2=1.6517e+05 core_area_um2=1.6337e+05 cell_area_um2=15801 wire_length_um=1.6749e+06 power_mw=328.36 period_ns=0.909 setup_slack_ns=-0.34556 hold_slack_ns=-0.095447 timed_endpoints=71189 ...
+
+``ir`` failed because its pending row had been removed on top 37's misread drop (above); the row is back with top 38's figures, and no run has yet taken the verdict with it. Every other miss stands open under its row, and ``lock`` and ``levels`` pass in the main checkout. Top 38's figures against top 37's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Top 37
+     - Top 38
+   * - Router violations in the routed database
+     - 11,063
+     - 5,771 (Lef58EolKeepOut M2 810, M4 779; shorts M2 768, M3 398, M4 367), 3,266 of them at x = 80 to 100 um
+   * - DRC markers of the kit's deck
+     - 1,020
+     - 565 (M4.S.2 262, M5.S.2 82, V4 spacing 64, M4.AUX.3 60), in the 344 of 1,716 windows that the deck sampled
+   * - LVS shorts
+     - 503
+     - 218
+   * - Static drop, VDD / VSS (limit 1.5%)
+     - not comparable (no slice power)
+     - 2.80% at u_slice_1 / 2.32% at u_slice_2
+   * - Slew at SS, pins over 320 ps
+     - 3,475
+     - 3,485, worst 1.232 ns (``scan_out[25]``)
+   * - Clock pin slew at TT, pins over 60 ps
+     - 10, worst 78.7 ps
+     - 10, worst 77.1 ps
+   * - Port registers from the mean arrival at SS
+     - 78.8 ps, 182 of 714 over
+     - 77.9 ps, 182 of 714 over
+   * - Setup at SS / TT
+     - -345.5 / -69.5 ps
+     - -345.6 / -69.4 ps (2,634 and 30 endpoints)
+   * - Hold at SS / TT / FF
+     - -96.5 / -89.5 / -87.6 ps
+     - -95.4 / -89.4 / -87.0 ps (184, 225 and 393 endpoints)
+
+The two more rounds cleaned half the routing and left timing where it was. The drop's worst points are now at the slices' supply pins, not in the band's rows: the band's edge rails, the worst point of top 36, have their vias.
+
+The project's checks (``make checks``) stopped after ``check-clocks`` failed, since ``make`` ends at the first failing target; ``check-ir``, ``check-flat`` and ``check-scan-paths`` were run by hand at 22:00 on the same sign-off folder with ``make -k``, and ``flow/signoff.sh`` now runs the checks with ``-k``. Their lines:
+
+.. code-block:: text
+
+    omm_eval_core_clk_slow_port_register_offset_ps 156.1 (8 of 739 over)    at most 45.5           FAIL
+    omm_eval_core_clk_typical_clock_pin_slew_ps  46.1                     at most 60.0           PASS
+    VDD_drop_across_levels                       3.465% (24.26 mV)        at most 2.5%           FAIL
+    VSS_drop_across_levels                       2.931% (20.52 mV)        at most 2.5%           FAIL
+    flat_SS_setup_wns_ps                         -345.6                   at least 0             FAIL
+    flat_SS_setup_worst_in_slices_ps             -104.0, own 8.8          -                      INFO
+    flat_FF_hold_wns_ps                          -64.5                    at least 0             FAIL
+    flat_FF_hold_worst_in_slices_ps              -27.1, own 5.7           -                      INFO
+    flat_SS_unannotated_drivers                  1797                     0                      FAIL
+    all_levels_slvt_share_of_cells               17.1% (41013)            at most 35.0%          PASS
+
+The checks of the floorplan's targets (utilization, channels, outline, pin order) and the scan paths' proof pass at both levels. Flat timing finds the paths inside the slices better than top 36's (-104.0 against -210.1 ps of setup at SS, -27.1 against -101.9 ps of hold at FF), and still misses both, since the slices' clock pins come 213 to 294 ps into the top's tree at SS by the estimate of ``check-clocks``. Pictures: ``omm_eval_38_layout.png`` (the merged GDS) and ``omm_eval_38_routed_congestion.png`` (the flow's final congestion picture with the router's violations marked), which show the violations gathered at the grouper's dense strip and at the channel mouths between slices 0 and 1 and between 4 and 5.
