@@ -102,7 +102,7 @@ Top 37's globally routed database (``5_1_grt.odb``, the cells that the router sa
 
 The hot spot's cells are the grouper's (82% of its cell area): all of its first-block logic (5,226 cells), over half of its issue loop and view copy, and a third of its warp tables. The dense strip is where ``flow/omm_eval/place_pull.tcl`` pulls the grouper's ``in_local`` and ``in_slice`` registers (all 120 ``in_local`` flops lie at x = 46 to 81 um), with the compare cones of ``table_first``, ``earlier_leader`` and ``first_block`` beside them. The grouper's cells sit at a median x of 94 um, west of both the lanes (208 um) that feed it and the request crossbar (215 um) that it feeds, so its traffic comes in from the east and goes back east across the hot spot. The head pointers' fan-out to the table-to-view load select reaches 5,615 sinks (``head[0]``) and 2,895 (``active``) through buffer trees spread from x = 3 to 197 um.
 
-What the readings support, for the next placement: spread the pulled write-stage registers (pull the register, not its buffers), keep each warp table entry beside its view entry, and try the whole grouper further east, nearer its lanes and crossbar. Moving only the issue side east is not supported, since the cut between the write and issue sides is about 4,500 nets, more than the 3,061 that now cross x = 100 um. A narrower first-block structure would take an RTL change after freeze, which these readings would be the reason for; it has not been designed. The scan inputs' hold buffers (15,288) come from the skew between neighbouring registers of a chain under different clock gate copies; a chain order that follows the clock gate copies would need fewer of them, and has not been tried.
+What the readings support, for the next placement: spread the pulled write-stage registers (pull the register, not its buffers), keep each warp table entry beside its view entry, and try the whole grouper further east, nearer its lanes and crossbar. Moving only the issue side east is not supported, since the cut between the write and issue sides is about 4,500 nets, more than the 3,061 that now cross x = 100 um. A narrower first-block structure would take an RTL change after freeze, which these readings would be the reason for; it has not been designed. The scan inputs take 15,288 hold buffers although the tree stage stitches the chains again in the order of the tree; why so many of its neighbouring registers still need them has not been traced.
 
 Top 38: ``make THREADS=17 signoff`` on commit 53b38ca
 ----------------------------------------------------
@@ -196,4 +196,9 @@ The project's checks (``make checks``) stopped after ``check-clocks`` failed, si
     flat_SS_unannotated_drivers                  1797                     0                      FAIL
     all_levels_slvt_share_of_cells               17.1% (41013)            at most 35.0%          PASS
 
-The checks of the floorplan's targets (utilization, channels, outline, pin order) and the scan paths' proof pass at both levels. Flat timing finds the paths inside the slices better than top 36's (-104.0 against -210.1 ps of setup at SS, -27.1 against -101.9 ps of hold at FF), and still misses both, since the slices' clock pins come 213 to 294 ps into the top's tree at SS by the estimate of ``check-clocks``. Pictures: ``omm_eval_38_layout.png`` (the merged GDS) and ``omm_eval_38_routed_congestion.png`` (the flow's final congestion picture with the router's violations marked), which show the violations gathered at the grouper's dense strip and at the channel mouths between slices 0 and 1 and between 4 and 5.
+The checks of the floorplan's targets (utilization, channels, outline, pin order) and the scan paths' proof pass at both levels. The scan shift simulation passed on all chains (``scan: omm_slice: 4 chains, PASS``, ``scan: omm_eval: 41 chains, PASS``) and the four-state simulations on the RTL and the synthesized netlists (``xprop: PASS`` twice). The run's last lines::
+
+    missed: top-signoff checks
+    signoff: 6 passed, 2 failed
+
+The scan shift reads the placed databases and their chain reports (``3_place.odb``, ``scan_chains.txt``), so it shifts the chains as stitched at placement, not as the tree stage stitched them again in the order of the tree (``4_scan_chains.txt``). Flat timing finds the paths inside the slices better than top 36's (-104.0 against -210.1 ps of setup at SS, -27.1 against -101.9 ps of hold at FF), and still misses both, since the slices' clock pins come 213 to 294 ps into the top's tree at SS by the estimate of ``check-clocks``. Pictures: ``omm_eval_38_layout.png`` (the merged GDS) and ``omm_eval_38_routed_congestion.png`` (the flow's final congestion picture with the router's violations marked), which show the violations gathered at the grouper's dense strip and at the channel mouths between slices 0 and 1 and between 4 and 5.

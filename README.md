@@ -61,7 +61,7 @@ Open:
 - The drop's pending row was removed after top 37's sign-off, run in a work tree outside the project's folder, read 0.98%: that run had no sign-off of the slice beside it and so took no power for the slices (33.2 mW in all, against 328.4 mW with them). Top 38's sign-off therefore fails on `ir` rather than standing open. The row is back with top 38's figures; the verdict of a run with it has not been taken.
 - A repair round on the routed wires (`flow/eco_top.tcl`) is written and not yet a stage of the flow. Its repair part, tried on top 37's routed database with sign-off's parasitics, took the slew misses from 3,480 to 356 with 1,206 buffers and hold to +5 ps with 467 buffers, and stalled at -130 ps of setup in the grouper; its routing part has not run.
 - The band's congestion is the grouper's. 93.5% of top 37's router violations lie at x = 50 to 150 um, where a strip of the grouper's pulled write-stage registers and compare cones stands at 0.94 cell density and 3,061 horizontal nets cross x = 100 um, 70% of them inside the grouper. The grouper sits west of the lanes and the crossbar that it joins. Spreading the pulled registers, pairing table and view entries and moving the grouper east are the remedies that the readings support (`runs/omm_eval_route_4.rst`); none has been tried.
-- Scan inputs carry 15,288 of the top's 18,069 hold buffers, from the skew between neighbouring registers of a chain under different clock gate copies. Top 37's record first read the hold repair's own figure (607) as the count; that is corrected in `runs/omm_eval_route_3.rst`.
+- Scan inputs carry 15,288 of the top's 18,069 hold buffers, although the tree stage stitches the chains again in the order of the tree; the cause has not been traced. Top 37's record first read the hold repair's own figure (607) as the count; that is corrected in `runs/omm_eval_route_3.rst`.
 - The slices' clocks: flat timing of the hierarchy finds setup -104.0 ps at SS and hold -27.1 ps at FF on paths inside the slices, which meet both alone, since the slices' clock pins are reached 213 to 294 ps into the top's tree at SS by `make check-clocks`' estimate; it leaves 1,797 drivers unannotated, not yet traced.
 - The top's synthesized netlist is over the size bar (`signoff/pending`): the grouper holds 47,021 of its 86,929 cells.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32 and 36 to 38 converged.
