@@ -201,4 +201,8 @@ The checks of the floorplan's targets (utilization, channels, outline, pin order
     missed: top-signoff checks
     signoff: 6 passed, 2 failed
 
-The scan shift reads the placed databases and their chain reports (``3_place.odb``, ``scan_chains.txt``), so it shifts the chains as stitched at placement, not as the tree stage stitched them again in the order of the tree (``4_scan_chains.txt``). Flat timing finds the paths inside the slices better than top 36's (-104.0 against -210.1 ps of setup at SS, -27.1 against -101.9 ps of hold at FF), and still misses both, since the slices' clock pins come 213 to 294 ps into the top's tree at SS by the estimate of ``check-clocks``. Pictures: ``omm_eval_38_layout.png`` (the merged GDS) and ``omm_eval_38_routed_congestion.png`` (the flow's final congestion picture with the router's violations marked), which show the violations gathered at the grouper's dense strip and at the channel mouths between slices 0 and 1 and between 4 and 5.
+The scan shift reads the placed databases and their chain reports (``3_place.odb``, ``scan_chains.txt``), so it shifts the chains as stitched at placement, not as the tree stage stitched them again in the order of the tree (``4_scan_chains.txt``). The same simulation was run by hand on both levels' final databases and the tree stage's chain reports (``make test-scan-top`` with ``top_placed``, ``top_chains``, ``slice_placed`` and ``slice_chains`` pointed at ``6_final.odb`` and ``4_scan_chains.txt``), after the project's clock gate model gained the ICGx4 of the tree stage's gate copies. It passed::
+
+    scan: omm_eval: 41 chains, PASS
+
+``make test-scan`` itself still reads the placed databases. Flat timing finds the paths inside the slices better than top 36's (-104.0 against -210.1 ps of setup at SS, -27.1 against -101.9 ps of hold at FF), and still misses both, since the slices' clock pins come 213 to 294 ps into the top's tree at SS by the estimate of ``check-clocks``. Pictures: ``omm_eval_38_layout.png`` (the merged GDS) and ``omm_eval_38_routed_congestion.png`` (the flow's final congestion picture with the router's violations marked), which show the violations gathered at the grouper's dense strip and at the channel mouths between slices 0 and 1 and between 4 and 5.

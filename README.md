@@ -20,7 +20,7 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20 | slice sign-off 1 (slice modules unchanged since) |
 | Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` (in CI) |
 | Murphi models | no error | both pass | `make model` |
-| Scan shift through every chain | all chains | 4 slice and 41 top chains pass, placed netlists of RTL d388705 (top 26) | `make test-scan`, `runs/scan_shift_2.rst` |
+| Scan shift through every chain | all chains | 4 slice and 41 top chains pass on the placed chains; the 41 top chains, which pass through the slices' chains, pass on both levels' final chains too (top 38, slice route 4) | `make test-scan`, and by hand on `6_final.odb` (`runs/omm_eval_route_4.rst`) |
 | Scan ports carry no func path | proof | both levels proven | `make check-scan-paths`, `runs/scan_paths_1.rst` |
 | Slice sign-off, both modes, SS / TT / FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice sign-off 3, `runs/omm_slice_signoff_3.rst` |
 | Slice setup slack, routed, SS / TT / FF | 0 | +8.8 / +104.3 / +160.4 ps | slice sign-off 3 |
