@@ -358,7 +358,7 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - 15,801 (sign-off)
      - ``omm_eval_route_3.rst``, ``omm_eval_route_4.rst``
    * - top 38, ``make signoff`` on commit 53b38ca
-     - routed (six rounds), GDS; SIGNOFF FAIL (``ir``, whose pending row had been removed)
+     - routed (six rounds), GDS; SIGNOFF FAIL (``ir``, whose pending row had been removed), then SIGNOFF OPEN with the row
      - -24.0 (flow, placed); -114.1 (flow, tree); -345.6 (sign-off, routed)
      - -1,424 placed (flow)
      - -22.7 fast (flow, after repair); -95.4 / -87.0 (sign-off, routed)

@@ -143,7 +143,9 @@ Up to the detailed route's round 3, top 38 repeats top 37 to the last digit, as 
     SIGNOFF FAIL omm_eval (not signed off): 21 passed; failed: ir; open: size, routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
     figures: ... synth_cells=83097 die_area_um2=1.6517e+05 core_area_um2=1.6337e+05 cell_area_um2=15801 wire_length_um=1.6749e+06 power_mw=328.36 period_ns=0.909 setup_slack_ns=-0.34556 hold_slack_ns=-0.095447 timed_endpoints=71189 ...
 
-``ir`` failed because its pending row had been removed on top 37's misread drop (above); the row is back with top 38's figures, and no run has yet taken the verdict with it. Every other miss stands open under its row, and ``lock`` and ``levels`` pass in the main checkout. Top 38's figures against top 37's:
+``ir`` failed because its pending row had been removed on top 37's misread drop (above). With the row back, ``signoff run signoff/omm_eval.toml -j 13`` on the same database (its own output folder, 22:14 to 23:06) gave the same figures to the digit and::
+
+    SIGNOFF OPEN omm_eval (not signed off): 21 passed; open: size, routing, ir, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults Every other miss stands open under its row, and ``lock`` and ``levels`` pass in the main checkout. Top 38's figures against top 37's:
 
 .. list-table::
    :header-rows: 1

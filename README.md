@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e. The top's come from top 38, built by `make THREADS=17 signoff` on commit 53b38ca from its synthesis to GDS (the slice's stages were unchanged by content and not run again), with its sign-off and the project's checks in the same run (`runs/omm_eval_route_4.rst`). The slice is signed off: its whole `signoff run` gives SIGNOFF PASS. The top is routed, with 5,772 detailed-route violations left, and not signed off: its whole `signoff run` gives SIGNOFF FAIL, open on size, routing, DRC, LVS, slack, clocks, electrical and the record row, and failed on the static drop, whose pending row had been removed on a misreading (see Open).
+Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e. The top's come from top 38, built by `make THREADS=17 signoff` on commit 53b38ca from its synthesis to GDS (the slice's stages were unchanged by content and not run again), with its sign-off and the project's checks in the same run (`runs/omm_eval_route_4.rst`). The slice is signed off: its whole `signoff run` gives SIGNOFF PASS. The top is routed, with 5,772 detailed-route violations left, and not signed off: its whole `signoff run` gave SIGNOFF FAIL in that run, on the static drop alone, whose pending row had been removed on a misreading (see Open); run again on the same database with the row back, it gives SIGNOFF OPEN, open on size, routing, IR drop, DRC, LVS, slack, clocks, electrical and the record row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,7 +58,7 @@ Closed: the specification and interface, the design review table, both Murphi mo
 
 Open:
 - The top is not signed off (top 38, `runs/omm_eval_route_4.rst`). Its sign-off misses on slack (setup -345.6 ps at SS, a flop driving 48 fF to lane 7 at a 637 ps slew, and the grouper's paths; hold -95.4 ps at SS from the `hit_data` inputs into the intake's registers, which the tree clocks up to 132 ps after the arrival that the input delays assume), slew (3,485 pins at SS, worst 1.232 ns at `scan_out[25]`), clocks (port registers up to 77.9 ps from the mean, 182 of 714 over 45.5 ps, and 10 clock pins over 60 ps at TT), routing (5,771 router violations), DRC (565 markers in the windows sampled), LVS (218 shorts) and static drop (2.80% VDD at slice 1, 2.32% VSS at slice 2, and 3.47% and 2.93% summed with the slice's own). No repair runs on the routed wires yet.
-- The drop's pending row was removed after top 37's sign-off, run in a work tree outside the project's folder, read 0.98%: that run had no sign-off of the slice beside it and so took no power for the slices (33.2 mW in all, against 328.4 mW with them). Top 38's sign-off therefore fails on `ir` rather than standing open. The row is back with top 38's figures; the verdict of a run with it has not been taken.
+- The drop's pending row was removed after top 37's sign-off, run in a work tree outside the project's folder, read 0.98%: that run had no sign-off of the slice beside it and so took no power for the slices (33.2 mW in all, against 328.4 mW with them). Top 38's sign-off in `make signoff` therefore failed on `ir`; with the row back with top 38's figures, its rerun stands SIGNOFF OPEN.
 - A repair round on the routed wires (`flow/eco_top.tcl`) is written and not yet a stage of the flow. Its repair part, tried on top 37's routed database with sign-off's parasitics, took the slew misses from 3,480 to 356 with 1,206 buffers and hold to +5 ps with 467 buffers, and stalled at -130 ps of setup in the grouper; its routing part has not run.
 - The band's congestion is the grouper's. 93.5% of top 37's router violations lie at x = 50 to 150 um, where a strip of the grouper's pulled write-stage registers and compare cones stands at 0.94 cell density and 3,061 horizontal nets cross x = 100 um, 70% of them inside the grouper. The grouper sits west of the lanes and the crossbar that it joins. Spreading the pulled registers, pairing table and view entries and moving the grouper east are the remedies that the readings support (`runs/omm_eval_route_4.rst`); none has been tried.
 - Scan inputs carry 15,288 of the top's 18,069 hold buffers, although the tree stage stitches the chains again in the order of the tree; the cause has not been traced. Top 37's record first read the hold repair's own figure (607) as the count; that is corrected in `runs/omm_eval_route_3.rst`.
