@@ -1,6 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 36000
+# planned size from the first synthesis of the full function at
+# RAYS_PER_READ = 8 (67,682 cells); the first estimate of 18,000 left out most
+# of the grouper's tables and compares, the reorder buffer and the crossbars
+cells = 68000
 
 [timing]
 max_delay_ns = 0.909
@@ -91,3 +94,9 @@ max = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline at RTL freeze: four slices of 113.616 by 116.37 um at 54% start
+# utilization in each row, plain channels of at most 12 um, 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 165174

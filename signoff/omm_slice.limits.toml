@@ -24,3 +24,8 @@ top_supply_layer = "M6"
 [power.macro_mw]
 fakeram7_64x256 = 3.5
 fakeram7_128x64 = 1.5
+
+# outline at RTL freeze: 54% start utilization beside the five macros
+[[goal]]
+figure = "die_area_um2"
+max = 13222
