@@ -143,7 +143,43 @@ The top is a 1.6:1 rectangle, 514.08 by 321.3 um. The slices stand in two rows o
 
 The band's height is set by the spine. At the cut beside the crossbars about 1,350 nets run east or west: each slice has about 285 nets of its own and the 128-bit fill word is shared. They run on M4 (20.8 tracks a micron) and M6 (15.6 tracks a micron). With M6 partly taken by supply straps and the local wiring of the band's cells, about 60% of those tracks can carry the spine, which gives 1,350 / (36.5 x 0.6), or 62 um. A band of 64.26 um was tried first (top 16): the top's cells took 52.7% of its rows after placement, and global routing still had overflow in the grouper after 35 rounds of congestion repair, with M2 and M3 derated by 27.9% and 25.6% under the grid. The band was raised by 60 rows to 80.46 um, which brought the cells to about 42% of its rows. The 1.6:1 outline then gave a width of 519.264 um, and the 12.96 um that it added went to the west and east edges, 16.2 um wide, which held rows beside the slices. Those rows took 6,509 of the top's cells, most of them the grouper's, up to 90 um from the band, and with M7 the only layer across a slice their wires to the band left global routing stuck at about 2,700 congested cells (top 29, ``runs/omm_eval_route_1.rst``). The rows beside the slices are therefore removed, and the band holds every cell of the top, at about 36% of its rows. The edges are then plain channels and must be at most 12 um: the band gives up 12 rows, to 77.22 um, the channels between slices widen to 11.88 um, and the 1.6:1 outline of 321.3 um by 514.08 um leaves 11.988 um at each edge.
 
-The top routes signals on M1 to M7. The hit and result nets run north from their pins on M7 across the south row of slices, which block only M1 to M6. The slice's LEF abstract obstructs M1 to M5 over its whole outline, and the top blocks M6 over each slice with an obstruction of its own, made before the power grid (``flow/omm_eval/pdn.tcl``; until top 36 it was made at global routing, after the grid, whose M6 straps then crossed the slices over their own M6 wiring): the global router also takes away the layer above a macro's highest obstruction, so that with M6 in the abstract it counted no M7 over the slices (top 25b, and a one-slice test of the router), and every net from the south pins crowded into the channels. The grid has rails on M1 and M2 and straps on M5 and M6 in the band; the M5 straps are extended to the rows' edges and the slices' macro grid keeps 0.54 um from them, so that the band's lowest and highest rails get their vias (top 36 had none on them, and dropped 18.8% in its lowest row). Over the whole die run M7 straps (0.544 um wide, 10.8 um pitch, about 5% of the M7 tracks), which land on the band's M6 straps and on each slice's M6 supply pins, M8 straps (1.6 um wide, 10.8 um pitch, from top 37 on; 21.6 um before) and M9 straps (1.6 um wide, 21.6 um pitch). M7 is needed because M6 and M8 both run east to west and never cross. The evaluator is fed from the grid above through its M9 straps. The GPU's grid meets each M9 strap every 43.2 um, at y = 22.0 + 43.2k um for k = 0 to 6, which gives 168 feed points a rail on the 24 strap pairs (VSS at x = 499.88 - 21.6n um, VDD 2.0 um east of it). ``flow/omm_eval/feed_points.py`` writes them into ``signoff/omm_eval.power.toml``, from which sign-off's IR check feeds the top's grid. The slices are fed through their M6 supply pins from the top's M7 straps. The drop budget is 1.0% inside a slice and 1.5% at the top, counted to a slice's supply pins, and ``make check-ir`` adds the two.
+The top routes signals on M1 to M7. The hit and result nets run north from their pins on M7 across the south row of slices, which block only M1 to M6. The slice's LEF abstract obstructs M1 to M5 over its whole outline, and the top blocks M6 over each slice with an obstruction of its own, made before the power grid (``flow/omm_eval/pdn.tcl``; until top 36 it was made at global routing, after the grid, whose M6 straps then crossed the slices over their own M6 wiring): the global router also takes away the layer above a macro's highest obstruction, so that with M6 in the abstract it counted no M7 over the slices (top 25b, and a one-slice test of the router), and every net from the south pins crowded into the channels. The grid has rails on M1 and M2 and straps on M5 and M6 in the band; the M5 straps are extended to the rows' edges and the slices' macro grid keeps 0.54 um from them, so that the band's lowest and highest rails get their vias (top 36 had none on them, and dropped 18.8% in its lowest row). Over the whole die run M7, M8 and M9 straps, whose widths and pitches are derived below. M7 lands on the band's M6 straps and on each slice's M6 supply pins, and is needed because M6 and M8 both run east to west and never cross. The evaluator is fed from the grid above through its M9 straps. The GPU's grid meets each M9 strap every 43.2 um, at y = 22.0 + 43.2k um for k = 0 to 6, which gives 168 feed points a rail on the 24 strap pairs (VSS at x = 499.88 - 21.6n um, VDD 2.0 um east of it). ``flow/omm_eval/feed_points.py`` writes them into ``signoff/omm_eval.power.toml``, from which sign-off's IR check feeds the top's grid. The slices are fed through their M6 supply pins from the top's M7 straps. The drop budget is 1.0% inside a slice and 1.5% at the top, counted to a slice's supply pins, and ``make check-ir`` adds the two.
+
+Top power grid
+~~~~~~~~~~~~~~
+
+At 328 mW and 0.7 V each rail carries 469 mA, of which each slice draws 52.7 mA (36.9 mW). The top's share of the budget, 1.5%, is 10.5 mV. Sign-off's IR check feeds the grid at the feed points above and takes a slice's current in at the middle of each of its M6 supply pins, 21 for VDD and 22 for VSS, so the drop that counts is the one from the feed points to the middle line of each slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Reason
+   * - M1, M2
+     - 0.018 um rails on the rows, 0.54 um pitch
+     - the cells' supply
+   * - M5
+     - 0.12 um, 5.4 um pitch, extended to the rows' edges
+     - the band's rails, the edge rails included
+   * - M6
+     - 0.288 um, 5.4 um pitch, in the band and the channels only
+     - the slices keep M6 for their own wiring and pins
+   * - M7
+     - 0.544 um pairs 0.224 um apart, 10.458 um pitch, pair centres at x = 6.06 + 10.458k um
+     - a pair on each slice column's middle line
+   * - M8
+     - 1.6 um pairs 0.4 um apart, 5.4 um pitch
+     - spreads each slice's current to the M9 straps
+   * - M9
+     - 1.6 um pairs 0.4 um apart, 21.6 um pitch
+     - under the feed points
+
+The slice's M6 pins are 0.288 um wide, 1.32 ohm a micron at M6's 0.38 ohm a square. With the M7 pairs at 10.8 um, the nearest straps stood 3.9 and 6.9 um from the middle of ``u_slice_1``'s pins, and the 21 pins in parallel came to 0.16 ohm, or 8.3 mV at 52.7 mA, most of the top's share. The slice columns stand 125.52, 125.472 and 125.52 um apart, with middle lines at x = 68.808, 194.328, 319.8 and 445.32 um, so the M7 pitch is a twelfth of their mean pitch, 10.458 um, and pairs 6, 18, 30 and 42 are centred on the middle lines to within 0.024 um. The grid script stops if a slice's middle line is more than 0.05 um from a pair's centre. Each pair covers 1.312 um and, with the spacing to signal wires, takes about 22 of the 163 M7 tracks (64 nm) in a pitch, 13.5% of M7 against 13.0% at 10.8 um. The die holds 49 pairs instead of 48, and about 1,530 of the 1,775 M7 tracks over each slice of the south row stay free for the hit and result nets, which need about 80 a hit position.
+
+A slice's current then rises on the one pair at its middle line and has to spread sideways on M8 to the M9 straps, which stand 21.6 um apart. M8 carries no signal, and M8's widest strap is 2.0 um, so the M8 pitch is halved to 5.4 um, a quarter of the M9 pitch, rather than the straps widened. The straps cover 59% of M8. M9 keeps its 1.6 um straps at 21.6 um under the feed points. The V6 and V8 arrays are made with a cut pitch of 0.078 and 0.114 um, which the deck's cut spacing needs.
+
+This grid was rebuilt with ``pdngen`` on a copy of top 38's routed database in place of its own and analysed with the IR script of top 38's sign-off. It gave 1.19% on VDD and 1.24% on VSS at the slices' pins, against 2.80% and 2.32% for top 38's grid, and ``flow/checks/ir.py`` summed 1.86% on each rail with the slice's own drop. The M7 pitch alone gave 2.17% on VDD and the M8 pitch alone 1.94%. Widening M9 to 2.0 um and adding a pair between each two fed pairs gave 1.06% on VDD and 1.10% on VSS on top of this grid, and is the next step if a later top needs more margin. The top's next sign-off on its own routed grid is the figure that counts.
 
 Top pin order
 ~~~~~~~~~~~~~

@@ -27,7 +27,9 @@ Test
 Power
 -----
 
-The evaluator is fed from the GPU's grid through its own M9 straps. The feed points and the drop budget (1.5% at the top on top of 1.0% in each slice) are given in :doc:`floorplan`.
+The evaluator is fed from the GPU's grid through its own M9 straps, which run north to south at 21.6 um pitch, VSS at x = 499.88 - 21.6n um for n = 0 to 23 and VDD 2.0 um east of each. The drop analysis assumes that the GPU's grid meets every one of these 48 straps at y = 22.0 + 43.2k um for k = 0 to 6, 168 feed points a rail, and holds each point at the nominal supply over a 1.6 by 1.6 um square, the strap's width. The drop in the GPU's grid down to these points is not part of the evaluator's budget (1.5% at the top on top of 1.0% in each slice), and the grid's widths, pitches and budget are given in :doc:`floorplan` (Top power grid).
+
+The ray-tracing core must therefore land a via stack from its grid on each of the 336 points, at least as wide as the strap and centred on the point, and keep the supply at the points within its own budget. At 328 mW each rail carries 469 mA into the evaluator, 2.8 mA a point on average. The points nearest a slice's middle line carry the most. With the grid of :doc:`floorplan` (Top power grid), rebuilt on top 38's routed database, the VDD points at x = 69.88 um, y = 238.0 and 281.2 um, beside the middle of ``u_slice_0``, carried 12.4 mA each, against 8.1 mA with top 38's own grid. A point that is left out or moved along its strap is not covered by the analysis. The north row's upper 37 um lies beyond the last row of points at y = 281.2 um and is fed from that row alone, so it gains most from landings longer than 1.6 um along the straps.
 
 Hand-off
 --------

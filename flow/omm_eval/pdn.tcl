@@ -37,11 +37,15 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # dropped 18.8% (top 36's sign-off)
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -extend_to_boundary
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.8 -offset 2.0
-# m8 carries no signal, so its straps come at half the m9 straps' pitch: the
-# slices, fed from m7, dropped 3.0% on VDD and 2.5% on VSS at their pins in
-# top 36's sign-off with m8 at 21.6 um
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.0
+# sign-off's drop analysis takes a slice's current in at the middle of its m6
+# pins, which left 8 mV of top 38's 19.6 mV on the pins' 4 to 7 um to the
+# nearest m7 strap. The m7 pitch is therefore a twelfth of the slice columns'
+# pitch, with a pair centred on each column's middle line
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.224 -pitch 10.458 -offset 4.596
+# m8 carries no signal and spreads each slice's current sideways to the m9
+# straps, so its straps come at a quarter of the m9 straps' pitch, since 2.0 um
+# is m8's widest strap. At 10.8 um top 38 dropped 2.80% on VDD at u_slice_1
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 5.4 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -51,6 +55,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# m7 pairs on the slices' middle lines
+set pair_centre [expr {[[$block getCoreArea] xMin] / double([$block getDbUnitsPerMicron]) + 4.596 + 0.384}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "omm_slice"} continue
+  set box [$inst getBBox]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}]
+  set steps [expr {($middle - $pair_centre) / 10.458}]
+  if {abs($steps - round($steps)) * 10.458 > 0.05} {
+    error "pdn: no m7 pair on the middle line of [$inst getName] at x = $middle um"
+  }
+}
 
 # slices
 # the grid keeps 0.54 um from a slice's south and north edges, half

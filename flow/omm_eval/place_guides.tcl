@@ -95,21 +95,43 @@ foreach inst [$block getInsts] {
 utl::info FLW 911 "core reset: $held cells held above rst_n"
 
 # fill path
-# the fill fifo and the fill request arbiter stay at the east end, from 20 um
-# west of the fill pins; by wire length alone the arbiter spread towards the
-# slices' request pins and its choice among them crossed the band in one cycle
-set fill_x 1e12
-foreach bterm [$block getBTerms] {
-  if {[string match fill_* [$bterm getName]]} {
-    set fill_x [expr {min($fill_x, [pin_x $bterm])}]
-  }
-}
+# the fill fifo and the fill request arbiter stay at the east end, over the
+# fill pins; by wire length alone the arbiter spread towards the slices' request
+# pins and its choice among them crossed the band in one cycle. The global
+# placer keeps every other cell out of a region, so each region is sized for
+# its own cells at the placement density: at 60 and 110 um wide the two
+# regions held 4% of the band's cells on 34% of its rows, and the rest of the
+# band stood at 49% against a density of 40% (top 38)
+set density $::env(PLACE_DENSITY)
 set core [$block getCoreArea]
 set band_low [[lindex $rows 0] getBBox]
 set band_high [[lindex $rows end] getBBox]
+set band_height [expr {[$band_high yMax] - [$band_low yMin]}]
+
+proc members_area {pattern} {
+  set area 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      set master [$inst getMaster]
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+  return $area
+}
+
+set fill_low 1e12
+set fill_high 0
+foreach bterm [$block getBTerms] {
+  if {[string match fill_* [$bterm getName]]} {
+    set fill_low [expr {min($fill_low, [pin_x $bterm])}]
+    set fill_high [expr {max($fill_high, [pin_x $bterm])}]
+  }
+}
+set width [expr {[members_area {^u_fill_(arb|fifo)/}] / ($density * $band_height)}]
+set fill_x [expr {round(($fill_low + $fill_high - $width) / 2)}]
 set region [odb::dbRegion_create $block fill_path]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($fill_x - 20 * $unit)}] [$band_low yMin] [$core xMax] [$band_high yMax]
+odb::dbBox_create $region $fill_x [$band_low yMin] [expr {round($fill_x + $width)}] [$band_high yMax]
 set group [odb::dbGroup_create $region fill_path]
 set members 0
 foreach inst [$block getInsts] {
@@ -118,16 +140,17 @@ foreach inst [$block getInsts] {
     incr members
   }
 }
-utl::info FLW 906 "fill path: $members cells east of [format %.1f [expr {$fill_x / double($unit) - 20}]] um"
+utl::info FLW 906 "fill path: $members cells in [format %.1f [expr {$width / $unit}]] um from [format %.1f [expr {$fill_x / double($unit)}]] um"
 
 # intake control
 # the warp framing and hit_ready take hit_valid and hit_config from the middle
 # pins with 360 ps of the cycle gone, so the intake's cells other than its port
-# registers stand within 30 um of those pins through global placement
+# registers stand in a square at the foot of the band over those pins
 set hit_x [pin_x [$block findBTerm hit_valid]]
+set side [expr {round(sqrt([members_area {^u_intake/}] / $density))}]
 set region [odb::dbRegion_create $block intake_control]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {round($hit_x - 30 * $unit)}] [$band_low yMin] [expr {round($hit_x + 30 * $unit)}] [$band_high yMax]
+odb::dbBox_create $region [expr {$hit_x - $side / 2}] [$band_low yMin] [expr {$hit_x + $side / 2}] [expr {[$band_low yMin] + $side}]
 set group [odb::dbGroup_create $region intake_control]
 set members 0
 foreach inst [$block getInsts] {
@@ -136,4 +159,4 @@ foreach inst [$block getInsts] {
     incr members
   }
 }
-utl::info FLW 913 "intake control: $members cells within 30 um of hit_valid"
+utl::info FLW 913 "intake control: $members cells in [format %.1f [expr {$side / double($unit)}]] um over hit_valid"
