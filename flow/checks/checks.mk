@@ -143,8 +143,16 @@ check-flat:
 	exit $$status
 
 # one copy's parasitics left out
+# the check fails on timing as well, so the case reads which figure failed
 check-flat-case:
-	$(call must_fail,check-flat-case,$(call flat_check,SS,$(filter-out u_slice_5,$(slice_copies))))
+	@mkdir -p $(CHECKS_DIR)
+	$(call must_fail,check-flat-case,$(call flat_check,SS,$(filter-out u_slice_5,$(slice_copies))) > $(CHECKS_DIR)/flat_case.log)
+	@grep -e '^flat_SS_.*annotated' -e 'unannotated:' $(CHECKS_DIR)/flat_case.log || true
+	@if ! grep -q '^flat_SS_unannotated_drivers .*FAIL$$' $(CHECKS_DIR)/flat_case.log || \
+	  grep 'unannotated:' $(CHECKS_DIR)/flat_case.log | grep -qv 'unannotated: u_slice_5/'; then \
+	  tail -3 $(CHECKS_DIR)/flat_case.log; \
+	  echo "check-flat-case: the check failed, but not on u_slice_5's drivers alone"; exit 1; \
+	fi
 
 # scan inputs and outputs carry no functional path, each level
 scan_liberty = $(foreach vt,RVT LVT SLVT, \

@@ -88,14 +88,61 @@ if {![llength $missing]} {
   reported flat_${corner}_slice_spef_read_for [join $copies]
 }
 
-# every driven net annotated
-sta::redirect_string_begin
-report_parasitic_annotation
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
-  error "report_parasitic_annotation gave no count of unannotated drivers:\n$annotation"
+# unannotated drivers, by name
+proc unannotated_drivers {} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {![regexp {Found (\d+) unannotated drivers} $text -> count] ||
+      ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+    error "report_parasitic_annotation gave no count of unannotated drivers:\n[string range $text 0 2000]"
+  }
+  set pins {}
+  set listed 0
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {[string match "Found * partially *" $name]} break
+    if {[string match "Found * unannotated drivers*" $name]} {
+      set listed 1
+      continue
+    }
+    if {!$listed || $name eq ""} continue
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      error "unannotated driver $name names [llength $pin] pins"
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] != $count} {
+    error "report_parasitic_annotation counted $count unannotated drivers and listed [llength $pins]"
+  }
+  return [list $pins $partial]
 }
-figure flat_${corner}_unannotated_drivers $unannotated 0 [expr {$unannotated == 0}]
+
+# drivers without a load
+# the clock trees' dummy loads (clkload*) leave their outputs open at both
+# levels, and the slice's tag macro drives its read bits above the tag into
+# nets with no load, so the extraction writes no net for any of them. They get
+# a zero pi model, which is their true wire. A driver with a load still needs
+# its net in the SPEF
+lassign [unannotated_drivers] pins partial
+set open 0
+foreach pin $pins {
+  set net [$pin net]
+  if {$net eq "NULL" || ![llength [sta::net_load_pins $net]]} {
+    sta::set_pi_model [get_full_name $pin] 0 0 0
+    incr open
+  }
+}
+reported flat_${corner}_drivers_without_load $open
+
+# every driver annotated
+lassign [unannotated_drivers] pins partial
+figure flat_${corner}_unannotated_drivers [llength $pins] 0 [expr {![llength $pins]}]
+foreach pin [lrange $pins 0 9] {
+  puts "  unannotated: [get_full_name $pin]"
+}
+figure flat_${corner}_partially_annotated_drivers $partial 0 [expr {$partial == 0}]
 
 # whole hierarchy
 proc ps {seconds} {
@@ -170,6 +217,43 @@ foreach {part report} [list slices $::env(SLICE_REPORT) top $::env(TOP_REPORT)] 
       figure flat_${corner}_${word}_worst_in_${part}_ps "$measured, own not read" "own figure read" 0
     } else {
       reported flat_${corner}_${word}_worst_in_${part}_ps "$measured, own $own"
+    }
+  }
+}
+
+# failing endpoints by where their worst path starts
+# an endpoint in a slice is often reached from the top's logic, and such a
+# path is timed at the slice level only against the input budget, so the
+# paths that stay within one slice are counted apart from those entering it
+proc part_of {pin} {
+  global slices
+  set first [lindex [split [get_full_name $pin] /] 0]
+  return [expr {$first in $slices ? $first : "top"}]
+}
+foreach side {max min} word {setup hold} {
+  set counts [dict create]
+  set worst_of [dict create]
+  foreach end [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    set from [part_of [get_property $end startpoint]]
+    set to [part_of [get_property $end endpoint]]
+    if {$from eq "top"} {
+      set class [expr {$to eq "top" ? "top" : "into_slices"}]
+    } elseif {$to eq $from} {
+      set class within_slices
+    } else {
+      set class [expr {$to eq "top" ? "out_of_slices" : "between_slices"}]
+    }
+    dict incr counts $class
+    set slack [$end slack]
+    if {![dict exists $worst_of $class] || $slack < [dict get $worst_of $class]} {
+      dict set worst_of $class $slack
+    }
+  }
+  foreach class {within_slices into_slices out_of_slices between_slices top} {
+    if {[dict exists $counts $class]} {
+      reported flat_${corner}_${word}_failing_${class} "[dict get $counts $class], worst [ps [dict get $worst_of $class]]"
+    } else {
+      reported flat_${corner}_${word}_failing_${class} none
     }
   }
 }
