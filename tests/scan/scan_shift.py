@@ -1,4 +1,4 @@
-"""Shifts a pattern through every scan chain of a placed netlist in Icarus and checks each chain's delay."""
+"""Shifts a pattern through every scan chain of a placed or routed netlist in Icarus and checks each chain's delay."""
 
 import argparse
 import os
@@ -258,7 +258,7 @@ def bench(top, ports, clocks, chains, cycles):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", required=True, help="placed database with the chains stitched")
+    parser.add_argument("--odb", required=True, help="database with the chains stitched, placed or final")
     parser.add_argument("--top", required=True)
     parser.add_argument("--report", required=True, help="the stitcher's chain report")
     parser.add_argument("--block", action="append", default=[], metavar="NAME=ODB",
