@@ -191,64 +191,107 @@ The sign-off check ``coverage`` builds the bench with Verilator's line coverage,
      - Run
    * - ``omm_eval``
      - 803 of 803
-     - 263 of 263
-     - ``signoff run signoff/omm_eval.toml --only lock,design,bench,coverage,mutants``, the RTL of the top's mutants run below, 12 runs
+     - 261 of 261
+     - ``signoff run signoff/omm_eval.toml --only lock,design,bench,coverage,mutants``, RTL of commit d388705, the top's mutants run below, 12 runs
    * - ``omm_slice`` (the top's bench, copy ``dut.u_slice_0``)
      - 229 of 229
      - 83 of 83
-     - ``signoff run signoff/omm_slice.toml --only lock,design,bench,coverage,mutants``, RTL of commit 9733ab8, 12 runs
+     - ``signoff run signoff/omm_slice.toml --only lock,design,bench,coverage,mutants``, RTL of commit d388705, the slice's mutants run below, 12 runs
 
 No line is excluded, and the configurations have no ``[[coverage.exclude]]`` entry. Full line and branch coverage says that every statement and every arm ran at least once, nothing about the conditions inside an expression, the toggles of a bus or the order of events: the counts are statement and branch counts only.
 
 Mutants
 -------
 
-The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and counts those that make a run fail or hang. The slice's configuration has the same bars as the top's, so its draw is run too, with the top's bench. Both runs below were ``signoff run CONFIG --only lock,design,bench,coverage,mutants``. The top's was made on the RTL of commit d388705 (the core reset's port copy for ``hit_ready`` and ``result_valid``, a port clock gate for each hit position, the grouper's write stage clocked without a gate) with the bench of commit fdc68de (position-aligned windows in ``same_block``, latency and throughput bounds), and took 19 minutes of mutant runs on two cores. An earlier run, on the same RTL with the issue view's copy on a plain enable instead of its clock gates, gave the same counts. The slice's was made on the RTL of commit 9733ab8 with the bench's ``entry_reuse`` run, took 4 minutes, and has not been repeated since; the slice's modules have not changed since that commit.
+The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in control logic, and counts those that make a run fail or hang. The slice's configuration has the same bars as the top's, so its draw is run too, with the top's bench. Both runs in the table were ``signoff run CONFIG --only lock,design,bench,coverage,mutants``, each into a folder of its own, on the RTL of commit d388705 (the core reset's port copy for ``hit_ready`` and ``result_valid``, a port clock gate for each hit position, the grouper's write stage clocked without a gate) and the bench of commit fdc68de (position-aligned windows in ``same_block``, latency and throughput bounds). All 12 runs of the bench passed in both, and in a separate ``signoff run signoff/omm_eval.toml --only lock,design,bench``. The draws and their verdicts are the same as in the previous runs, the top's on the same RTL (19 minutes) and the slice's on commit 9733ab8 (4 minutes), since which the slice's modules have not changed.
 
 .. list-table::
    :header-rows: 1
 
-   * - Level
+   * - Configuration
+     - RTL
      - All modules (bar 26 of 30)
      - Control logic (bar 14 of 20)
+     - Check time
      - Survivors
-   * - ``omm_eval``
+   * - ``signoff/omm_eval.toml``
+     - d388705
      - 28 of 30 (one more proved equivalent and redrawn)
      - 19 of 20
+     - 630 s (11 minutes)
      - 20, 26, 99
-   * - ``omm_slice``
+   * - ``signoff/omm_slice.toml``
+     - d388705
      - 30 of 30
      - 16 of 20 (one more set aside by the check's rule and redrawn)
+     - 207 s (3.5 minutes)
      - 95, 96, 105, 108
 
-The survivors that ``entry_reuse`` was written for, 108 of the top's earlier draw (the relation of entries 3 and 2, slice 3) and 91 of the slice's (entries 6 and 5), are caught by it. Survivor 93 of the draw after commit 57416e3, the grouper's compare of position 6 against slice 0 stuck at 0 where it picks a slice's first block, is caught by the position-aligned windows of ``same_block`` (21 edges of latency against the bound of 20). No run fails on those that remain, and the table gives the reason for each; the limits of the testbench above explain the first three classes.
+The survivors that ``entry_reuse`` was written for, 108 of the top's earlier draw (the relation of entries 3 and 2, slice 3) and 91 of the slice's (entries 6 and 5), are caught by it. Survivor 93 of the draw after commit 57416e3, the grouper's compare of position 6 against slice 0 stuck at 0 where it picks a slice's first block, is caught by the position-aligned windows of ``same_block`` (21 edges of latency against the bound of 20).
+
+No run of the bench can fail on the seven survivors that remain. Three of them only drop merges in the request queue, which the interface allows ("may share a read") and bounds by no cycle count. Two change nothing that a neighbour keeping to the interface can bring about, and two change slice outputs only in cycles in which the top does not read them. An assertion on internal signals cannot stand in the bench either. The sign-off bench may not reach inside ``dut``, and the mutation check flattens the design before it mutates it, so the instances that such an assertion names do not exist in the mutant runs. Each survivor is therefore answered by a formal check of its own module, described below, which the sign-off check does not run and whose outcome does not change its counts.
 
 .. list-table::
    :header-rows: 1
 
    * - Level and mutant
      - Change
-     - Why no run fails
+     - Outcome
    * - top 20
-     - ``omm_req_queue.sv:218``, slice 4: the same-block relation of an entry written below an older one is set to 0
-     - a merge is dropped and the request is read later on its own; the results are the same and leave the result port no later
-   * - slice 95, 105
-     - ``omm_req_queue.sv:152`` and ``151``: entry 10 always blocked as a follower; entry 6 never a follower
-     - the same: these only drop merges
+     - ``omm_req_queue.sv:218``, slice 4: the same-block relation of entries 8 and 7 is cleared in every cycle in which entry 8 is not written
+     - not equivalent, but seen only as timing at the ports; the queue's relation check fails on it in cycle 11, two valid entries of one block whose relation reads 0
+   * - slice 95
+     - ``omm_req_queue.sv:152``: entry 10 always blocked as a follower
+     - the queue's grant check fails on it in cycle 12, a ready request of the leader's block left out of the grant
+   * - slice 105
+     - ``omm_req_queue.sv:151``: entry 6 never a follower
+     - the queue's grant check fails on it in cycle 8, as for slice 95
    * - top 26
-     - ``omm_ret_xbar.sv:79``: bit 0 of the OR that joins several slices' answers to one field, stuck at 0 on its first input
-     - at most one slice answers a field in a cycle, so that input is 0 wherever it counts
+     - ``omm_ret_xbar.sv:79``: in field 239 (warp 7, beat 1, position 7), bit 0 of the answers of slices 0 and 1 is dropped where the answer of slice 2 is ORed in
+     - proved equivalent to the design as long as no two slices answer one field in one cycle, which the design ensures (below); without that assumption the check fails in the first cycle
    * - top 99
-     - ``omm_miss_table.sv:99``, slice 7: a fill write no longer keeps a miss entry's block register from being loaded by an allocation in the same cycle
-     - only a free entry is allocated, and no legal answer is written to a free entry; a build-folder copy of the RTL that reports a fill write to a free entry, or to the entry being allocated, printed nothing in any of the 12 runs on the RTL of the top's run above, while fill writes to live entries were seen in all eight slices in each run
+     - ``omm_miss_table.sv:99``, slice 7: a fill write to miss entry 2 no longer keeps the entry's block register from being loaded by an allocation in the same cycle
+     - proved equivalent to the design for any L1 that answers only requests it has taken, once each, and drops its answers at a reset; without that assumption the check fails in the third cycle, after two answers to the free entry 2
    * - slice 96
      - ``omm_miss_table.sv:126``: the slice's ``fill_req_block`` register loads during a reset
-     - it loads only while the slice's ``fill_req_valid`` is low, which the top's fill arbiter does not read; the register is loaded again whenever the request is raised
+     - not seen at the top, whose fill arbiter reads the block only with ``fill_req_valid``; the slice's request hold check fails on it in cycle 134, a core reset in the cycle in which a new miss entry is to be requested
    * - slice 108
      - ``omm_slice.sv:352``: ``busy`` leaves out the registered ``walk_start`` for the first cycle of a walk
-     - the intake does not read ``busy`` for the first three cycles after it starts a walk, and ``walk_active`` holds ``busy`` high from the second cycle on
+     - not seen at the top, whose intake does not read ``busy`` in the first three cycles of a walk; the slice's busy check fails on it in cycle 130, the first invalidation after the walk of the reset
 
-The last two change the slice's ports, but only in cycles in which the top does not use them, and the bench sees only the top's ports.
+Formal checks of the survivors
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/formal/run.sh [OUT]`` (default ``build/formal``) applies each survivor by hand to a copy of the RTL under OUT, with ``tests/formal/mutate.py``, and runs SymbiYosys on the checks below. Each check is expected to prove on the RTL and to fail with a counterexample on each of its mutants, and each equivalence is expected to fail once its assumption is taken out. Any other outcome, including an error, a time-out or an undecided proof, is listed as missed, and the script then exits with an error.
+
+The request queue check (``queue_merge.sv``) holds two properties of ``omm_req_queue`` once a reset has been taken. The relation check holds the same-block and slot-conflict relations of two valid entries to the comparison of their blocks and ray slots. The grant check holds the grant rule of the specification: when the queue grants, every ready entry with the leader's block is granted with it, unless an older ready entry of that block shares one of its ray slots. The queue only copies and compares block addresses, so a trace that breaks either property has a counterpart that holds no more than 13 distinct addresses at a time, the twelve entries' and the incoming one. The check therefore draws incoming addresses from 16 values, which keeps the induction within a minute.
+
+The slice check (``slice_ports.sv``) holds two properties at the ports of ``omm_slice``, with the read data of the five macros left free. The busy check holds ``busy`` high from the second edge after ``walk_start`` is sampled, and the request hold check lets ``fill_req_block`` and ``fill_req_entry`` change only at an edge after which ``fill_req_valid`` is high. Its mutants need a core reset first and then, for both, the end of the reset's 128-cycle walk, so they are searched to a depth of 160 cycles.
+
+The two equivalence checks put the design's module and a copy with the mutant side by side, with the same inputs and from a start of zeros, and compare every output in every cycle. ``ret_xbar_equiv.sv`` assumes that no two slices' registered returns name the same field in one cycle. The design keeps to that: the grouper sends each hit once, in a request to the slice of its block, a request returns states only at its tag hit, which frees its queue entry, the reorder buffer gives a warp number out again only after the warp's last beat has left, and a core reset empties the slices' queues along with the reorder buffer. ``miss_table_equiv.sv`` models the L1 by the answers it owes. A request is owed an answer from the cycle in which the top's buffer takes it, and a core reset, the fill link going down or the answer itself ends the debt. A fill write may then only name an entry that is owed an answer, and the top's buffer takes no request in the cycle after it has taken one. ``write_block`` is compared only while ``write_valid`` is high, since the slice reads it only then, to address the write.
+
+The solver needs a model of the kit's clock gate. The two equivalence checks use the latch model of the slice's smoke test and run in the solver's multiclock mode. With that model, and with addresses of the full 15 bits, the queue's induction had not finished after 20 minutes, so the queue and slice checks model the gate as a plain AND of clock and enable, which the latch keeps glitch-free, and ``tests/formal/ungate.py`` rewrites each flop on a gated clock as a flop with that enable on the core clock. It stops with an error if any flop or latch is left on another clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - On the RTL
+     - On the mutants
+   * - request queue
+     - proved by k-induction
+     - top 20, slice 95 and slice 105 fail
+   * - slice ports
+     - proved by k-induction
+     - slice 96 and slice 108 fail
+   * - return crossbar equivalence
+     - top 26 proved equivalent by k-induction
+     - fails without the assumption
+   * - miss table equivalence
+     - top 99 proved equivalent by k-induction
+     - fails without the assumption
+
+All eleven outcomes were as expected in ``tests/formal/run.sh`` on the RTL of commit d388705, which took 4 minutes with at most two solver processes at a time. The checks are not in the sign-off check or in make, and the proofs hold for the modules alone, within the assumptions named above.
 
 Scan shift simulation
 ---------------------
@@ -284,7 +327,8 @@ What was not run
 ----------------
 
 - The scan shift simulation on a netlist with a clock tree, on a routed netlist, at speed, or with capture. The top's placed database is that of top 7, older than the grouper commits, and the stitching scripts have changed since; the check has to be run again on the next placement of each level.
-- A case for a stale same-block relation of queue entries 7 to 10 with an entry above them; see the limits of the testbench.
-- Any test of the dropped merges beyond the results and fill counts, since the interface bounds no cycle count for them.
+- A bench case for a stale same-block relation of queue entries 7 to 10 with an entry above them (see the limits of the testbench). The request queue's formal check proves, for the queue alone and by the argument on block addresses given under Mutants, that no relation of two valid entries goes stale.
+- A test at the ports of the dropped merges, since the interface bounds no cycle count for them. The merge rule is checked formally on the request queue alone.
+- The formal checks of the survivors from make or from ``tests/ci.sh``. Their proofs hold for each module alone, within the assumptions given under Mutants.
 - Toggle, expression and state coverage, which the sign-off check does not measure for hand-written RTL.
 - The sign-off checks ``gatesim`` and ``equiv`` on the netlists, which belong to the flow's runs.

@@ -1,0 +1,11 @@
+// the gate as a plain AND, so that ungate.py can turn each gated flop into an enabled one
+module ICGx1_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  assign GCLK = CLK & (ENA | SE);
+
+endmodule
