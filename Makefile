@@ -43,6 +43,11 @@ common_inputs = flow/common.mk flow/lib/*.tcl
 slice_inputs = $(common_inputs) flow/omm_slice/config.mk constraints/omm_slice.sdc
 top_inputs = $(common_inputs) flow/omm_eval/config.mk constraints/omm_eval.sdc
 
+.PHONY: test-formal-mutants
+# formal checks of the mutation check's survivors, outside ci
+test-formal-mutants:
+	bash tests/formal/run.sh $(BUILD)/formal
+
 .PHONY: all place signoff synth-slice floorplan-slice place-slice report-slice abstract-slice \
 	synth-top floorplan-top place-top report-top early early-slice early-top \
 	check-floorplan check-floorplan-slice check-floorplan-case pictures model test test-rays4 ci clean
