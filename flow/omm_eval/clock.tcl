@@ -1,10 +1,9 @@
 set block [ord::get_db_block]
 
-# slice clock pins
-# a slice's registers sit its own insertion behind its clock pin, so each pin
-# is fed from the point of the top's tree whose arrival is that much ahead of
-# the top's registers, through a buffer of its own at the pin; the builder
-# itself put the slices on its macro tree and delayed every register to match
+# slice insertion
+# the builder itself put the slices on its macro tree and delayed every
+# register to match, so they are hung on the clock here, each at its own
+# insertion ahead of the top's registers
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
@@ -20,50 +19,58 @@ foreach line [split [read $view] "\n"] {
   }
 }
 close $view
-set mean [mean_clock_arrival core_clk slow]
-set target [expr {$mean - $insertion}]
-utl::info FLW 908 "clock: registers at [format %.1f $mean] ps, slice insertion [format %.1f $insertion] ps, slice pins aimed at [format %.1f $target] ps"
-
-set taps {}
-foreach inst [$block getInsts] {
-  if {![regexp {^clkbuf_} [$inst getName]]} continue
-  set output [$inst findITerm Y]
-  if {[[$output getNet] getSigType] ne "CLOCK"} continue
-  set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_pin_error pin [$inst getName]/Y] vertices] 0] rise]
-  if {![dict exists $arrivals core_clk slow]} continue
-  lappend taps [list [$output getNet] {*}[$inst getLocation] [expr {[dict get $arrivals core_clk slow] * 1e12}]]
+proc core_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_pin_error pin $pin] vertices] 0] rise]
+  if {![dict exists $arrivals core_clk slow]} {
+    return {}
+  }
+  return [expr {[dict get $arrivals core_clk slow] * 1e12}]
 }
 
-# a buffer beside the tap drives the wire to the slice, so that the tree's net
-# takes one small load rather than the wire; the two buffers and the wire take
-# about 50 ps and 0.4 ps a micron
+proc clock_pin_center {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# slices on the port's net
+# the port's first buffer drives the tree's root at about 100 ps and the tree
+# reaches the top's registers at about 424 ps, so with the slices' 260 ps of
+# insertion their pins were aimed at 163 ps, which no point of the tree could
+# give to a slice 250 um away: they came 213 to 294 ps in (top 38). Each slice
+# is therefore fed from the port's first buffer, through a buffer beside it,
+# the wire and a buffer at the pin, and the top's tree is moved behind a chain
+# of buffers there until the slowest slice is in time. Each slice then takes
+# the point of the chain that brings its pin to its aim
+set port_net [[$block findBTerm clk] getNet]
+set root {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set root [$iterm getInst]
+  }
+}
+set root_net [[$root findITerm Y] getNet]
+set tree_head {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend tree_head $iterm
+  }
+}
+lassign [$root getLocation] root_x root_y
+
 set tap_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "omm_slice"} continue
   set pin [$inst findITerm clk]
-  set box [$pin getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best {}
-  set least 1e30
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y arrival
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / 1000.0}]
-    set miss [expr {abs($arrival + 50 + 0.4 * $distance - $target)}]
-    if {$miss < $least} {
-      set least $miss
-      set best [list $net $distance $arrival $tap_x $tap_y]
-    }
-  }
-  lassign $best net distance arrival tap_x tap_y
+  lassign [clock_pin_center $pin] x y
   set name [$inst getName]_clock
   set tap_buffer [odb::dbInst_create $block $tap_master ${name}_tap]
   set wire_net [odb::dbNet_create $block ${name}_wire]
   $wire_net setSigType CLOCK
-  [$tap_buffer findITerm A] connect $net
+  [$tap_buffer findITerm A] connect $root_net
   [$tap_buffer findITerm Y] connect $wire_net
-  $tap_buffer setLocation $tap_x $tap_y
+  $tap_buffer setLocation $root_x $root_y
   $tap_buffer setPlacementStatus PLACED
   set buffer [odb::dbInst_create $block $master $name]
   set pin_net [odb::dbNet_create $block $name]
@@ -73,7 +80,69 @@ foreach inst [$block getInsts] {
   $pin connect $pin_net
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  utl::info FLW 907 "clock: [$inst getName] from [$net getName] at [format %.1f $arrival] ps, [format %.1f $distance] um away"
+  lappend slices [list [$inst getName] $tap_buffer]
+}
+estimate_parasitics -placement
+# the mean also propagates the clocks, which arrivals on the tree need
+set mean [mean_clock_arrival core_clk slow]
+set port_arrival [core_arrival [$root getName]/Y]
+if {$port_arrival eq ""} {
+  utl::error FLW 921 "clock: no arrival at [$root getName]/Y"
+}
+set latest 0
+set wire_delay {}
+foreach slice $slices {
+  lassign $slice name tap_buffer
+  set delay [expr {[core_arrival $name/clk] - $port_arrival}]
+  dict set wire_delay $name $delay
+  set latest [expr {max($latest, $port_arrival + $delay)}]
+}
+
+set delay_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set chain_nets [list [list $root_net $port_arrival]]
+set chain 0
+while {$mean - $insertion < $latest + 5 && $chain < 16} {
+  set buffer [odb::dbInst_create $block $delay_master clkbuf_delay_$chain]
+  set net [odb::dbNet_create $block clknet_delay_$chain]
+  $net setSigType CLOCK
+  set driven [[lindex $tree_head 0] getNet]
+  foreach iterm $tree_head {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $driven
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $root_x $root_y
+  $buffer setPlacementStatus PLACED
+  set tree_head [list [$buffer findITerm A]]
+  incr chain
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival core_clk slow]
+}
+set target [expr {$mean - $insertion}]
+for {set index 0} {$index < $chain} {incr index} {
+  lappend chain_nets [list [$block findNet clknet_delay_$index] [core_arrival clkbuf_delay_$index/Y]]
+}
+utl::info FLW 908 "clock: registers at [format %.1f $mean] ps behind $chain delay buffers, slice insertion [format %.1f $insertion] ps, slice pins aimed at [format %.1f $target] ps, the slowest slice at [format %.1f $latest] ps from the port's buffer"
+
+foreach slice $slices {
+  lassign $slice name tap_buffer
+  set delay [dict get $wire_delay $name]
+  set best {}
+  set least 1e30
+  foreach item $chain_nets {
+    lassign $item net arrival
+    set miss [expr {abs($arrival + $delay - $target)}]
+    if {$miss < $least} {
+      set least $miss
+      set best $item
+    }
+  }
+  lassign $best net arrival
+  set input [$tap_buffer findITerm A]
+  $input disconnect
+  $input connect $net
+  utl::info FLW 907 "clock: $name from [$net getName] at [format %.1f $arrival] ps, [format %.1f $delay] ps to its pin"
 }
 detailed_placement
 
@@ -145,11 +214,11 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "omm_slice"} {
-    set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_pin_error pin [$inst getName]_clock/A] vertices] 0] rise]
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::get_pin_error pin [$inst getName]/clk] vertices] 0] rise]
     if {[dict exists $arrivals core_clk slow]} {
-      utl::info FLW 909 "clock: [$inst getName]_clock/A at [format %.1f [expr {[dict get $arrivals core_clk slow] * 1e12}]] ps"
+      utl::info FLW 909 "clock: [$inst getName]/clk at [format %.1f [expr {[dict get $arrivals core_clk slow] * 1e12}]] ps, aimed at [format %.1f $target] ps"
     } else {
-      utl::warn FLW 910 "clock: [$inst getName]_clock/A has no arrival: $arrivals"
+      utl::warn FLW 910 "clock: [$inst getName]/clk has no arrival: $arrivals"
     }
   }
 }
@@ -175,7 +244,7 @@ if {$::env(CLOCK_TREE_REPAIR)} {
   estimate_parasitics -placement
   set threads [thread_count]
   set_thread_count 1
-  # clock reconvergence pessimism removal is off while the repair runs: with
+  # clock reconvergence pessimism removal is off while setup is repaired: with
   # it every register's clock path made a tag of its own, 130,396 tags in
   # 62,503 groups against 5,468 in 47 without it, and a timing update took
   # four times as long (top 25's tree); without it the slack reads about
@@ -185,8 +254,13 @@ if {$::env(CLOCK_TREE_REPAIR)} {
     -repair_tns 100 -max_passes 200
   swap_critical_to_slvt 4 3000 30
   estimate_parasitics -placement
-  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  # hold is repaired with the pessimism removed: without it each check counts
+  # the clock path that launch and capture share once early and once late,
+  # about 35 ps at the fast corner, which a shift link with no logic can't
+  # cover. Top 38's tree took 18,069 hold buffers so; repaired again with it
+  # removed, 3,757, in 28 to 32 minutes of repair rather than 5
   sta::set_crpr_enabled 1
+  repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   set_thread_count $threads
   detailed_placement
   check_placement -verbose
