@@ -46,10 +46,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/$(DESIGN_NAME)/place_repair.tcl
 # timing-driven global placement sat for over fifteen minutes in its first
 # virtual repair at this size, where a plain repair_design takes under a minute;
 # the top is placed for wire length and repaired after
-# the band holds about 35% in cells; at a target of 0.50 the grouper was packed
-# at that density and its wiring overflowed m2 and m4 by up to 30%, while the
-# rest of the band routed with room to spare
-export PLACE_DENSITY = 0.40
+# the band holds about 35% in cells. Spread at 0.40 from end to end, its
+# wire length grew by 40% and global routing overflowed 21,096 times (top 39);
+# at 0.50 the band is packed about the grouper's middle, and the placed cells
+# routed globally with an overflow of 26 and setup met (top 41)
+export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 0
 # the routability mode's estimate counts the tiles over the slices, where only
 # m7 is free: it inflated the band's cells by 86% and diverged (top 21).
