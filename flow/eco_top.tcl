@@ -1,17 +1,3 @@
-# A repair round on the top's routed database with its extracted wires: slew
-# and capacitance, setup, then hold, each on the router's parasitics. Unlike
-# the slice's round (flow/eco_route.tcl), which routes every net again, only
-# the nets whose pins changed lose their wires, since a full detailed route of
-# the top takes hours. Reads the route stage's 5_3_fillcell.odb and the SPEF
-# that flow/extract_routed.tcl wrote from it in a session of its own; writes
-# the route stage's result, 5_route.odb, which the final stage reads.
-# Settings from the environment: ECO_SLEW_MARGIN and ECO_CAP_MARGIN (percent),
-# ECO_SETUP_SLACK_MARGIN and ECO_HOLD_SLACK_MARGIN (ps), ECO_REPAIR_TNS
-# (percent of the failing endpoints), ECO_SETUP_PASSES (a bound on setup
-# repair, which stalled at -130 ps in the grouper on top 37's wires after
-# 80 minutes) and ECO_ROUTE_END_ITERATION (the detailed router's last round).
-# Not yet a stage of the flow: its routing part has not run
-# (runs/omm_eval_route_4.rst).
 set results $::env(RESULTS_DIR)
 set report [open $::env(REPORTS_DIR)/5_4_eco.rpt w]
 
@@ -131,6 +117,7 @@ foreach net [$block getNets] {
     incr cleared
   }
 }
+write_db $results/5_4_eco_repaired.odb
 puts $report "cells_changed [dict size $changed_cells]"
 puts $report "wires_cleared $cleared"
 flush $report
@@ -138,8 +125,38 @@ flush $report
 # route: global routing renews the changed nets' guides, and the detailed
 # router routes the nets without wires and works on the violations left
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-file delete $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1
+# the router can find a pin with no access point beside a new or resized
+# cell on a net that was not touched (DRT-1231, top 38's first round): that
+# cell's nets lose their wires too, and the route starts again
+for {set attempt 1} {1} {incr attempt} {
+  file delete $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -droute_end_iter $::env(ECO_ROUTE_END_ITERATION) -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+  if {![llength $pins] || $attempt == 5} {
+    error $message
+  }
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for pin $pin"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+  }
+  puts $report "route_attempt $attempt pins_without_access [expr {[llength $pins] / 2}]"
+  flush $report
+}
 set markers 0
 if {[file exists $::env(REPORTS_DIR)/5_4_eco_drc.rpt]} {
   set drc [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]

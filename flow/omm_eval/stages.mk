@@ -1,10 +1,14 @@
-.PHONY: cts-top grt-top route-top final-top pictures-top
+.PHONY: cts-top grt-top route-top eco-top final-top pictures-top probe-route-top
 
 SLICE_GDS ?= $(CURDIR)/build/omm_slice/results/asap7/omm_slice/base/6_final.gds
 
 cts-top: place-top
 	$(call stage,omm_eval,cts,$(top_inputs) $(BUILD)/omm_eval/place.stamp flow/omm_eval/*.tcl,\
 	  $(call orfs,omm_eval) do-cts)
+
+# global routing of the placed cells, to judge a placement before the tree
+probe-route-top: place-top
+	($(call openroad,omm_eval,PROBE_STAGE=3_place,$(CURDIR)/flow/route_probe.tcl))
 
 # global routing goes on past its remaining congestion (flow/omm_eval/config.mk)
 grt-top: cts-top
@@ -13,13 +17,23 @@ grt-top: cts-top
 
 route-top: grt-top
 	$(call stage,omm_eval,route,$(top_inputs) $(BUILD)/omm_eval/grt.stamp flow/omm_eval/*.tcl,\
-	  $(call orfs,omm_eval) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(call orfs,omm_eval) do-5_2_route do-5_3_fillcell)
+
+# a repair round on the routed wires, which writes the route stage's result
+# that the final stage reads; only the nets whose pins changed lose their
+# wires, since a full detailed route of the top takes two hours. Extraction
+# has a session of its own, since it drops the router's patches
+include flow/omm_eval/eco.mk
+eco-top: route-top
+	$(call stage,omm_eval,eco,$(top_inputs) $(BUILD)/omm_eval/route.stamp flow/omm_eval/*.tcl flow/omm_eval/eco.mk flow/extract_routed.tcl flow/eco_top.tcl,\
+	  ($(call openroad,omm_eval,EXTRACT_STAGE=5_3_fillcell,$(CURDIR)/flow/extract_routed.tcl)) && \
+	  ($(call openroad,omm_eval,$(TOP_ECO_SETTINGS),$(CURDIR)/flow/eco_top.tcl)))
 
 # the slices' gds joins the merge once the routed slice exists; then the nets
 # that carry an instance's name are renamed on the final database, which
 # yosys could not read otherwise (flow/omm_eval/rename_nets.tcl)
-final-top: route-top
-	$(call stage,omm_eval,final,$(top_inputs) $(BUILD)/omm_eval/route.stamp flow/omm_eval/*.tcl $(wildcard $(SLICE_GDS)),\
+final-top: eco-top
+	$(call stage,omm_eval,final,$(top_inputs) $(BUILD)/omm_eval/eco.stamp flow/omm_eval/*.tcl $(wildcard $(SLICE_GDS)),\
 	  $(call orfs,omm_eval) do-finish do-gds && \
 	  ($(call openroad,omm_eval,RENAME_DB=$(call results,omm_eval)/6_final.odb,$(CURDIR)/flow/omm_eval/rename_nets.tcl)))
 
