@@ -181,3 +181,4 @@ include flow/omm_eval/stages.mk
 include flow/checks/checks.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
+include eco/eco.mk

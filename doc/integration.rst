@@ -37,3 +37,12 @@ Hand-off
 The slice's LEF abstract obstructs M1 to M5 over its whole outline and leaves out M6, which the slice uses for its own wiring and its supply pins: whoever places it must block M6 over its outline with a routing obstruction, made before the power grid so that the grid's M6 straps stay off the slice too, as ``flow/omm_eval/pdn.tcl`` does, since the global router would otherwise also take away M7 over it, and a grid that sees M6 free lays its straps over the slice's own M6 wiring (top 36, ``runs/omm_eval_route_3.rst``).
 
 Integration needs the GDS, the LEF abstract, Liberty at the slow, typical and fast corners, the netlist, the SPEF, and the SDC of each mode, for the top and for the slice. Only the SDC files (``constraints/``) and the pin order (``flow/omm_eval/pin_order.txt``) exist so far. The other views come from the routed databases, which are not built yet.
+
+Kit update: the slice
+---------------------
+
+The kit update (:doc:`specification`, Kit update) is derived at build time by ``make kit-update`` (``eco/kit/derive.py``) into ``build/kit_update``, from the installed ASAP7 platform, and nothing of it is committed: the 45 NLDM files that the flow and sign-off read (AO, INVBUF, OA, SEQ and SIMPLE in RVT, LVT and SLVT at SS, TT and FF) with the banned cells marked ``dont_use : true;``, the extraction rules with the coupling and fringe capacitance of M1 to M3 times 1.10 and of M4 to M7 times 1.06, and the layer RC (the platform's ``setRC.tcl`` and each level's ``setup.tcl``) with the same factors. The banned cells are found from the Liberty groups: the 33 SLVT flops, latches and clock gates, and the smallest drive of each inverter and buffer family in each flavour, 21 cells: ``BUFx2``, ``INVxp33``, ``CKINVDCx5p33`` and the four hold buffers ``HB1xp67`` to ``HB4xp67`` (each the only drive of its family). ``INVx1`` is not banned, since ``INVxp33`` is the inverters' smallest drive. ``make check-kit-update`` compares the derived files with the kit's and fails on any other difference; ``make check-kit-update-case`` shows it failing on a wrong factor and on a missed cell.
+
+The slice's ECO (``make eco-kit-slice``, ``eco/eco.mk``) starts from a copy of the closed routed database and writes ``build/eco/omm_slice``: the database, DEF and GDS under ``results/asap7/omm_slice/base``, and the views for the top under ``views``: ``omm_slice.lef``, ``omm_slice_slow.lib``, ``omm_slice_typical.lib``, ``omm_slice_fast.lib`` (each corner written in a session of its own, on the ECO's wires extracted with the derived rules and the derived Liberty) and ``omm_slice.gds``. Pins, outline and macros are those of the closed slice, so the LEF has the same size, pins and obstructions, and the hand-off rules above (M6 blocked over the slice) hold unchanged. The top's ECO is to read these views in place of ``build/omm_slice/views``.
+
+State of the slice's ECO (``runs/omm_slice_eco_1.rst``): the derived kit passes its check; the 2,621 banned instances of the closed slice (2,608 ``BUFx2``, 12 ``CKINVDCx5p33`` in the clock tree, one SLVT scan flop) are swapped and none remains; on the closed wires extracted with the derived rules the swap missed setup at SS by 2.4 ps on the registered read's fan-out, and repair with allowed cells left +13.5 ps setup at SS and +8.0 ps hold at FF. The detailed route of the ECO did not finish (its incremental global route left 6,972 nets without wires, and the router's first round left 64,094 violations), so the ECO's database, GDS and views are not yet fit for the top: their routing is open, and their timing is of unrouted nets. Until the slice's ECO signs off, the top's ECO has only these provisional views to read.

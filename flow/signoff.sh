@@ -54,6 +54,12 @@ step checks make -k checks
 step scan-shift make test-scan
 step four-state make test-xprop test-xprop-synth
 
+# kit update, on the closed slice
+step kit-update make check-kit-update
+step slice-eco make THREADS=$threads eco-kit-slice
+step slice-eco-signoff signoff run signoff/omm_slice_eco.toml -j $(( threads > 15 ? 15 : threads )) --out build/signoff/omm_slice_eco
+step banned make check-banned
+
 if [ "$failed" -ne 0 ]; then
   echo "missed: ${missed[*]}"
 fi

@@ -1,0 +1,187 @@
+# Kit update ECO, steps 2 to 4 on the swapped database: timing on the wires
+# extracted with the derived rules (SS and FF, with the SDC's derates as OCV),
+# which are the closed database's, since the swap changes no wire (extracted
+# from the swapped database, whose legalized cells have left some wires'
+# ends, nets came out with no connection and the SPEF could not be read),
+# repair of slew, capacitance, setup and hold with allowed cells only,
+# legalization of what changed, and new guides for the touched nets only. Reads ECO_DIR/1_swap.odb, 1_swap.txt and 0_closed.spef; writes
+# ECO_DIR/3_groute.odb, which eco/route.tcl routes, and reports to ECO_REPORTS.
+# Settings (environment): ECO_SETUP_MARGIN, ECO_HOLD_MARGIN (ps),
+# ECO_SLEW_MARGIN, ECO_CAP_MARGIN (percent), ECO_SETUP_PASSES.
+source [file dirname [info script]]/common.tcl
+set dir $::env(ECO_DIR)
+set reports $::env(ECO_REPORTS)
+set report [open $reports/2_repair.rpt w]
+
+proc report_state {file when} {
+  foreach corner {slow fast} {
+    puts $file "$when $corner setup_wns_ps [format %.1f [sta::worst_slack -corner $corner -max]]"
+    puts $file "$when $corner hold_wns_ps [format %.1f [sta::worst_slack -corner $corner -min]]"
+  }
+  puts $file "$when setup_tns_ps [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+  puts $file "$when setup_violations [sta::endpoint_violation_count max]"
+  puts $file "$when hold_violations [sta::endpoint_violation_count min]"
+  puts $file "$when slew_violations [sta::max_slew_violation_count]"
+  puts $file "$when capacitance_violations [sta::max_capacitance_violation_count]"
+  puts $file "$when instances [llength [[ord::get_db_block] getInsts]]"
+  flush $file
+}
+
+proc worst_paths {path} {
+  foreach {corner kind} {slow max fast min slow min} {
+    report_checks -corner $corner -path_delay $kind -fields {slew cap fanout} -digits 1 >> $path
+  }
+  report_check_types -max_slew -max_capacitance -violators >> $path
+}
+
+# design, derived Liberty and derived layer RC
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach library [eco_libs $corner] {
+    read_liberty -corner $corner $library
+  }
+}
+read_db $dir/1_swap.odb
+eco_layer_rc
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set banned [eco_banned]
+set_dont_use [concat $::env(DONT_USE_CELLS) [dict keys $banned]]
+
+# the wires extracted with the derived rules, at each corner, before the
+# constraints, which take the built tree's mean arrival
+foreach corner {slow fast} {
+  read_spef -corner $corner $dir/0_closed.spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+report_state $report before
+file delete $reports/2_paths_before.rpt $reports/2_paths_after.rpt
+worst_paths $reports/2_paths_before.rpt
+
+# the nets that the repair changes are estimated from placement, and the
+# others keep their extracted wires
+est::set_parasitics_src placement
+
+# each instance's master and place, and each net's pins, before the repair;
+# the swapped cells count as changed
+set block [ord::get_db_block]
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+set swapped [dict create]
+set file [open $dir/1_swap.txt]
+foreach line [split [read $file] "\n"] {
+  if {[llength $line]} {
+    dict set swapped [lindex $line 0] 1
+  }
+}
+close $file
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  dict set nets_before [$net getName] [net_pins $net]
+}
+
+# repair with allowed cells only; buffers stay, since removing one takes
+# global-route segments from under a routed pin (GRT-0703, slice route 3)
+global_route -start_incremental
+repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+report_state $report design
+repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
+  -max_passes $::env(ECO_SETUP_PASSES) -skip_buffer_removal
+report_state $report setup
+repair_timing -hold -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
+report_state $report hold
+worst_paths $reports/2_paths_after.rpt
+
+# legalize the new, resized and swapped cells only
+set changed $swapped
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
+  }
+}
+eco_legalize $block $changed
+check_placement -verbose
+
+# a net loses its wire if its pins changed, or if any cell on it is new,
+# resized, moved or swapped
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now || [dict exists $swapped $name]} {
+    dict set touched $name 1
+  }
+}
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+  set name [$net getName]
+  set reroute [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  if {!$reroute} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $touched [[$iterm getInst] getName]]} {
+        set reroute 1
+        break
+      }
+    }
+  }
+  if {!$reroute} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+}
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $cells_before [$inst getName]]} {
+    incr added
+  }
+}
+set resized 0
+dict for {name before} $cells_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $before 0] ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+}
+puts $report "cells_swapped [dict size $swapped]"
+puts $report "cells_added $added"
+puts $report "cells_resized_by_repair $resized"
+puts $report "cells_touched [dict size $touched]"
+puts $report "wires_cleared $cleared"
+puts $report "banned_left [eco_banned_count $block $banned]"
+flush $report
+
+# the global router keeps a touched clock net's non-default rule (double
+# spacing) until it overflows, and then takes it off one net at a time, each
+# after a round of its own: on the first run five gated-clock roots behind
+# the swapped clock inverters lost it so, in 22 minutes. The touched clock
+# nets are routed with the default rule from the start
+set ndr_off 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
+  $net setNonDefaultRule NULL
+  incr ndr_off
+}
+puts $report "clock_nets_default_rule $ndr_off"
+close $report
+
+# global routing renews the touched nets' guides, which the database keeps
+# for the detailed router's session (eco/route.tcl)
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+write_db $dir/3_groute.odb
