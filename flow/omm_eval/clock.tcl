@@ -229,6 +229,45 @@ restitch_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_c
   $::env(REPORTS_DIR)/4_scan_chains.txt
 estimate_parasitics -placement
 
+# registers behind the inputs' budgets
+# an input's delay counts from a register at the mean arrival, and the fill
+# arbiter's request registers, clocked before it, missed their paths from
+# fill_req_ready by up to 93.6 ps after top 41's tree, as did the reorder
+# buffer's result gates from result_ready. Each register or clock gate that
+# ends a failing path from an input takes its clock through buffers of its
+# own, one for each 25 ps it is short and at most four; on top 41's tree that
+# left -4.7 ps, and hold repair then covers the later capture
+set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set skewed [dict create]
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  set inst [[sta::sta_to_db_pin [$path_end pin]] getInst]
+  dict set skewed [$inst getName] [list $inst [sta::time_sta_ui [$path_end slack]]]
+}
+set added 0
+dict for {name item} $skewed {
+  lassign $item inst slack
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set net [$clock_pin getNet]
+  lassign [$inst getLocation] x y
+  for {set index 0} {$index < min(4, int(ceil(-$slack / 25.0)))} {incr index} {
+    set buffer [odb::dbInst_create $block $skew_master ${name}_skew$index]
+    set next [odb::dbNet_create $block ${name}_skew$index]
+    $next setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $next
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net $next
+    incr added
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+}
+utl::info FLW 925 "clock: [dict size $skewed] registers and gates behind the inputs' budgets, $added buffers"
+detailed_placement
+estimate_parasitics -placement
+
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_hold_before_repair.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock > $::env(REPORTS_DIR)/4_setup_before_repair.rpt
