@@ -45,4 +45,6 @@ The kit update (:doc:`specification`, Kit update) is derived at build time by ``
 
 The slice's ECO (``make eco-kit-slice``, ``eco/eco.mk``) starts from a copy of the closed routed database and writes ``build/eco/omm_slice``: the database, DEF and GDS under ``results/asap7/omm_slice/base``, and the views for the top under ``views``: ``omm_slice.lef``, ``omm_slice_slow.lib``, ``omm_slice_typical.lib``, ``omm_slice_fast.lib`` (each corner written in a session of its own, on the ECO's wires extracted with the derived rules and the derived Liberty) and ``omm_slice.gds``. Pins, outline and macros are those of the closed slice, so the LEF has the same size, pins and obstructions, and the hand-off rules above (M6 blocked over the slice) hold unchanged. The top's ECO is to read these views in place of ``build/omm_slice/views``.
 
-State of the slice's ECO (``runs/omm_slice_eco_1.rst``): the derived kit passes its check; the 2,621 banned instances of the closed slice (2,608 ``BUFx2``, 12 ``CKINVDCx5p33`` in the clock tree, one SLVT scan flop) are swapped and none remains; on the closed wires extracted with the derived rules the swap missed setup at SS by 2.4 ps on the registered read's fan-out, and repair with allowed cells left +13.5 ps setup at SS and +8.0 ps hold at FF. The detailed route of the ECO did not finish (its incremental global route left 6,972 nets without wires, and the router's first round left 64,094 violations), so the ECO's database, GDS and views are not yet fit for the top: their routing is open, and their timing is of unrouted nets. Until the slice's ECO signs off, the top's ECO has only these provisional views to read.
+The ECO swaps each banned instance for its allowed twin. A swapped cell stays at its origin where the wider cell fits there, and only the others are legalized, with every other cell locked. Timing is then repaired with allowed cells on the closed wires extracted with the derived rules, and only the repair's new and resized cells are legalized. The nets whose pins changed, or that have a new, resized, moved or swapped cell, lose their wires. The incremental global route gives new guides to those nets alone. It ends with ``-allow_congestion``, so its overflow is left to the detailed router, and the step stops if any other net has lost its wire. The detailed router then routes the touched nets along those guides.
+
+State of the slice's ECO (run records "Slice kit-update ECO 1" and "Slice kit-update ECO 2"). The derived kit passes its check. The 2,621 banned instances of the closed slice (2,608 ``BUFx2``, 12 ``CKINVDCx5p33`` in the clock tree and one SLVT scan flop) are swapped, and none remains. On the closed wires extracted with the derived rules, the swap missed setup at SS by 2.4 ps on the registered read's fan-out. Repair with allowed cells left +13.5 ps of setup at SS and +8.0 ps of hold at FF. The incremental global route now clears the wires of the 4,262 touched nets and of no other net, and with the 76 new nets it leaves 4,393 nets to route. The detailed route has not finished. Its first round covers the whole slice, took 21 minutes at four threads and left 27,488 violations, and its second round passed the 10 GB that the machine leaves the run. The ECO's database, GDS and views were therefore written without a detailed route. Their routing is open and their timing is of unrouted nets, so they are not yet fit for the top. Until the slice's ECO signs off, the top's ECO has only these provisional views to read.

@@ -4,7 +4,8 @@
 # from the swapped database, whose legalized cells have left some wires'
 # ends, nets came out with no connection and the SPEF could not be read),
 # repair of slew, capacitance, setup and hold with allowed cells only,
-# legalization of what changed, and new guides for the touched nets only. Reads ECO_DIR/1_swap.odb, 1_swap.txt and 0_closed.spef; writes
+# legalization of the new and resized cells, and new guides for the touched
+# nets only. Reads ECO_DIR/1_swap.odb, 1_swap.txt and 0_closed.spef; writes
 # ECO_DIR/3_groute.odb, which eco/route.tcl routes, and reports to ECO_REPORTS.
 # Settings (environment): ECO_SETUP_MARGIN, ECO_HOLD_MARGIN (ps),
 # ECO_SLEW_MARGIN, ECO_CAP_MARGIN (percent), ECO_SETUP_PASSES.
@@ -47,6 +48,34 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set banned [eco_banned]
 set_dont_use [concat $::env(DONT_USE_CELLS) [dict keys $banned]]
 
+# the global router takes each net's pins as they stand when its incremental
+# window opens, and at the end reroutes only the nets whose pins have moved.
+# The swap was legalized in the session before, so each swapped cell that
+# moved there is put back at its closed origin for the opening, and its nets
+# get new guides with the repair's
+set block [ord::get_db_block]
+set swapped [dict create]
+set file [open $dir/1_swap.txt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\S+) \S+ \S+ (-?\d+) (-?\d+)$} $line -> name x y]} {
+    dict set swapped $name [list $x $y]
+  }
+}
+close $file
+set replayed {}
+dict for {name origin} $swapped {
+  set inst [$block findInst $name]
+  set location [$inst getLocation]
+  if {$location ne $origin} {
+    $inst setLocation {*}$origin
+    lappend replayed $inst $location
+  }
+}
+global_route -start_incremental
+foreach {inst location} $replayed {
+  $inst setLocation {*}$location
+}
+
 # the wires extracted with the derived rules, at each corner, before the
 # constraints, which take the built tree's mean arrival
 foreach corner {slow fast} {
@@ -64,19 +93,10 @@ est::set_parasitics_src placement
 
 # each instance's master and place, and each net's pins, before the repair;
 # the swapped cells count as changed
-set block [ord::get_db_block]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-set swapped [dict create]
-set file [open $dir/1_swap.txt]
-foreach line [split [read $file] "\n"] {
-  if {[llength $line]} {
-    dict set swapped [lindex $line 0] 1
-  }
-}
-close $file
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -95,7 +115,6 @@ foreach net [$block getNets] {
 
 # repair with allowed cells only; buffers stay, since removing one takes
 # global-route segments from under a routed pin (GRT-0703, slice route 3)
-global_route -start_incremental
 repair_design -verbose -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
 report_state $report design
 repair_timing -setup -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 \
@@ -105,8 +124,9 @@ repair_timing -hold -verbose -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin
 report_state $report hold
 worst_paths $reports/2_paths_after.rpt
 
-# legalize the new, resized and swapped cells only
-set changed $swapped
+# legalize the new and resized cells only; the swapped cells were legalized
+# with the swap
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
@@ -127,6 +147,7 @@ foreach inst [$block getInsts] {
   }
 }
 set cleared 0
+set unrouted [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
@@ -140,10 +161,16 @@ foreach net [$block getNets] {
     }
   }
   if {!$reroute} continue
+  dict set unrouted $name 1
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr cleared
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"} {
+    dict set unrouted [$net getName] 1
   }
 }
 set added 0
@@ -160,6 +187,7 @@ dict for {name before} $cells_before {
   }
 }
 puts $report "cells_swapped [dict size $swapped]"
+puts $report "cells_swapped_and_moved [expr {[llength $replayed] / 2}]"
 puts $report "cells_added $added"
 puts $report "cells_resized_by_repair $resized"
 puts $report "cells_touched [dict size $touched]"
@@ -167,21 +195,25 @@ puts $report "wires_cleared $cleared"
 puts $report "banned_left [eco_banned_count $block $banned]"
 flush $report
 
-# the global router keeps a touched clock net's non-default rule (double
-# spacing) until it overflows, and then takes it off one net at a time, each
-# after a round of its own: on the first run five gated-clock roots behind
-# the swapped clock inverters lost it so, in 22 minutes. The touched clock
-# nets are routed with the default rule from the start
-set ndr_off 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getWire] ne "NULL" || [$net getNonDefaultRule] eq "NULL"} continue
-  $net setNonDefaultRule NULL
-  incr ndr_off
-}
-puts $report "clock_nets_default_rule $ndr_off"
-close $report
-
 # global routing renews the touched nets' guides, which the database keeps
-# for the detailed router's session (eco/route.tcl)
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+# for the detailed router's session (eco/route.tcl). Left to clear its
+# overflow, the incremental route rips up and reroutes every net through a
+# congested cell and destroys their wires too (2,689 untouched nets on eco_1),
+# so its overflow is left to the detailed router
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/congestion_eco.rpt
+
+set lost 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL" || [dict exists $unrouted [$net getName]]} continue
+  if {$lost < 20} {
+    puts "eco: [$net getName] lost its wire in global routing"
+  }
+  incr lost
+}
+puts $report "nets_without_wire [dict size $unrouted]"
+puts $report "wires_lost_in_global_route $lost"
+close $report
+if {$lost > 0} {
+  utl::error FLW 937 "eco: $lost untouched nets lost their wires in the incremental global route"
+}
 write_db $dir/3_groute.odb

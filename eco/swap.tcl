@@ -1,9 +1,11 @@
 # Kit update ECO, step 1: every instance of a banned master takes the allowed
 # cell of the same function and footprint family (banned_cells.txt: an SLVT
 # flop, latch or clock gate its LVT twin, a smallest inverter or buffer the
-# next drive up), and only the swapped cells are legalized. Reads the copy of
-# the closed database, ECO_DIR/0_closed.odb; writes ECO_DIR/1_swap.odb and
-# ECO_DIR/1_swap.txt (the swapped instances, which the repair step reroutes).
+# next drive up). A swapped cell keeps its origin where the wider cell fits
+# there, and only the others are legalized. Reads the copy of the closed
+# database, ECO_DIR/0_closed.odb; writes ECO_DIR/1_swap.odb and
+# ECO_DIR/1_swap.txt (each swapped instance, its masters and its origin in
+# the closed database; the repair step reroutes their nets).
 source [file dirname [info script]]/common.tcl
 set dir $::env(ECO_DIR)
 set report [open $::env(ECO_REPORTS)/1_swap.rpt w]
@@ -14,6 +16,43 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set block [ord::get_db_block]
 set db [ord::get_db]
 set banned [eco_banned]
+
+# the fill goes first, so that the room it held counts as free; it is placed
+# again after routing
+remove_fillers
+
+# every placed cell's box by row, and the rows' extents, before the swap
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set extents [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend extents [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set boxes [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  set entry [list [$box xMin] [$box xMax] [$inst getName]]
+  if {[$box yMax] - [$box yMin] <= $row_height} {
+    dict lappend boxes [$box yMin] $entry
+    continue
+  }
+  foreach y [dict keys $extents] {
+    if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+      dict lappend boxes $y $entry
+    }
+  }
+}
+
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  foreach y [dict keys $extents] {
+    if {$y + $row_height > [$box yMin] && $y < [$box yMax]} {
+      dict lappend boxes $y [list [$box xMin] [$box xMax] blockage]
+    }
+  }
+}
 
 set swapped [dict create]
 set by_master [dict create]
@@ -28,7 +67,7 @@ foreach inst [$block getInsts] {
   if {![$inst swapMaster $new]} {
     utl::error FLW 932 "eco: swapMaster of [$inst getName] from $master to $twin failed"
   }
-  dict set swapped [$inst getName] "$master $twin"
+  dict set swapped [$inst getName] [list $master $twin {*}[$inst getLocation]]
   dict incr by_master "$master -> $twin"
 }
 puts $report "swapped [dict size $swapped]"
@@ -36,14 +75,50 @@ dict for {pair count} $by_master {
   puts $report "  $pair: $count"
 }
 
-# the wider cells need room: the fill is placed again after routing
-remove_fillers
-eco_legalize $block $swapped
+# a wider cell that overlaps nothing at its origin stays there, and counts
+# as placed for the next ones
+proc fits_in_place {inst} {
+  global boxes extents
+  set box [$inst getBBox]
+  set y [$box yMin]
+  set low [$box xMin]
+  set high [$box xMax]
+  set inside 0
+  foreach extent [expr {[dict exists $extents $y] ? [dict get $extents $y] : {}}] {
+    if {[lindex $extent 0] <= $low && $high <= [lindex $extent 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  set name [$inst getName]
+  foreach other [expr {[dict exists $boxes $y] ? [dict get $boxes $y] : {}}] {
+    if {[lindex $other 2] ne $name && [lindex $other 0] < $high && [lindex $other 1] > $low} {
+      return 0
+    }
+  }
+  dict lappend boxes $y [list $low $high $name]
+  return 1
+}
+set moving [dict create]
+set kept 0
+foreach name [dict keys $swapped] {
+  set inst [$block findInst $name]
+  if {[fits_in_place $inst]} {
+    incr kept
+  } else {
+    dict set moving $name 1
+  }
+}
+puts $report "kept_in_place $kept"
+puts $report "legalized [dict size $moving]"
+
+eco_legalize $block $moving
 check_placement -verbose
-set moved 0
 set file [open $dir/1_swap.txt w]
-dict for {name pair} $swapped {
-  puts $file "$name $pair"
+dict for {name swap} $swapped {
+  puts $file "$name [join $swap]"
 }
 close $file
 puts $report "banned_left [eco_banned_count $block $banned]"
