@@ -402,6 +402,15 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - not read
      - ``omm_eval_place_8.rst``
+   * - top 43, top 41's placement with the tree of commit 11b21e8
+     - global route
+     - -53.8 (flow, tree, after repair; the grouper)
+     - not read
+     - +15.0 fast (flow, after repair, 4,778 hold buffers)
+     - 95 after the tree, ten rounds
+     - 0
+     - not read
+     - ``omm_eval_cts_4.rst``
    * - top 38's routed database, repair round of commit 5aa777e
      - repaired on the routed wires; routing stopped in its first round
      - -144.1 (flow's extraction, SS)

@@ -87,4 +87,46 @@ Top 41's tree stage was followed by the flow's global route with ten rounds of c
    Total         11415028       2743600           24.03%             4 /  0 / 91
    [INFO GRT-0018] Total wirelength: 1831793 um
 
-Since the overflow is not zero and setup after the tree is not within about 30 ps, top 41 was not taken to detailed routing. The ports' paths want their registers at the input delays' reference, and the grouper's want shorter logic, which is the RTL change that the congestion reading already pointed to.
+Since the overflow is not zero and setup after the tree is not within about 30 ps, top 41 was not taken to detailed routing. The ports' paths want their registers at the input delays' reference, and the grouper's want shorter logic (``omm_eval_grouper_1.rst``).
+
+The inputs' registers
+---------------------
+
+From commit 11b21e8 each register or clock gate that ends a failing path from an input takes its clock through up to four BUFx4 of its own, one for each 25 ps it is short. Top 43 is top 41's placement with that tree stage, on four threads. It put 114 buffers on the clocks of 42 registers and gates, and the ports' paths left the worst endpoints:
+
+.. code-block:: text
+
+   [INFO FLW-0925] clock: 42 registers and gates behind the inputs' budgets, 114 buffers
+   [INFO FLW-0910] slvt swap round 4: 80 failing ends read, 0 cells swapped, worst slack -45.1 ps
+   [INFO RSZ-0032] Inserted 4778 hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree, SS, pessimism removed
+     - Top 41
+     - Top 43
+   * - Worst endpoint
+     - ``u_fill_arb/fill_req_addr[6]``, -93.6 ps
+     - ``u_grouper/group_block[105]``, -53.8 ps
+   * - Ports' paths among the 20 worst
+     - 18
+     - none
+   * - Hold buffers
+     - 4,762
+     - 4,778
+   * - Hold after repair, FF
+     - +15.0 ps
+     - +15.0 ps
+
+Every one of top 43's 20 worst endpoints is the grouper's (``group_block`` and ``next``), which is what the RTL changes of ``omm_eval_grouper_1.rst`` are for. Its global route, with ten rounds, ended as top 41's did:
+
+.. code-block:: text
+
+   M2             1633568        537312           32.89%             1 /  0 / 10
+   M4             1762736        657541           37.30%             2 /  0 / 64
+   M6             1131769        399014           35.26%             1 /  0 / 20
+   Total         11415028       2749184           24.08%             5 /  0 / 95
+   [INFO GRT-0018] Total wirelength: 1834798 um
+
+Top 43 was not taken to detailed routing either, for the grouper's -53.8 ps and the overflow of 95.

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). The top's routed and sign-off figures still come from top 38, built by `make THREADS=17 signoff` on commit 53b38ca (`runs/omm_eval_route_4.rst`), whose sign-off stands SIGNOFF OPEN. Its placement, tree and global route figures come from top 41, the flow of commit db3ebd6 run to global routing in a work tree of its own (`runs/omm_eval_place_8.rst`, `runs/omm_eval_cts_4.rst`); top 41 has not been routed in detail, so the routed rows are top 38's. The tables and this README are as of the last commit that changes them.
+Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). The top's routed and sign-off figures still come from top 38, built by `make THREADS=17 signoff` on commit 53b38ca (`runs/omm_eval_route_4.rst`), whose sign-off stands SIGNOFF OPEN. Its placement, tree and global route figures come from top 41, the flow of commit db3ebd6 run to global routing in a work tree of its own, and top 43, its placement with the tree stage of commit 11b21e8 (`runs/omm_eval_place_8.rst`, `runs/omm_eval_cts_4.rst`); neither has been routed in detail, so the routed rows are top 38's. The tables and this README are as of the last commit that changes them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,9 +39,9 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Plain channels | 12 um | 11.856 to 12.000 um, edges included | `make check-channels` on top 38 |
 | Top clock tree: port registers from the mean arrival | 45.5 ps | 27.0 ps in the flow's estimate after the tree (top 41); 156.1 ps slow on top 38's routed database | top 41's tree database; `make check-clocks` on top 38 |
 | Top clock pin slew, TT | 60 ps | 46.1 ps | `make check-clocks` on top 38 |
-| Top global route overflow | 0 | 91 after ten rounds (M4 52, M6 28, M2 10), against 763 for top 38 | top 41, `runs/omm_eval_cts_4.rst` |
+| Top global route overflow | 0 | 91 after the tree and ten rounds on top 41 (M4 52, M6 28, M2 10), 95 on top 43, against 763 for top 38 | tops 41 and 43, `runs/omm_eval_cts_4.rst` |
 | Top detailed route | no violation | 5,772 violations after six rounds (the bound) | top 38, `runs/omm_eval_route_4.rst` |
-| Top setup and hold after the tree (flow, placement parasitics) | 0 | -93.6 ps setup (ports' paths; the grouper -53.9 ps), hold met at the 15 ps margin with 4,762 hold buffers (18,069 in top 38) | top 41, `runs/omm_eval_cts_4.rst` |
+| Top setup and hold after the tree (flow, placement parasitics) | 0 | -53.8 ps setup, all in the grouper (`group_block`, `next`), hold met at the 15 ps margin with 4,778 hold buffers (18,069 in top 38) | top 43, `runs/omm_eval_cts_4.rst` |
 | Static IR drop, top | 1.5% | 2.80% VDD (u_slice_1), 2.32% VSS (u_slice_2) on top 38; 1.19% / 1.24% with the grid of commit 117409d rebuilt on top 38's database (estimate, not a sign-off run) | top 38's sign-off; `doc/floorplan.rst`, Top power grid |
 | Static IR drop, summed over the levels | 2.5% | 3.47% VDD, 2.93% VSS | `make check-ir` on top 38's sign-off |
 | Top DRC (kit's deck) and router violations | clean | 565 markers in the 344 of 1,716 windows that the deck sampled; 5,771 router violations | top 38's sign-off |
@@ -53,21 +53,21 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -345.6 ps at SS, hold -64.5 ps at FF; no path within a slice misses, the misses at the slices' pins are top-to-slice paths (-104.0 ps setup into, -180.8 ps out of the slices, -27.1 ps hold into them); 0 drivers unannotated, 1,797 without a load | `make check-flat` of commit 7b01769 on top 38's sign-off files |
 | Top repair on routed wires (`eco-top`) | 0 | setup -345.6 to -144.1 ps at SS, hold -94.1 to +5.0 ps, slew misses 3,423 to 307 on the flow's extraction; its route passed a pin without access and did not finish its first round | on top 38's routed database, `runs/omm_eval_eco_1.rst` |
 | Kit update: derived kit differs from the kit in exactly the banned cells and the capacitance factors | check passes, fails on bad derivations | passes; fails on a missed flop and on a wrong M5 factor | `make check-kit-update check-kit-update-case` |
-| Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left (`make check-banned`); setup +13.5 ps, hold +10.2 / +8.0 ps after repair; routing unfinished, SIGNOFF FAIL | `runs/omm_slice_eco_1.rst` |
+| Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left (`make check-banned`); setup +13.5 ps, hold +10.2 / +8.0 ps after repair; the incremental global route now clears only the touched nets, but the detailed route did not finish (27,488 violations after its first round), SIGNOFF FAIL | `runs/omm_slice_eco_2.rst` |
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement now meets setup at SS and its placed cells route globally with an overflow of 26 (top 41). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 9db3711 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in 22 minutes. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`).
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement now meets setup at SS and its placed cells route globally with an overflow of 26 (top 41). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 67a4eba in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in 22 minutes; the commits after it change the tree stage's script, the kit update's scripts and the records, none of which CI runs. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`).
 
 Open:
 - The top is not signed off. Its last sign-off is top 38's (`runs/omm_eval_route_4.rst`), SIGNOFF OPEN on slack (setup -345.6 ps, hold -95.4 ps at SS), slew (3,485 pins at SS), clocks (port registers up to 77.9 ps from the mean, 10 clock pins over 60 ps at TT), routing (5,771 router violations), DRC (565 markers in the windows sampled), LVS (218 shorts), static drop (2.80% VDD, 2.32% VSS) and the record row. Each has its row in `signoff/pending`.
 - Congestion: the regions of the place stage kept 34% of the band's rows for 4% of its cells, so the rest was packed at 49% and the grouper stood at 0.56 west of the lanes. With the regions sized, a band spread at a density of 0.40 made the wires 40% longer and the overflow 14 times worse (top 39); packed at 0.50 about the grouper's middle, the placed cells overflow 26 times and 91 after the tree (top 41, `runs/omm_eval_place_8.rst`). Top 41 has not been routed in detail, so the router's, DRC and LVS rows are still top 38's.
-- Setup after the tree is -93.6 ps at SS on top 41, in the ports' paths (`fill_req_ready` into the fill arbiter, `result_ready` into the reorder buffer's result gates), whose registers sit before the register that the input delays count from, and -53.9 ps in the grouper (`member` to `group_block`). That is not within the 30 ps that detailed routing waits for. The grouper's paths and its view gates' enables are what the repair on top 38's routed wires stalled on (-144.1 ps); narrowing the grouper's first-block structure in the RTL is the next step and has not been started.
+- Setup after the tree is -53.8 ps at SS on top 43, all in the grouper (`member` to `group_block` and `next`); the ports' paths, -93.6 ps on top 41, left the worst endpoints once their registers took their clocks through buffers of their own (commit 11b21e8). That is not within the 30 ps that detailed routing waits for, so neither top 41 nor top 43 was routed in detail. Seven RTL changes to the grouper are proposed with their arguments and grouper-alone figures (`runs/omm_eval_grouper_1.rst`); none is applied, and their review, mutants, Murphi models and placement are the next step.
 - The repair round on routed wires is a stage of the flow (`eco-top`, commit 5aa777e). On top 38's routed database its repair part met hold and took the slew misses from 3,423 to 307 (`runs/omm_eval_eco_1.rst`); its route passed the pin access that had stopped it (DRT-1231) but did not finish its first round over top 38's congested band in this session, so no database routed by it exists yet.
 - Static drop: the grid of commit 117409d (M7 pairs on the slices' middle lines, M8 at 5.4 um) read 1.19% / 1.24% against 1.5%, and 1.86% summed, when rebuilt on top 38's database. No top routed with it has been signed off, and its M8 at 59% coverage has not been through the DRC deck.
 - Hold buffers: 18,069 in top 38, 15,288 on scan inputs, came from hold repair run without clock reconvergence pessimism removal (35 ps at FF on every link). Repaired with it, top 41's tree took 4,762 (`runs/omm_eval_cts_4.rst`). The lockup latches that would remove the last misses between clock gates are not written. In shift mode OpenSTA disables each clock gate's clock arc under `test_mode`, so most scan links' hold checks are not timed there; they are checked in the flow's own mode and by the scan simulation.
 - Slice clocks: each slice is now fed from the clock port's first buffer, and the top's tree runs behind a chain of ten buffers; on top 41's tree the slice pins are 1 to 18 ps ahead of their aim in the flow's estimate. Flat timing, with every driver annotated, shows that top 38's misses at the slices are paths between the top's logic and a slice, up to 266.6 ps short for slices 0 and 4, which moving their clocks alone can't close; the routed figure for the new tree is not yet read.
-- Kit update: the slice's ECO swapped every banned cell and met timing on the derived kit, but its route did not finish, so `signoff run signoff/omm_slice_eco.toml` gave SIGNOFF FAIL on routing, LVS, parasitics, slack and record (`runs/omm_slice_eco_1.rst`). The top's ECO, `make views` and the release are not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
+- Kit update: the slice's ECO swapped every banned cell and met timing on the derived kit. Its incremental global route took the wires off 2,689 untouched nets in ECO 1; from ECO 2 it clears only the touched nets, but the detailed router still sweeps the whole slice and left 27,488 violations after its first round, so its database was written without a detailed route and `signoff run signoff/omm_slice_eco.toml` gave SIGNOFF FAIL on routing, LVS, parasitics, slack and record (`runs/omm_slice_eco_1.rst`, `runs/omm_slice_eco_2.rst`). The top's repair round met the same router behaviour on top 38's database (`runs/omm_eval_eco_1.rst`), so the cause is likely common to both. The top's ECO, `make views` and the release are not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
 ## Running
