@@ -52,4 +52,15 @@ The first route stopped after ten minutes of pin access:
 
    [ERROR DRT-1231] Pin u_grouper/table_local\[445\]$_DFF_P_/SE does not have access point
 
-The pin's net had not been touched; a cell placed beside it took its access. The script now reads the router's output for such pins, takes the wires off every net of their cells, and routes again, up to five times. On the second try one pin was cleared and the route went past pin access. Its first round covers the whole band, since top 38's routed database still holds 5,771 violations from its congested route, and read 36,894 violations at 40% after 16 minutes, at 28 GB. That round was not finished in this session's time, so the routing part has reached detailed routing but has not yet written a routed database; on a database without the old congestion, such as top 41's once routed, the router's rounds work only around the changed nets and the violations left.
+The pin's net had not been touched; a cell placed beside it took its access. The script now reads the router's output for such pins, takes the wires off every net of their cells, and routes again, up to five times. The second try cleared the first pin and routed, but its rounds covered the whole band, not the changed nets alone:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 64271.
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 15368.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin u_ret_xbar/ray_state\[30\]$_DFF_P_/SI does not have access point
+
+Top 38's routed database held 5,771 violations, so the router's first round took the whole database apart again, as a detailed route of its own does (top 38's first round left 93,224), at about 28 GB on six threads. A second pin without access then turned up in the third round, and the retry started the route over. The slice's kit-update ECO met the same behaviour of the router (``omm_slice_eco_2.rst``). The routing part therefore costs about what a detailed route of the top costs, and a restart each time a pin loses its access; the retries' count and the rounds' figures are in ``5_4_eco.rpt``. The route had not finished when this session's records were written, and no database routed by the round exists yet. Since every repair on routed wires now costs a detailed route, setup is best met before detailed routing, and the round kept for what the router's own wires change.
