@@ -51,7 +51,7 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Top slew and capacitance | 320 ps | 3,485 pins over at SS (worst 1.232 ns, `scan_out[25]`); 7 pins over their capacitance | top 38's sign-off |
 | Top LVS (traced metal) | clean | 218 shorts, VDD to VSS among them | top 38's sign-off |
 | Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -345.6 ps at SS, hold -64.5 ps at FF; no path within a slice misses, the misses at the slices' pins are top-to-slice paths (-104.0 ps setup into, -180.8 ps out of the slices, -27.1 ps hold into them); 0 drivers unannotated, 1,797 without a load | `make check-flat` of commit 7b01769 on top 38's sign-off files |
-| Top repair on routed wires (`eco-top`) | 0 | setup -345.6 to -144.1 ps at SS, hold -94.1 to +5.0 ps, slew misses 3,423 to 307 on the flow's extraction; its route passed a pin without access and did not finish its first round | on top 38's routed database, `runs/omm_eval_eco_1.rst` |
+| Top repair on routed wires (`eco-top`) | 0 | setup -345.6 to -144.1 ps at SS, hold -94.1 to +5.0 ps, slew misses 3,423 to 307 on the flow's extraction; its route reran the whole band (64,271 and 15,368 violations after its first two rounds) and restarted on a second pin without access; no routed database yet | on top 38's routed database, `runs/omm_eval_eco_1.rst` |
 | Kit update: derived kit differs from the kit in exactly the banned cells and the capacitance factors | check passes, fails on bad derivations | passes; fails on a missed flop and on a wrong M5 factor | `make check-kit-update check-kit-update-case` |
 | Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left (`make check-banned`); setup +13.5 ps, hold +10.2 / +8.0 ps after repair; the incremental global route now clears only the touched nets, but the detailed route did not finish (27,488 violations after its first round), SIGNOFF FAIL | `runs/omm_slice_eco_2.rst` |
 
@@ -63,7 +63,7 @@ Open:
 - The top is not signed off. Its last sign-off is top 38's (`runs/omm_eval_route_4.rst`), SIGNOFF OPEN on slack (setup -345.6 ps, hold -95.4 ps at SS), slew (3,485 pins at SS), clocks (port registers up to 77.9 ps from the mean, 10 clock pins over 60 ps at TT), routing (5,771 router violations), DRC (565 markers in the windows sampled), LVS (218 shorts), static drop (2.80% VDD, 2.32% VSS) and the record row. Each has its row in `signoff/pending`.
 - Congestion: the regions of the place stage kept 34% of the band's rows for 4% of its cells, so the rest was packed at 49% and the grouper stood at 0.56 west of the lanes. With the regions sized, a band spread at a density of 0.40 made the wires 40% longer and the overflow 14 times worse (top 39); packed at 0.50 about the grouper's middle, the placed cells overflow 26 times and 91 after the tree (top 41, `runs/omm_eval_place_8.rst`). Top 41 has not been routed in detail, so the router's, DRC and LVS rows are still top 38's.
 - Setup after the tree is -53.8 ps at SS on top 43, all in the grouper (`member` to `group_block` and `next`); the ports' paths, -93.6 ps on top 41, left the worst endpoints once their registers took their clocks through buffers of their own (commit 11b21e8). That is not within the 30 ps that detailed routing waits for, so neither top 41 nor top 43 was routed in detail. Seven RTL changes to the grouper are proposed with their arguments and grouper-alone figures (`runs/omm_eval_grouper_1.rst`); none is applied, and their review, mutants, Murphi models and placement are the next step.
-- The repair round on routed wires is a stage of the flow (`eco-top`, commit 5aa777e). On top 38's routed database its repair part met hold and took the slew misses from 3,423 to 307 (`runs/omm_eval_eco_1.rst`); its route passed the pin access that had stopped it (DRT-1231) but did not finish its first round over top 38's congested band in this session, so no database routed by it exists yet.
+- The repair round on routed wires is a stage of the flow (`eco-top`, commit 5aa777e). On top 38's routed database its repair part met hold and took the slew misses from 3,423 to 307 (`runs/omm_eval_eco_1.rst`); its route reran the whole band as a detailed route of its own does (64,271 and 15,368 violations after its first two rounds) and started over when a second pin lost its access (DRT-1231) in the third, so no database routed by it exists yet, and each repair on routed wires costs a detailed route of the top.
 - Static drop: the grid of commit 117409d (M7 pairs on the slices' middle lines, M8 at 5.4 um) read 1.19% / 1.24% against 1.5%, and 1.86% summed, when rebuilt on top 38's database. No top routed with it has been signed off, and its M8 at 59% coverage has not been through the DRC deck.
 - Hold buffers: 18,069 in top 38, 15,288 on scan inputs, came from hold repair run without clock reconvergence pessimism removal (35 ps at FF on every link). Repaired with it, top 41's tree took 4,762 (`runs/omm_eval_cts_4.rst`). The lockup latches that would remove the last misses between clock gates are not written. In shift mode OpenSTA disables each clock gate's clock arc under `test_mode`, so most scan links' hold checks are not timed there; they are checked in the flow's own mode and by the scan simulation.
 - Slice clocks: each slice is now fed from the clock port's first buffer, and the top's tree runs behind a chain of ten buffers; on top 41's tree the slice pins are 1 to 18 ps ahead of their aim in the flow's estimate. Flat timing, with every driver annotated, shows that top 38's misses at the slices are paths between the top's logic and a slice, up to 266.6 ps short for slices 0 and 4, which moving their clocks alone can't close; the routed figure for the new tree is not yet read.
