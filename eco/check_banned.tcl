@@ -1,6 +1,3 @@
-# Counts the instances of banned masters (the derived kit's banned_cells.txt)
-# in a database, and fails if any remain. CHECK_DB: the database;
-# KIT_UPDATE_DIR: the derived kit.
 source [file dirname [info script]]/common.tcl
 read_db $::env(CHECK_DB)
 set banned [eco_banned]

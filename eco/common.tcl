@@ -1,9 +1,3 @@
-# Shared by the kit update's ECO sessions (eco/*.tcl), for any level.
-# Environment, beside the flow's vars.sh of the level:
-#   KIT_UPDATE_DIR  the derived kit (build/kit_update): lib/, banned_cells.txt,
-#                   rcx_patterns.rules, LEVEL/setup.tcl
-#   ECO_DIR         the level's ECO results folder (build/eco/LEVEL/results/...)
-
 # the derived Liberty files in place of the kit's, for the flow's list of one
 # corner (SLOW, FAST or TYPICAL); a macro's view is kept as it is
 proc eco_libs {corner} {

@@ -1,6 +1,5 @@
-# Kit update ECO: extraction of a stage's database with the derived rules, in
-# a session of its own, since extraction drops the router's patches from the
-# database. ECO_STAGE names ECO_DIR/ECO_STAGE.odb; writes ECO_STAGE.spef.
+# extraction drops the router's patches from the database, so it has a
+# session of its own
 set stage $::env(ECO_STAGE)
 read_db $::env(ECO_DIR)/$stage.odb
 # via resistance as sign-off's extraction takes it: the platform's setRC.tcl,

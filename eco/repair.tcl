@@ -1,14 +1,7 @@
-# Kit update ECO, steps 2 to 4 on the swapped database: timing on the wires
-# extracted with the derived rules (SS and FF, with the SDC's derates as OCV),
-# which are the closed database's, since the swap changes no wire (extracted
-# from the swapped database, whose legalized cells have left some wires'
-# ends, nets came out with no connection and the SPEF could not be read),
-# repair of slew, capacitance, setup and hold with allowed cells only,
-# legalization of the new and resized cells, and new guides for the touched
-# nets only. Reads ECO_DIR/1_swap.odb, 1_swap.txt and 0_closed.spef; writes
-# ECO_DIR/3_groute.odb, which eco/route.tcl routes, and reports to ECO_REPORTS.
-# Settings (environment): ECO_SETUP_MARGIN, ECO_HOLD_MARGIN (ps),
-# ECO_SLEW_MARGIN, ECO_CAP_MARGIN (percent), ECO_SETUP_PASSES.
+# the swap changes no wire, so timing reads the closed database's extracted
+# wires: extracted from the swapped database, whose legalized cells had left
+# some wires' ends, nets came out with no connection and the SPEF could not
+# be read
 source [file dirname [info script]]/common.tcl
 set dir $::env(ECO_DIR)
 set reports $::env(ECO_REPORTS)

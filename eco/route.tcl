@@ -1,12 +1,5 @@
-# Kit update ECO, step 4's end: the detailed router routes the touched nets,
-# whose wires eco/repair.tcl destroyed, along the guides of its incremental
-# global route, then fill and supplies. A session of its own, with fewer
-# threads (ECO_ROUTE_THREADS), since the router's first round on the slice
-# held over 8 GB with four. Reads ECO_DIR/3_groute.odb; writes 6_final.odb,
-# .def and .v. ECO_ROUTE_END_ITER, if set, bounds the router's rounds; the
-# violations left are then recorded and judged by sign-off's routing check
-# rather than stopping the step (eco_1: the first round alone took 55 minutes
-# and left 64,094 violations; runs/omm_slice_eco_1.rst).
+# a session of its own with fewer threads, since the router's first round
+# on the slice held over 8 GB with four
 set dir $::env(ECO_DIR)
 set reports $::env(ECO_REPORTS)
 read_db $dir/3_groute.odb

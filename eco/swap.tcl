@@ -1,11 +1,3 @@
-# Kit update ECO, step 1: every instance of a banned master takes the allowed
-# cell of the same function and footprint family (banned_cells.txt: an SLVT
-# flop, latch or clock gate its LVT twin, a smallest inverter or buffer the
-# next drive up). A swapped cell keeps its origin where the wider cell fits
-# there, and only the others are legalized. Reads the copy of the closed
-# database, ECO_DIR/0_closed.odb; writes ECO_DIR/1_swap.odb and
-# ECO_DIR/1_swap.txt (each swapped instance, its masters and its origin in
-# the closed database; the repair step reroutes their nets).
 source [file dirname [info script]]/common.tcl
 set dir $::env(ECO_DIR)
 set report [open $::env(ECO_REPORTS)/1_swap.rpt w]

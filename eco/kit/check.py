@@ -1,14 +1,5 @@
 #!/usr/bin/env python3
-"""Compares a derived kit (build/kit_update) with the installed one, and fails unless they differ in exactly
-the kit update's items:
-
-- Liberty: every file of the kit's flow set has a derived copy in which each banned cell (found afresh here
-  from the kit's own groups and attributes) is marked 'dont_use : true;' or left out, and nothing else differs;
-- extraction rules: the coupling and fringe capacitance of every table of M1 to M3 is 1.10 times the kit's,
-  of M4 to M7 1.06 times, and every other number (distances, resistances, other layers) and line is the kit's;
-- layer RC: evaluated in Tcl, the derived setRC.tcl and each level's setup.tcl make the same calls as the
-  originals, but for set_layer_rc -capacitance on M1 to M7, scaled by the same factors.
-"""
+"""Compares a derived kit with the installed one."""
 
 import argparse
 import json

@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Derives the updated kit from the installed ASAP7 platform, into OUT (build/kit_update):
-
-- lib/: every NLDM Liberty file that the flow and sign-off read (AO, INVBUF, OA,
-  SEQ and SIMPLE, in RVT, LVT and SLVT, at SS, TT and FF), each banned cell marked
-  'dont_use : true;' and nothing else changed;
-- banned_cells.txt: the banned cells, with the reason and the ECO's replacement;
-- rcx_patterns.rules: the extraction rules with the coupling and fringe
-  capacitance of M1 to M3 times 1.10 and of M4 to M7 times 1.06, resistance
-  unchanged;
-- setRC.tcl, and LEVEL/setup.tcl for each level: the layer RC with the same
-  factors on set_layer_rc -capacitance of M1 to M7, the rest unchanged; the
-  levels' copies source the derived setRC.tcl in place of the platform's.
-
-The factors and the banned set can be spoiled on purpose (--factor, --spare)
-for the check's bad case; the default is the kit update as specified.
-"""
+"""Derives the updated kit from the installed ASAP7 platform."""
 
 import argparse
 import glob

@@ -1,17 +1,4 @@
-"""Reading just enough of a Liberty file to find the kit update's banned cells.
-
-A cell is banned when it is
-- a sequential cell of the SLVT flavour: its group holds ff, ff_bank, latch,
-  latch_bank or statetable, or the attribute clock_gating_integrated_cell;
-- or an inverter or buffer (one input, one output whose function is the input
-  or its complement) of the smallest drive in its family and flavour. The
-  family is the name's stem before the drive suffix (BUF in BUFx2, CKINVDC in
-  CKINVDCx5p33, HB1 in HB1xp67), the drive is the suffix read as a number
-  (xp33 = 0.33, x5p33 = 5.33, x4f = 4), and the flavour is the name's end
-  (_R, _L, _SL).
-Nothing here names a cell; everything comes from the groups, the attributes
-and the names' drive suffixes.
-"""
+"""Just enough Liberty reading to find the banned cells."""
 
 import gzip
 import re
