@@ -206,18 +206,18 @@ Wire length alone did not put the index lanes over their positions nor the resul
      - halfway between the pin and ``result_ready``'s pin
      - ``result_ready`` enables all of them and arrives at the middle pins with 410 ps of the cycle gone, so the distance is split between that enable and the output wire
    * - the fill FIFO and the fill request arbiter
-     - a region at the east end, from 20 um west of the fill pins, for global placement only
+     - a region over the middle of the fill pins, the band's height and as wide as the cells need at the placement density (26.1 um), for global placement only
      - the arbiter spread towards the slices' request pins otherwise; the detailed placer takes a region as a fence, so the region is removed before it runs
    * - the core reset synchronizer
      - held in the rows above ``rst_n``'s pin through global placement
      - its second stage gates ``hit_ready`` and ``result_valid``, whose pins stand beside ``rst_n``'s; wire length alone put it 140 um east
    * - the intake's cells other than its port registers
-     - a region within 30 um of ``hit_valid``'s pin, for global placement only
+     - a square at the foot of the band over ``hit_valid``'s pin, as large as the cells need at the placement density (13.2 um), for global placement only
      - the warp framing takes ``hit_valid`` and ``hit_config`` with 360 ps of the cycle gone
    * - the grouper's write-stage registers
-     - moved with their inverters to the middle of their loads after global placement (``flow/omm_eval/place_pull.tcl``)
+     - moved to the middle of their loads after global placement, each inverter or buffer that follows one first to the middle of its own loads (``flow/omm_eval/place_pull.tcl``)
      - each takes one wire from its lane, which has a whole cycle, and drives the compares; wire length alone left it at the edge of its loads nearest the lane, up to 180 um from them
 
 The place stage ends with a setup repair on placement parasitics (``flow/omm_eval/place_repair.tcl``), so that the placed database is sized. The repair runs on one thread, since on several it waited on the delay calculator's threads after every rejected move. It sizes, buffers and clones, and the cells of the worst paths then take the SLVT flavour of their footprint (``flow/omm_eval/vt_swap.tcl``), within 30% of the logic cells against the limit of 35%. The swap and a repair are run twice.
 
-The global placement's target density is 0.40, just above the band's share of cells (about 38%), so that the grouper is spread over the band rather than packed at a higher density, where its wiring overflowed M2 and M4. In global routing, M4 to M7, which carry no cell pins, keep 12% of their tracks in reserve instead of the platform's 25% (``flow/omm_eval/route.tcl``).
+The global placer keeps every cell that is not a member out of a region, so each region is sized for its own cells; at 110 and 60 um wide they held 4% of the band's cells on 34% of its rows and left the rest packed at 49% (top 38). The global placement's target density is 0.50, above the band's share of cells (about 35%), so that the band is packed about the grouper's middle and its ends are left to the port registers. Spread at 0.40 from end to end, the band's wire length grew by 40% and its placed cells overflowed global routing 21,096 times; at 0.50 they overflow 26 times (tops 39 and 41, ``runs/omm_eval_place_8.rst``). In global routing, M4 to M7, which carry no cell pins, keep 12% of their tracks in reserve instead of the platform's 25% (``flow/omm_eval/route.tcl``).
