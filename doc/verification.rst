@@ -220,12 +220,20 @@ The sign-off check ``mutants`` draws 30 mutants over all modules and 20 more in 
      - 19 of 20
      - 630 s (11 minutes)
      - 20, 26, 99
+   * - ``signoff/omm_eval.toml``
+     - the grouper's narrowing (below)
+     - 28 of 30
+     - 19 of 20
+     - 756 s (13 minutes, three jobs)
+     - 20, 25, 99
    * - ``signoff/omm_slice.toml``
      - d388705
      - 30 of 30
      - 16 of 20 (one more set aside by the check's rule and redrawn)
      - 207 s (3.5 minutes)
      - 95, 96, 105, 108
+
+On the RTL with the grouper's narrowing the top's draw changes only in the grouper's mutants, and the same three mutants survive, the return crossbar's now numbered 25 (``build/signoff/bench_top44``, run on the working tree of that change).
 
 The survivors that ``entry_reuse`` was written for, 108 of the top's earlier draw (the relation of entries 3 and 2, slice 3) and 91 of the slice's (entries 6 and 5), are caught by it. Survivor 93 of the draw after commit 57416e3, the grouper's compare of position 6 against slice 0 stuck at 0 where it picks a slice's first block, is caught by the position-aligned windows of ``same_block`` (21 edges of latency against the bound of 20).
 
@@ -246,7 +254,7 @@ No run of the bench can fail on the seven survivors that remain. Three of them o
    * - slice 105
      - ``omm_req_queue.sv:151``: entry 6 never a follower
      - the queue's grant check fails on it in cycle 8, as for slice 95
-   * - top 26
+   * - top 25 (26 in the draw of d388705)
      - ``omm_ret_xbar.sv:79``: in field 239 (warp 7, beat 1, position 7), bit 0 of the answers of slices 0 and 1 is dropped where the answer of slice 2 is ORed in
      - proved equivalent to the design as long as no two slices answer one field in one cycle, which the design ensures (below); without that assumption the check fails in the first cycle
    * - top 99
@@ -285,7 +293,7 @@ The solver needs a model of the kit's clock gate. The two equivalence checks use
      - proved by k-induction
      - slice 96 and slice 108 fail
    * - return crossbar equivalence
-     - top 26 proved equivalent by k-induction
+     - top 25 proved equivalent by k-induction
      - fails without the assumption
    * - miss table equivalence
      - top 99 proved equivalent by k-induction

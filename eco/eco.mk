@@ -3,9 +3,10 @@
 # (flow/omm_slice/stages.mk), so the kit update's stages are eco-kit-*
 KIT_UPDATE = $(BUILD)/kit_update
 ECO_THREADS ?= 4
-# the detailed router's first round held over 8 GB at four threads, and
-# 8.0 GB at two (runs/omm_slice_eco_1.rst)
-ECO_ROUTE_THREADS ?= 2
+# the detailed router's first round held 8.0 GB at two threads (slice ECO 1)
+# and 9.7 GB at four (slice ECO 2), which the machine's 48 GB hold beside a
+# top's placement; four take 21 minutes a round against 55 at two
+ECO_ROUTE_THREADS ?= 4
 # the detailed router's last round (empty: until clean); 0 skips it
 ECO_ROUTE_END_ITER ?=
 export ECO_ROUTE_END_ITER

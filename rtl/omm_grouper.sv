@@ -78,13 +78,13 @@ module omm_grouper #(
   // their own rather than through a select of the three tables
   logic [23:0][2:0]  earlier_slice;
   logic [23:0][14:0] earlier_local;
-  logic [23:0][4:0]  earlier_leader;
-  logic [23:0]       earlier_lookup;
-  logic [23:0]       stored_lookup;
+  logic [23:0]       earlier_is_leader;
+  logic [23:0]       earlier_first;
+  logic [23:0]       stored_leader;
 
   always_comb begin
     for (int r = 0; r < 24; r++) begin
-      stored_lookup[r] = earlier_lookup[r] & (r / 8 < in_beat);
+      stored_leader[r] = earlier_is_leader[r] & (r / 8 < in_beat);
     end
   end
 
@@ -145,24 +145,26 @@ module omm_grouper #(
   logic [7:0][4:0]  earlier_of;
   logic [7:0][4:0]  lane_leader;
   logic [7:0]       lane_is_leader;
-  logic [7:0][14:0] oldest_block;
+  logic [7:0]       lane_head;
+  logic [7:0]       seen;
   logic [7:0]       lane_first;
 
   always_comb begin
     for (int p = 0; p < 8; p++) begin
       same_lane[p] = 8'd0;
       for (int r = 0; r < 24; r++) begin
-        same_earlier[p][r] = stored_lookup[r] & (earlier_slice[r] == in_slice[3 * p +: 3]) & (earlier_local[r] == in_local[15 * p +: 15]);
+        same_earlier[p][r] = stored_leader[r] & (earlier_slice[r] == in_slice[3 * p +: 3]) & (earlier_local[r] == in_local[15 * p +: 15]);
       end
       for (int q = 0; q < p; q++) begin
         same_lane[p][q] = in_lookup[q] & (in_slice[3 * q +: 3] == in_slice[3 * p +: 3]) & (in_local[15 * q +: 15] == in_local[15 * p +: 15]);
       end
 
-      // every earlier entry of a block has the block's oldest entry as its
-      // leader, so the matches' leaders are merged rather than searched
+      // the oldest entry of a block is its leader and comes before every other
+      // entry of the block, so a hit whose block is in an earlier beat meets
+      // exactly one earlier leader, whose number is its entry number
       earlier_of[p] = 5'd0;
       for (int r = 0; r < 24; r++) begin
-        earlier_of[p] = earlier_of[p] | ({5{same_earlier[p][r]}} & earlier_leader[r]);
+        earlier_of[p] = earlier_of[p] | ({5{same_earlier[p][r]}} & 5'(r));
       end
       lane_leader[p] = {in_beat, 3'(p)};
       for (int q = p - 1; q >= 0; q--) begin
@@ -178,19 +180,28 @@ module omm_grouper #(
   end
 
   // a hit is in its slice's first group when it has the block of its slice's
-  // oldest hit in the table: the first-block registers hold that block once an
-  // earlier beat had one, and the beat's own lanes give it otherwise
+  // oldest hit in the table: once an earlier beat had a hit in the slice, that
+  // hit is an earlier leader, and the hit is first when the leader it meets is,
+  // and otherwise it is first when it meets the beat's first lane of its slice
   always_comb begin
     for (int s = 0; s < 8; s++) begin
-      oldest_block[s] = beat_first[s];
-      for (int t = 0; t < 4; t++) begin
-        if (in_table == t && in_beat != 2'd0 && first_valid[t][s]) begin
-          oldest_block[s] = first_block[t][s];
+      seen[s] = (in_beat != 2'd0) & first_valid[in_table][s];
+    end
+    for (int p = 0; p < 8; p++) begin
+      lane_head[p] = in_lookup[p];
+      for (int q = 0; q < p; q++) begin
+        if (in_lookup[q] && in_slice[3 * q +: 3] == in_slice[3 * p +: 3]) begin
+          lane_head[p] = 1'b0;
         end
       end
     end
     for (int p = 0; p < 8; p++) begin
-      lane_first[p] = in_lookup[p] & (oldest_block[in_slice[3 * p +: 3]] == in_local[15 * p +: 15]);
+      if (seen[in_slice[3 * p +: 3]]) begin
+        lane_first[p] = in_lookup[p] & |(same_earlier[p] & earlier_first);
+      end
+      else begin
+        lane_first[p] = in_lookup[p] & (lane_head[p] | |(same_lane[p] & lane_head));
+      end
     end
   end
 
@@ -237,10 +248,10 @@ module omm_grouper #(
 
     always_ff @(posedge earlier_clk) begin
       for (int p = 0; p < 8; p++) begin
-        earlier_slice[8 * b + p]  <= in_slice[3 * p +: 3];
-        earlier_local[8 * b + p]  <= in_local[15 * p +: 15];
-        earlier_leader[8 * b + p] <= lane_leader[p];
-        earlier_lookup[8 * b + p] <= in_lookup[p];
+        earlier_slice[8 * b + p]     <= in_slice[3 * p +: 3];
+        earlier_local[8 * b + p]     <= in_local[15 * p +: 15];
+        earlier_is_leader[8 * b + p] <= lane_is_leader[p];
+        earlier_first[8 * b + p]     <= lane_first[p];
       end
     end
   end
@@ -326,6 +337,19 @@ module omm_grouper #(
   logic [31:0]      formed;
   logic [7:0][14:0] formed_block;
 
+  // each entry's leader decoded from the view, so that the oldest leaders,
+  // which come late, meet an AND-OR instead of a select tree
+  // a leader is never younger than its hits, so only l <= e is decoded
+  logic [31:0][31:0] leader_hot;
+
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      for (int l = 0; l < 32; l++) begin
+        leader_hot[e][l] = (l <= e) && view_leader[e] == 5'(l);
+      end
+    end
+  end
+
   always_comb begin
     oldest_any = 32'd0;
     for (int s = 0; s < 8; s++) begin
@@ -340,12 +364,17 @@ module omm_grouper #(
       oldest_any = oldest_any | oldest[s];
     end
     for (int e = 0; e < 32; e++) begin
-      formed[e] = view_pending[e] & oldest_any[view_leader[e]];
+      formed[e] = view_pending[e] & |(oldest_any & leader_hot[e]);
       chosen[e] = oldest_any[e] & |(view_slice_hot[e] & next_free);
     end
   end
 
   // table switch: the head is done once its last pending hit issues
+  // that is when every pending hit is ready and no two pending hits of a slice
+  // share a ray slot, which the masks tell without the slot priority, and no
+  // hit is pending while no table is active
+  logic [31:0] conflict;
+  logic       drained;
   logic       done;
   logic [3:0] eligible;
   logic [1:0] load_table;
@@ -357,9 +386,21 @@ module omm_grouper #(
     end
   end
 
-  assign done       = active & ~|(view_pending & ~send_entry);
+  always_comb begin
+    for (int e = 0; e < 32; e++) begin
+      conflict[e] = 1'b0;
+      for (int r = 0; r < e; r++) begin
+        if (slot_of(r) == slot_of(e)) begin
+          conflict[e] = conflict[e] | (view_pending[r] & |(view_slice_hot[r] & view_slice_hot[e]));
+        end
+      end
+    end
+  end
+
+  assign drained    = ~|(view_pending & ~(ready & ~conflict));
+  assign done       = active & drained;
   assign load_table = active ? head_next : head;
-  assign load       = (done | ~active) & eligible[load_table];
+  assign load       = drained & eligible[load_table];
 
   // the table being loaded, with its last beat if that is being written now
   logic              load_bypass;
@@ -373,6 +414,22 @@ module omm_grouper #(
 
   assign load_bypass = in_valid & (in_table == load_table);
 
+  // the table select of the copy, one-hot for each group of four entries, so
+  // that no flop drives every entry's select: head + active, the loading
+  // table, moves on by one at each load and at no other edge
+  logic [7:0][3:0] load_select;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_select <= {8{4'b0001}};
+    end
+    else if (load) begin
+      for (int g = 0; g < 8; g++) begin
+        load_select[g] <= {load_select[g][2:0], load_select[g][3]};
+      end
+    end
+  end
+
   always_comb begin
     load_lookup  = 32'd0;
     load_first   = 32'd0;
@@ -380,14 +437,14 @@ module omm_grouper #(
     load_slice   = '0;
     load_local   = '0;
     load_leader  = '0;
-    for (int t = 0; t < 4; t++) begin
-      if (load_table == t) begin
-        load_lookup  = table_lookup[32 * t +: 32];
-        load_first   = table_first[32 * t +: 32];
-        load_leaders = table_is_leader[32 * t +: 32];
-        load_slice   = table_slice[32 * t +: 32];
-        load_local   = table_local[32 * t +: 32];
-        load_leader  = table_leader[32 * t +: 32];
+    for (int e = 0; e < 32; e++) begin
+      for (int t = 0; t < 4; t++) begin
+        load_lookup[e]  = load_lookup[e] | (load_select[e / 4][t] & table_lookup[32 * t + e]);
+        load_first[e]   = load_first[e] | (load_select[e / 4][t] & table_first[32 * t + e]);
+        load_leaders[e] = load_leaders[e] | (load_select[e / 4][t] & table_is_leader[32 * t + e]);
+        load_slice[e]   = load_slice[e] | ({3{load_select[e / 4][t]}} & table_slice[32 * t + e]);
+        load_local[e]   = load_local[e] | ({15{load_select[e / 4][t]}} & table_local[32 * t + e]);
+        load_leader[e]  = load_leader[e] | ({5{load_select[e / 4][t]}} & table_leader[32 * t + e]);
       end
     end
     if (load_bypass) begin
@@ -406,26 +463,34 @@ module omm_grouper #(
     end
   end
 
-  // the copy takes load at a clock gate for each group of four entries, since
-  // load comes late and as a plain enable it reached 928 selects (top 18)
-  for (genvar g = 0; g < 8; g++) begin : g_view
+  // the copy of an entry is written whenever the entry has no pending hit left
+  // after this cycle and a table could load, rather than at load, which comes
+  // late and reached 121 gate copies over the whole view after the tree (top 41)
+  // an entry that is not pending is in no mask of the issue state, so nothing
+  // reads its copy until the next load, and at a load every entry is free
+  logic waiting;
+
+  assign waiting = |complete | (in_valid & (in_beat == 2'd3));
+
+  for (genvar e = 0; e < 32; e++) begin : g_view
+    logic free;
     logic view_clk;
+
+    assign free = waiting & (~view_pending[e] | (ready[e] & ~conflict[e]));
 
     omm_clock_gate u_gate (
       .clk        (clk),
-      .enable     (load),
+      .enable     (free),
       .test_enable(test_mode),
       .gated_clk  (view_clk)
     );
 
     always_ff @(posedge view_clk) begin
-      for (int e = 4 * g; e < 4 * g + 4; e++) begin
-        for (int s = 0; s < 8; s++) begin
-          view_slice_hot[e][s] <= load_slice[e] == s;
-        end
-        view_local[e]  <= load_local[e];
-        view_leader[e] <= load_leader[e];
+      for (int s = 0; s < 8; s++) begin
+        view_slice_hot[e][s] <= load_slice[e] == s;
       end
+      view_local[e]  <= load_local[e];
+      view_leader[e] <= load_leader[e];
     end
   end
 
@@ -458,14 +523,15 @@ module omm_grouper #(
         complete[in_table] <= 1'b1;
       end
 
+      // the head's groups are empty after its last send, so a load needs no
+      // clear of its own
+      group <= rest;
       if (load) begin
-        group        <= 32'd0;
         next         <= load_first;
         remaining    <= load_leaders;
         view_pending <= load_lookup;
       end
       else begin
-        group        <= rest;
         remaining    <= remaining & ~chosen;
         view_pending <= view_pending & ~send_entry;
         for (int e = 0; e < 32; e++) begin
@@ -481,18 +547,18 @@ module omm_grouper #(
     end
   end
 
+  // a slice's group block is read only while its group holds hits, and a load
+  // empties every group, so the load need not hold it
   always_ff @(posedge clk) begin
     for (int s = 0; s < 8; s++) begin
+      if (!group_any[s]) begin
+        group_block[s] <= next_block[s];
+      end
       if (load) begin
         next_block[s] <= load_block[s];
       end
-      else begin
-        if (!group_any[s]) begin
-          group_block[s] <= next_block[s];
-        end
-        if (next_free[s]) begin
-          next_block[s] <= formed_block[s];
-        end
+      else if (next_free[s]) begin
+        next_block[s] <= formed_block[s];
       end
     end
   end

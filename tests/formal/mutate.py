@@ -8,7 +8,7 @@ MUTANTS = {
     "top20": ("omm_req_queue.sv",
               "      end\n    end\n  end\n\n  // payload",
               "      end\n    end\n    if (!allocate[8]) begin\n      same_block[8][7] <= 1'b0;\n    end\n  end\n\n  // payload"),
-    "top26": ("omm_ret_xbar.sv",
+    "top25": ("omm_ret_xbar.sv",
               "field_state[2 * f +: 2] = field_state[2 * f +: 2] | ray_state[s][slot_of(f)];",
               "field_state[2 * f +: 2] = ((f == 239 && s == 2) ? {field_state[2 * f + 1], 1'b0} : field_state[2 * f +: 2]) | ray_state[s][slot_of(f)];"),
     "top99": ("omm_miss_table.sv",

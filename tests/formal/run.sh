@@ -109,8 +109,8 @@ ungated slice_ports_slice96 slice_ports bmc 160 slice96 FAIL "${slice[@]}"
 ungated slice_ports_slice108 slice_ports bmc 160 slice108 FAIL "${slice[@]}"
 
 # equivalence under the rules that the rest of the design keeps
-gated ret_xbar_top26 ret_xbar_equiv one_answer top26 PASS
-gated ret_xbar_top26_any ret_xbar_equiv any_answers top26 FAIL
+gated ret_xbar_top25 ret_xbar_equiv one_answer top25 PASS
+gated ret_xbar_top25_any ret_xbar_equiv any_answers top25 FAIL
 gated miss_table_top99 miss_table_equiv legal_answers top99 PASS
 gated miss_table_top99_any miss_table_equiv any_answers top99 FAIL
 
