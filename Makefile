@@ -182,3 +182,4 @@ include flow/checks/checks.mk
 include tests/scan/scan.mk
 include tests/xprop/xprop.mk
 include eco/eco.mk
+include flow/views.mk

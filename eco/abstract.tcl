@@ -2,4 +2,4 @@ source [file dirname [info script]]/common.tcl
 foreach corner {slow typical fast} {
   set ::env([string toupper $corner]_LIB_FILES) [eco_libs $corner]
 }
-source [file dirname [info script]]/../flow/abstract.tcl
+source [file dirname [info script]]/../flow/views/abstract.tcl

@@ -4,7 +4,14 @@ proc eco_libs {corner} {
   set found {}
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     set derived $::env(KIT_UPDATE_DIR)/lib/[file tail $library]
-    if {[file exists $derived]} {
+    if {[string match "omm_slice_*.lib" [file tail $library]]} {
+      # the top's ECO times the slices by the slice ECO's views
+      set derived $::env(ECO_SLICE_VIEWS)/[file tail $library]
+      if {![file exists $derived]} {
+        error "eco: the slice ECO has no view [file tail $library]"
+      }
+      lappend found $derived
+    } elseif {[file exists $derived]} {
       lappend found $derived
     } elseif {[string match "*asap7sc7p5t_*" [file tail $library]]} {
       error "eco: the derived kit has no [file tail $library]"

@@ -58,13 +58,14 @@ check-kit-update-case:
 eco_level = $(if $(filter top,$(1)),omm_eval,omm_slice)
 eco_build = $(BUILD)/eco/$(1)
 eco_results = $(BUILD)/eco/$(1)/results/asap7/$(1)/base
-eco_inputs = $(if $(filter omm_eval,$(1)),$(top_inputs),$(slice_inputs)) $(BUILD)/kit_update/derive.stamp eco/eco.mk eco/common.tcl
+eco_inputs = $(if $(filter omm_eval,$(1)),$(top_inputs) $(BUILD)/eco/omm_slice/final.stamp,$(slice_inputs)) $(BUILD)/kit_update/derive.stamp eco/eco.mk eco/common.tcl
 # an openroad session with the level's flow settings, the derived kit and the
 # ECO's folders; $(3) is the log's name, $(5) the threads if not ECO_THREADS
 eco_openroad = mkdir -p $(call eco_build,$(1))/logs $(call eco_build,$(1))/reports && \
 	$(call orfs,$(1)) vars > /dev/null && \
 	( cd $(FLOW_HOME) && . $(BUILD)/$(1)/objects/asap7/$(1)/base/vars.sh && \
-	  KIT_UPDATE_DIR=$(KIT_UPDATE) ECO_DIR=$(call eco_results,$(1)) ECO_REPORTS=$(call eco_build,$(1))/reports $(2) \
+	  KIT_UPDATE_DIR=$(KIT_UPDATE) ECO_DIR=$(call eco_results,$(1)) ECO_REPORTS=$(call eco_build,$(1))/reports \
+	  ECO_SLICE_VIEWS=$(call eco_build,omm_slice)/views $(2) \
 	  openroad -exit -no_init -threads $(or $(5),$(ECO_THREADS)) $(4) > $(call eco_build,$(1))/logs/$(3).log 2>&1 ) || \
 	( tail -40 $(call eco_build,$(1))/logs/$(3).log; exit 1 )
 
@@ -96,18 +97,25 @@ eco-kit-route-%: eco-kit-repair-%
 # the ECO's parasitics, views for the level above (one corner a session) and GDS
 eco-kit-final-%: eco-kit-route-%
 	$(call stage,eco/$(call eco_level,$*),final,$(call eco_inputs,$(call eco_level,$*)) $(call eco_build,$(call eco_level,$*))/route.stamp \
-	    eco/extract.tcl eco/abstract.tcl flow/abstract.tcl,\
+	    eco/extract.tcl eco/abstract.tcl flow/abstract.tcl flow/views/abstract.tcl,\
 	  $(call eco_openroad,$(call eco_level,$*),ECO_STAGE=6_final,5_extract,$(CURDIR)/eco/extract.tcl) && \
 	  for corner in slow typical fast; do \
 	    $(call eco_openroad,$(call eco_level,$*),RESULTS_DIR=$(call eco_results,$(call eco_level,$*)) VIEW_SDC=1 ABSTRACT_CORNER=$$corner \
 	      ABSTRACT_STAGE=6_final SLICE_VIEW_DIR=$(call eco_build,$(call eco_level,$*))/views,6_views_$$corner,$(CURDIR)/eco/abstract.tcl) || exit 1; \
 	  done && \
 	  mkdir -p $(call eco_build,$(call eco_level,$*))/logs/asap7/$(call eco_level,$*)/base && \
-	  $(call orfs,$(call eco_level,$*)) WORK_HOME=$(call eco_build,$(call eco_level,$*)) do-gds > $(call eco_build,$(call eco_level,$*))/logs/7_gds.log 2>&1 && \
+	  $(call orfs,$(call eco_level,$*)) WORK_HOME=$(call eco_build,$(call eco_level,$*)) \
+	    $(if $(filter top,$*),SLICE_GDS=$(call eco_build,omm_slice)/views/omm_slice.gds) do-gds > $(call eco_build,$(call eco_level,$*))/logs/7_gds.log 2>&1 && \
 	  cp $(call eco_results,$(call eco_level,$*))/6_final.gds $(call eco_build,$(call eco_level,$*))/views/$(call eco_level,$*).gds)
 
 eco-kit-slice: eco-kit-final-slice
 	@ls -l $(call eco_build,omm_slice)/views
+
+# the top's ECO starts once the slice's ECO has written its views, and its
+# stamps take the slice's views as inputs
+eco-kit-swap-top: eco-kit-final-slice
+eco-kit-top: eco-kit-final-top
+	@ls -l $(call eco_build,omm_eval)/views
 
 # the banned masters in a database: the ECO's by default
 BANNED_DB ?= $(call eco_results,omm_slice)/6_final.odb

@@ -60,6 +60,11 @@ step slice-eco make THREADS=$threads eco-kit-slice
 step slice-eco-signoff signoff run signoff/omm_slice_eco.toml -j $(( threads > 15 ? 15 : threads )) --out build/signoff/omm_slice_eco
 step banned make check-banned
 
+# kit update of the top, on the slice ECO's views
+step top-eco make THREADS=$threads eco-kit-top
+step top-eco-signoff signoff run signoff/omm_eval_eco.toml -j $(( threads > 15 ? 15 : threads )) --out build/signoff/omm_eval_eco
+step banned-top make check-banned BANNED_DB=build/eco/omm_eval/results/asap7/omm_eval/base/6_final.odb
+
 if [ "$failed" -ne 0 ]; then
   echo "missed: ${missed[*]}"
 fi
