@@ -43,6 +43,15 @@ common_inputs = flow/common.mk flow/lib/*.tcl
 slice_inputs = $(common_inputs) flow/omm_slice/config.mk constraints/omm_slice.sdc
 top_inputs = $(common_inputs) flow/omm_eval/config.mk constraints/omm_eval.sdc
 
+.PHONY: test-grouper-equiv test-grouper-equiv-case
+# the grouper against the grouper before its narrowing, on the same random
+# traffic, at both ray settings; the case must be caught
+test-grouper-equiv:
+	bash tests/grouper_equiv/run.sh $(BUILD)/grouper_equiv
+
+test-grouper-equiv-case:
+	bash tests/grouper_equiv/run.sh $(BUILD)/grouper_equiv_case --mutant tests/cases/grouper_equiv_mutant.sed
+
 .PHONY: test-formal-mutants
 # formal checks of the mutation check's survivors, outside ci
 test-formal-mutants:

@@ -301,6 +301,34 @@ The solver needs a model of the kit's clock gate. The two equivalence checks use
 
 All eleven outcomes were as expected in ``tests/formal/run.sh`` on the RTL of commit d388705, which took 4 minutes with at most two solver processes at a time. The checks are not in the sign-off check or in make, and the proofs hold for the modules alone, within the assumptions named above.
 
+Grouper equivalence
+-------------------
+
+The grouper was narrowed after RTL freeze for the top's timing and congestion (see the specification's grouper paragraphs), with its cycle behaviour meant to stay as it was. ``make test-grouper-equiv`` (``tests/grouper_equiv/run.sh``) builds the grouper before the change (``tests/cases/omm_grouper_before.sv``, renamed) and the current one side by side in Verilator, drives both from one model of the intake and the slices' credits, and compares all seven output ports at full width in every cycle after the first reset. The intake model keeps the intake's rules: a warp's beats on consecutive cycles, tables in turn, and a table reused at the earliest four cycles after its ``table_release``. Credits return 6 to 14 cycles after a request, at most three a cycle, with stall windows per slice and for all slices. The traffic is weighted to many hits of one block, several blocks in one slice, all of a slice's hits in one position, a slice's first hit in beat 1 to 3, back-to-back warps, slot clashes, credits at zero in a table's last cycle, idle gaps and core resets in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (commit 649f2e5)
+     - Cycles
+     - Verdict
+   * - 8 rays, seeds 1 to 3; 4 rays, seeds 1 and 2
+     - 10 million each
+     - equal
+   * - 8 rays, seed 101; 4 rays, seed 102
+     - 100 million each (7.3 and 6.6 million warps, 3,127 and 3,551 resets)
+     - equal
+   * - 8 and 4 rays, seeds 201 and 202, a reset every 1,500 cycles or so
+     - 20 million each
+     - equal
+   * - 8 and 4 rays, seed 11, ``test_mode`` high
+     - 162
+     - differ (listed miss)
+
+In the 100-million-cycle run at 8 rays, 3.9 million of the 7.3 million table loads took the last beat through the bypass, 24.5 million cycles had a slot clash, and in 7.8 million cycles only credit held back a table's last sends. These counts are printed, with no goal set. ``make test-grouper-equiv-case`` applies ``tests/cases/grouper_equiv_mutant.sed`` (a hit whose leader was written in beat 2 is left out of its slice's first group), and the bench caught it in each of the five functional runs, between cycle 228 and 1,023. Four other edits of the drain and the reset were caught the same way.
+
+With ``test_mode`` high the two groupers differ from the first warp, so ``make test-grouper-equiv`` fails. Test mode opens every clock gate, so each table beat and both earlier-beat copies are rewritten in every cycle, and at beat 2 both copies hold beat 1. The grouper before the change then merged two equal stored leaders, while the current one takes the entry numbers of both copies and their first-block flags. Functional operation holds ``test_mode`` low, and the scan modes do not depend on the grouper's function, but the difference is real and stays listed. The bench is random simulation from a two-state start, not a proof. It compares only after the first reset, its resets last 11 to 16 cycles, the reorder buffer's limit of eight warps and configuration drains appear only as idle gaps, and it returns at most three credits a cycle where a slice freeing merged entries can return more.
+
 Scan shift simulation
 ---------------------
 

@@ -65,6 +65,9 @@ step top-eco make THREADS=$threads eco-kit-top
 step top-eco-signoff signoff run signoff/omm_eval_eco.toml -j $(( threads > 15 ? 15 : threads )) --out build/signoff/omm_eval_eco
 step banned-top make check-banned BANNED_DB=build/eco/omm_eval/results/asap7/omm_eval/base/6_final.odb
 
+# hand-off views of every level and ECO
+step views make views
+
 if [ "$failed" -ne 0 ]; then
   echo "missed: ${missed[*]}"
 fi
