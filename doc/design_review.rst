@@ -97,3 +97,38 @@ The plan was reviewed before design work by reviewers who had only the requireme
      - medium
      - The interface states that a core reset also resets the traversal unit's port side, which restarts with beat 0 of a whole warp or a configuration beat.
      - ``core_reset`` run (reset in mid-warp)
+
+Changes after RTL freeze
+------------------------
+
+The grouper was narrowed after RTL freeze, because the top's band congested at the grouper and its load and formed paths missed setup at SS after the clock tree (top 43: -53.8 ps). The change (commit 649f2e5) has seven parts: the group masks and group blocks without the load term, the head's drain from its masks, a clock gate for each view entry, block compares against the earlier leaders only, the first group from those compares, a one-hot table select, and the formed mask through decoded leaders. Each part is meant to keep the grouper's cycle behaviour at its ports. It was read against the specification and the RTL of the intake and lanes by a reviewer who had not seen it, who checked each part's argument against the invariants that the intake and the grouper establish, and ran the top bench at 8 and 4 rays, the four-state check, and a differential bench of the grouper before and after (94 runs, with five deliberate bugs each caught). A bounded formal equivalence stalled at the first loaded table and decided nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - #
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - 18
+     - No input sequence within the intake's framing (a warp's beats on consecutive cycles, tables in turn, a table reused only after its release) changes a port. ``lane_first`` now depends on that framing, where it read per-table registers before.
+     - none
+     - None needed.
+     - ``make test-grouper-equiv`` (310 million cycles at both ray settings); the bench's twelve runs and ``make test-rays4``
+   * - 19
+     - With ``test_mode`` high and functional traffic, the two groupers differ, since every clock gate is open and both earlier-beat copies are rewritten in each cycle. Neither design has a function specified there, and scan shift is unaffected.
+     - note
+     - None. Listed as a miss of ``make test-grouper-equiv``.
+     - ``make test-grouper-equiv`` (its two ``test_mode`` runs fail)
+   * - 20
+     - The specification described the old earlier-beat copy (merged leaders and lookups), kept a count of 1,500 flops in the two copies, and had no word on the view's per-entry clock gates.
+     - text
+     - The specification's grouper paragraph was reworded: leader and first-block flags in the copy, one matching earlier leader, the view gates' enable, and about 1,400 flops (1,376).
+     - reading
+   * - 21
+     - The comment above the view's gates in ``rtl/omm_grouper.sv`` says that an entry is written whenever it holds no pending hit after the cycle. It is written only then, and not always then. The free entries are clocked in nearly every issuing cycle, which costs clock power but no function.
+     - note
+     - Not changed: an edit of the RTL restarts the top's build, so the comment waits for the next RTL change.
+     - reading

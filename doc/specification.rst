@@ -63,7 +63,7 @@ Only one table issues at a time, so the selection logic spans 32 entries rather 
 
 The grouping was moved to the write side because choosing a slice's next block at issue time took a compare against the chosen block, a priority over 32 entries and a 32:1 select in one loop, which placed at 1,786 ps against the 909 ps period (top 7). The 220 compares of 18 bits on the write side cost about a third more logic in the grouper. A warp whose blocks are spread evenly, four to a slice, then takes 4 cycles, and so does a warp whose 32 hits share one block. A warp with more blocks in one slice takes as many cycles as that slice has requests to send, because the other slices wait for the next table. Issuing from every table at once would recover those cycles for about 19,000 more cells, so it was not done.
 
-The lanes stand over their hit positions along the south edge, up to 400 um from the grouper, so their outputs are registered again at the grouper before any compare (top 14: 180 ps of wire and 290 ps of fan-out before the first compare cell). Both sides of the grouper read flops of their own rather than a select among the tables. The beats 0 to 2 of the warp being written are kept a second time, with their slices, blocks, leader flags and first-block flags, and the block compares read that copy. A block's oldest entry in the table is its leader, so if a hit's block appeared in an earlier beat, exactly one earlier leader matches the hit. The hit's leader is then that leader's entry number, and it belongs to the first block when that leader does. Only the hits of its own beat need a search. The head table's entries are copied into the issue view when the table loads, each slice one-hot, with the last beat taken from the lanes when it is written in the loading cycle. Each view entry has its own clock gate, opened while a table waits and the entry either holds no pending hit or sends its hit in that cycle, so that the view's enables do not wait for the load decision. An entry without a pending hit is read by none of the issue side's masks, so the values it takes between loads are never used. The write side's compares first ran through the table select's fan-out, a 3:1 select, the compare and a ripple of 13 priority cells; the issue side's loop began with the same select and a slice decode (top 12 and top 13 placed reports). The two copies hold about 1,500 flops.
+The lanes stand over their hit positions along the south edge, up to 400 um from the grouper, so their outputs are registered again at the grouper before any compare (top 14: 180 ps of wire and 290 ps of fan-out before the first compare cell). Both sides of the grouper read flops of their own rather than a select among the tables. The beats 0 to 2 of the warp being written are kept a second time, with their slices, blocks, leader flags and first-block flags, and the block compares read that copy. A block's oldest entry in the table is its leader, so if a hit's block appeared in an earlier beat, exactly one earlier leader matches the hit. The hit's leader is then that leader's entry number, and it belongs to the first block when that leader does. Only the hits of its own beat need a search. The head table's entries are copied into the issue view when the table loads, each slice one-hot, with the last beat taken from the lanes when it is written in the loading cycle. Each view entry has a clock gate of its own, so that the view's enables do not wait for the load decision. It opens in a cycle in which a table holds a complete warp or a warp's last beat is written, for an entry that has no pending hit or that sends its hit with no older pending hit of its slice in its ray slot. Every entry meets that condition at a load, and an entry without a pending hit is read by none of the issue side's masks, so the values it takes between loads are never used. The write side's compares first ran through the table select's fan-out, a 3:1 select, the compare and a ripple of 13 priority cells; the issue side's loop began with the same select and a slice decode (top 12 and top 13 placed reports). The two copies hold about 1,400 flops.
 
 ``hit_ready`` rises at a warp boundary only when a warp table and a reorder-buffer entry are free, so the four beats of a warp always arrive on consecutive cycles. A gap inside a warp would shift every later stage and break the latency bound.
 

@@ -166,7 +166,7 @@ Each counterexample of :doc:`model_checking` has a directed case. The bench sees
 
 Each new check was seen to fail on a bad input, with copies of the bench and cases under the build folder: an allowance of 2 fill cycles for ``fill_data_ready``, an L1 that keeps requests taken during a fill reset (caught in ``fill_link`` by "one request a block"), and the ``epoch_wrap`` case with eight resets instead of seven, where the answer's epoch is current again and the new miss returns the old block's states. A build-folder copy of the RTL without the replay of a request whose block is written between its tag read and its compare fails ``replay`` (two fill requests for one block), while ``misses`` and ``random_1`` pass on it. The ``waiter_spins`` case has not been seen to fail. The latency and spread throughput bounds were seen to fail on a build-folder copy of the RTL with the sign-off check's mutant 93 applied by hand (below): ``same_block`` fails at 21 edges, and at 4.60 cycles a warp with the latency bounds taken out of a copy of its cases; the workload's bounds fail on a copy of its case with latency bounds of 15 to 19 edges, since it measures 20.
 
-The cases of the sign-off mutation check's survivors were tried the same way, each on a build-folder copy of the RTL with the mutant applied by hand to the named slice: ``replay`` fails with the replay of ``omm_req_queue`` dropped in slice 6 (a hit stranded on a freed miss entry), with the ready bit of entry 0 inverted in the follower's slot-clash check in slice 0 (two requests with a common ray slot read together, hits left unanswered), and with ``miss_full`` of slice 4 stuck low (``waiter_kept`` sees no fifth request). In the sign-off check the replay mutant changes the state of one queue entry only, which the earlier case, draining after every block and so using the lowest entries, never reached; ``no_replay_deep`` catches it there, run with the sign-off check's own build of the mutants. The bound on the per-slice same-block windows fails when set to 3 cycles. Mutant 93 holds one of the grouper's 64 compares of a hit position's slice against a slice number, position 6 against slice 0, at 0 where it picks the first block of each slice in a beat. A table whose slice 0 hits are all in position 6 then has no first group in slice 0, and that slice forms its first group a cycle after the table loads, so the table issues in 5 cycles rather than 4. The results are unchanged, and random traffic seldom puts every hit of a slice in one position, so the position-aligned windows of ``same_block`` were added: on a build-folder copy of the RTL with the mutant, ``same_block`` fails in the rotation that puts slice 0 in position 6 (21 edges of latency, 4.60 cycles a warp), and the other eleven runs pass. The ``entry_reuse`` run answers the survivors that keep the same-block relation of a queue entry j with an older entry k above it stale when entry j is written again (j = 2, k = 3 at the top; j = 5, k = 6 in the slice's draw): on a build-folder copy with that one relation kept, in every slice, the run fails for each of the 63 pairs with j from 0 to 6, each in the case whose oldest request sits in entry j and one of whose youngest sits in entry k (the resident request is read with the other block and returns its states).
+The cases of the sign-off mutation check's survivors were tried the same way, each on a build-folder copy of the RTL with the mutant applied by hand to the named slice: ``replay`` fails with the replay of ``omm_req_queue`` dropped in slice 6 (a hit stranded on a freed miss entry), with the ready bit of entry 0 inverted in the follower's slot-clash check in slice 0 (two requests with a common ray slot read together, hits left unanswered), and with ``miss_full`` of slice 4 stuck low (``waiter_kept`` sees no fifth request). In the sign-off check the replay mutant changes the state of one queue entry only, which the earlier case, draining after every block and so using the lowest entries, never reached; ``no_replay_deep`` catches it there, run with the sign-off check's own build of the mutants. The bound on the per-slice same-block windows fails when set to 3 cycles. Mutant 93 holds one of the grouper's 64 compares of a hit position's slice against a slice number, position 6 against slice 0, at 0 where it picks the first block of each slice in a beat. In the RTL of that draw, before the grouper's narrowing, a table whose slice 0 hits are all in position 6 then had no first group in slice 0, and that slice forms its first group a cycle after the table loads, so the table issues in 5 cycles rather than 4. The results are unchanged, and random traffic seldom puts every hit of a slice in one position, so the position-aligned windows of ``same_block`` were added: on a build-folder copy of the RTL with the mutant, ``same_block`` fails in the rotation that puts slice 0 in position 6 (21 edges of latency, 4.60 cycles a warp), and the other eleven runs pass. The ``entry_reuse`` run answers the survivors that keep the same-block relation of a queue entry j with an older entry k above it stale when entry j is written again (j = 2, k = 3 at the top; j = 5, k = 6 in the slice's draw): on a build-folder copy with that one relation kept, in every slice, the run fails for each of the 63 pairs with j from 0 to 6, each in the case whose oldest request sits in entry j and one of whose youngest sits in entry k (the resident request is read with the other block and returns its states).
 
 Limits of the testbench
 ~~~~~~~~~~~~~~~~~~~~~~~
