@@ -160,3 +160,27 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 913 "intake control: $members cells in [format %.1f [expr {$side / double($unit)}]] um over hit_valid"
+
+# grouper
+# the narrowed grouper's own nets, about 1,800 across its middle, fill the
+# band's horizontal tracks wherever that middle stands among the other units'
+# nets: left free it spread from 80 to 300 um and overflowed at x = 210 to
+# 250 um, where the intake, lanes and request crossbar meet (top 44); held
+# west of the intake the stripe followed it to 140 to 180 um (top 45). Its
+# region therefore starts at the band's west end, where few other nets pass,
+# and is sized for its cells at the placement density
+set width [expr {[members_area {^u_grouper/}] / ($density * $band_height)}]
+set grouper_low [lindex [lsort -integer [lmap row $rows { [$row getBBox] xMin }]] 0]
+set grouper_high [expr {round($grouper_low + $width)}]
+set region [odb::dbRegion_create $block grouper]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region $grouper_low [$band_low yMin] $grouper_high [$band_high yMax]
+set group [odb::dbGroup_create $region grouper]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_grouper/* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $group addInst $inst
+    incr members
+  }
+}
+utl::info FLW 926 "grouper: $members cells from [format %.1f [expr {$grouper_low / double($unit)}]] to [format %.1f [expr {$grouper_high / double($unit)}]] um"
