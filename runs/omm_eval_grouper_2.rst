@@ -59,3 +59,5 @@ Top 46's placed cells overflowed 18 times (``make probe-route-top``: M6 7, M4 5,
     Total         11416785       2572916           22.54%             4 /  1 / 18
 
 The global router keeps the platform's 25% of M2 and M3 in reserve for pin access, against 12% on M4 to M7 (``flow/omm_eval/route.tcl``). Run again on top 44's placed database with 15% on M2 and M3, its overflow fell from 8,325 to 2,586 (M6 1,182, M4 718, M2 677), so that reserve is the next lever if a placement alone does not clear the stripe. It is not taken yet, since the detailed router needs the M2 tracks for the cells' pins.
+
+``omm_eval_46_place.png`` and ``omm_eval_46_congestion.png`` are top 46's placed cells and the placer's wire density estimate, drawn with the commands of ``make pictures-top``. The grouper fills the band's west end, and the estimate is highest along the band's foot under it, where the port registers and the grouper's inputs meet.
