@@ -1,8 +1,15 @@
 # m4 to m7 carry no cell pins, so they keep 12% of their tracks in reserve
-# rather than the platform's 25%, which m2 and m3 keep for pin access; the band
-# overflowed on m2, m4 and m6 at the grouper while m5 and m7 were mostly free
+# rather than the platform's 25%; the band overflowed on m2, m4 and m6 at the
+# grouper while m5 and m7 were mostly free
 foreach layer {M4 M5 M6 M7} {
   set_global_routing_layer_adjustment $layer 0.12
+}
+# m2 and m3 keep 15% for the cells' pins: the band's cells stand at about half
+# of its area, and with the platform's 25% the narrowed grouper's middle
+# overflowed on m2 where m3 was a quarter used (top 44's placed cells: 8,325
+# overflows at 25%, 2,586 at 15%; top 46: 700 after the tree at 25%)
+foreach layer {M2 M3} {
+  set_global_routing_layer_adjustment $layer 0.15
 }
 
 # slices

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the RTL of commit d388705 with the bench of commit fdc68de, and from the runs named in the last column. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). The top's routed and sign-off figures still come from top 38, built by `make THREADS=17 signoff` on commit 53b38ca (`runs/omm_eval_route_4.rst`), whose sign-off stands SIGNOFF OPEN. Its placement, tree and global route figures come from top 41, the flow of commit db3ebd6 run to global routing in a work tree of its own, and top 43, its placement with the tree stage of commit 11b21e8 (`runs/omm_eval_place_8.rst`, `runs/omm_eval_cts_4.rst`); neither has been routed in detail, so the routed rows are top 38's. The tables and this README are as of the last commit that changes them.
+Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). The top's routed and sign-off figures still come from top 38, built by `make THREADS=17 signoff` on commit 53b38ca with the RTL before the narrowing (`runs/omm_eval_route_4.rst`), whose sign-off stands SIGNOFF OPEN. Its placement, tree and global route figures come from top 46, the flow of commit 4bc9071 on the narrowed RTL, built with `make grt-top THREADS=8` in the main build folder (`runs/omm_eval_grouper_2.rst`). The tables and this README are as of the last commit that changes them.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -16,10 +16,11 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Warp whose 32 hits share one block, 8 rays | 4 cycles | 4.00 | bench `+test=same_block` |
 | Latency, hit accepted to result, resident | 20 cycles | 20 | bench `+test=workload` |
 | Bench runs passing (RTL) | all | 12 of 12 | `signoff --only design,bench` |
-| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20; the three survivors each have a formal check (two fail on their mutant, one is proven equivalent under a stated assumption) | `signoff --only mutants` on d388705, `make test-formal-mutants`, `doc/verification.rst` |
+| Mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 19 of 20, the same three survivors on d388705 and on the narrowed grouper; each has a formal check (two fail on their mutant, one is proven equivalent under a stated assumption) | `signoff --only mutants` on the narrowed RTL (`build/signoff/bench_top44`), `make test-formal-mutants`, `doc/verification.rst` |
 | Mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 16 of 20; the four survivors each fail a formal check | slice mutants run on d388705, `make test-formal-mutants` |
 | Coverage, lines and branches | 90% | 100% at both levels | `signoff --only coverage` (in CI) |
-| Murphi models | no error | both pass | `make model` |
+| Murphi models | no error | both pass (1,449,573 and 447,334 states) | `make model` on the narrowed RTL's commit |
+| Grouper before and after its narrowing | equal at every port in every cycle | equal over 310 million cycles at 8 and 4 rays; differ with `test_mode` high (listed) | `make test-grouper-equiv`, `doc/verification.rst` |
 | Scan shift through every chain | all chains | 4 slice and 41 top chains pass on the final databases with the tree stage's chains (top 38, slice route 4) | `make test-scan`, which reads the final databases from commit 776c5ee |
 | Scan ports carry no func path | proof | both levels proven | `make check-scan-paths`, `runs/scan_paths_1.rst` |
 | Slice sign-off, both modes, SS / TT / FF | SIGNOFF PASS | SIGNOFF PASS, 27 checks | slice sign-off 3, `runs/omm_slice_signoff_3.rst` |
@@ -29,10 +30,10 @@ Figures come from the RTL of commit d388705 with the bench of commit fdc68de, an
 | Slice static IR drop, VDD / VSS | 1.0% | 0.66% / 0.61% (estimate: fakeram power from Liberty only) | slice sign-off 3 |
 | Slice DRC, LVS | clean | both pass | slice sign-off 3 |
 | Slice port skew | 30 ps | 29.3 ps | slice sign-off 3 |
-| Top setup slack at placement, SS, OCV | about -45 ps or better | 0.0 ps (TNS -0.2 ps) | top 41, `runs/omm_eval_place_8.rst` |
+| Top setup slack at placement, SS, OCV | about -45 ps or better | 0.0 ps after the place stage's repair | top 46, `runs/omm_eval_grouper_2.rst` |
 | Slice setup slack at placement, SS, OCV | about -45 ps or better | +27.5 ps | slice route 3's placement, `make report-slice` |
 | Slice cells in synthesis (limit 66,000) | 66,000 | 18,629 | slice sign-off 1 |
-| Top cells in synthesis | 1.5 times the planned 68,000 | 83,097 cells (75,277 logic cells), the size check passes | `signoff --only logic` on top 38's netlist (RTL d388705) |
+| Top cells in synthesis | 1.5 times the planned 68,000 | 71,963 cells on the narrowed RTL (83,097 on d388705, where `signoff --only logic` passed) | synthesis of top 44 |
 | SLVT share of cells | 35% | 11.1% slice, 27.2% top, 17.1% over all levels | `make check-vt` on top 38 |
 | Slice utilization at the start | 54% | 54.00% | `make check-utilization` |
 | Top outline | 1.6:1 | 514.08 by 321.3 um (1.600) | `make check-outline` on top 38 |
