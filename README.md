@@ -82,6 +82,9 @@ Open:
     make test-formal-mutants    # formal checks of the mutation check's survivors, outside CI
     make kit-update check-kit-update eco-kit-slice check-banned   # the kit update and the slice's ECO
     make test-scan test-xprop   # scan shift and four-state simulations
+    make test-grouper-equiv     # the grouper against the grouper before its narrowing, outside CI
+    make views         # hand-off views of each level and each ECO (GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode, pin order)
+    make eco-kit-top   # the top's kit-update ECO, on the slice ECO's views
 
 `.ci/run` installs what these use and runs `make ci`.
 
