@@ -68,7 +68,7 @@ Open:
 - Static drop: the grid of commit 117409d (M7 pairs on the slices' middle lines, M8 at 5.4 um) read 1.19% / 1.24% against 1.5%, and 1.86% summed, when rebuilt on top 38's database. No top routed with it has been signed off, and its M8 at 59% coverage has not been through the DRC deck.
 - Hold buffers: 18,069 in top 38, 15,288 on scan inputs, came from hold repair run without clock reconvergence pessimism removal (35 ps at FF on every link). Repaired with it, top 41's tree took 4,762 (`runs/omm_eval_cts_4.rst`). The lockup latches that would remove the last misses between clock gates are not written. In shift mode OpenSTA disables each clock gate's clock arc under `test_mode`, so most scan links' hold checks are not timed there; they are checked in the flow's own mode and by the scan simulation.
 - Slice clocks: each slice is now fed from the clock port's first buffer, and the top's tree runs behind a chain of ten buffers; on top 41's tree the slice pins are 1 to 18 ps ahead of their aim in the flow's estimate. Flat timing, with every driver annotated, shows that top 38's misses at the slices are paths between the top's logic and a slice, up to 266.6 ps short for slices 0 and 4, which moving their clocks alone can't close; the routed figure for the new tree is not yet read.
-- Kit update: the slice's ECO swapped every banned cell and met timing on the derived kit. Its incremental global route took the wires off 2,689 untouched nets in ECO 1; from ECO 2 it clears only the touched nets, but the detailed router still sweeps the whole slice and left 27,488 violations after its first round, so its database was written without a detailed route and `signoff run signoff/omm_slice_eco.toml` gave SIGNOFF FAIL on routing, LVS, parasitics, slack and record (`runs/omm_slice_eco_1.rst`, `runs/omm_slice_eco_2.rst`). The top's repair round met the same router behaviour on top 38's database (`runs/omm_eval_eco_1.rst`), so the cause is likely common to both. The top's ECO, `make views` and the release are not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
+- Kit update: the slice's ECO swapped every banned cell and met timing on the derived kit. Its incremental global route took the wires off 2,689 untouched nets in ECO 1; from ECO 2 it clears only the touched nets, but the detailed router still sweeps the whole slice and left 27,488 violations after its first round, so its database was written without a detailed route and `signoff run signoff/omm_slice_eco.toml` gave SIGNOFF FAIL on routing, LVS, parasitics, slack and record (`runs/omm_slice_eco_1.rst`, `runs/omm_slice_eco_2.rst`). The top's repair round met the same router behaviour on top 38's database (`runs/omm_eval_eco_1.rst`), so the cause is likely common to both. The top's ECO has its stages (`make eco-kit-top`, reading the slice ECO's views and GDS) and its configuration (`signoff/omm_eval_eco.toml`), not yet run, since the top has no closed routed database. `make views` writes and checks the hand-off views; it has been run on the signed-off slice only (`make views-omm_slice`, 13 views, 423 pins matching between LEF and each Liberty). The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
 ## Running
