@@ -214,10 +214,13 @@ Wire length alone did not put the index lanes over their positions nor the resul
    * - the intake's cells other than its port registers
      - a square at the foot of the band over ``hit_valid``'s pin, as large as the cells need at the placement density (13.2 um), for global placement only
      - the warp framing takes ``hit_valid`` and ``hit_config`` with 360 ps of the cycle gone
+   * - the grouper
+     - a region at the band's west end, the band's height and as wide as its cells need at the placement density (142 um), for global placement only
+     - about 1,800 of its own nets cross its middle, and wherever that middle met the other units' nets the band's horizontal tracks overflowed (tops 44 and 45); at the west end few other nets pass
    * - the grouper's write-stage registers
      - moved to the middle of their loads after global placement, each inverter or buffer that follows one first to the middle of its own loads (``flow/omm_eval/place_pull.tcl``)
      - each takes one wire from its lane, which has a whole cycle, and drives the compares; wire length alone left it at the edge of its loads nearest the lane, up to 180 um from them
 
 The place stage ends with a setup repair on placement parasitics (``flow/omm_eval/place_repair.tcl``), so that the placed database is sized. The repair runs on one thread, since on several it waited on the delay calculator's threads after every rejected move. It sizes, buffers and clones, and the cells of the worst paths then take the SLVT flavour of their footprint (``flow/omm_eval/vt_swap.tcl``), within 30% of the logic cells against the limit of 35%. The swap and a repair are run twice.
 
-The global placer keeps every cell that is not a member out of a region, so each region is sized for its own cells; at 110 and 60 um wide they held 4% of the band's cells on 34% of its rows and left the rest packed at 49% (top 38). The global placement's target density is 0.50, above the band's share of cells (about 35%), so that the band is packed about the grouper's middle and its ends are left to the port registers. Spread at 0.40 from end to end, the band's wire length grew by 40% and its placed cells overflowed global routing 21,096 times; at 0.50 they overflow 26 times (tops 39 and 41, ``runs/omm_eval_place_8.rst``). In global routing, M4 to M7, which carry no cell pins, keep 12% of their tracks in reserve instead of the platform's 25% (``flow/omm_eval/route.tcl``).
+The global placer keeps every cell that is not a member out of a region, so each region is sized for its own cells; at 110 and 60 um wide they held 4% of the band's cells on 34% of its rows and left the rest packed at 49% (top 38). The global placement's target density is 0.50, above the band's share of cells (about 35%), so that the band is packed about the grouper's middle and its ends are left to the port registers. Spread at 0.40 from end to end, the band's wire length grew by 40% and its placed cells overflowed global routing 21,096 times; at 0.50 they overflow 26 times (tops 39 and 41, ``runs/omm_eval_place_8.rst``). After the grouper was narrowed it held 5,914 um2 of cells instead of 6,822, and without a region of its own it spread from 80 to 300 um; its placed cells overflowed 8,325 times there, and 18 times in the region at the west end (tops 44 and 46, ``runs/omm_eval_grouper_2.rst``). In global routing, M4 to M7, which carry no cell pins, keep 12% of their tracks in reserve instead of the platform's 25%, and M2 and M3 keep 15%, since the band's cells stand at about half of its area (``flow/omm_eval/route.tcl``). With 25% on M2 and M3, top 46's tree overflowed 700 times, and with 15% 92 times (top 47).
