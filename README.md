@@ -54,7 +54,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -345.6 ps at SS, hold -64.5 ps at FF; no path within a slice misses, the misses at the slices' pins are top-to-slice paths (-104.0 ps setup into, -180.8 ps out of the slices, -27.1 ps hold into them); 0 drivers unannotated, 1,797 without a load | `make check-flat` of commit 7b01769 on top 38's sign-off files |
 | Top repair on routed wires (`eco-top`) | 0 | setup -345.6 to -144.1 ps at SS, hold -94.1 to +5.0 ps, slew misses 3,423 to 307 on the flow's extraction; its route reran the whole band (64,271 and 15,368 violations after its first two rounds) and restarted on a second pin without access; no routed database yet | on top 38's routed database, `runs/omm_eval_eco_1.rst` |
 | Kit update: derived kit differs from the kit in exactly the banned cells and the capacitance factors | check passes, fails on bad derivations | passes; fails on a missed flop and on a wrong M5 factor | `make check-kit-update check-kit-update-case` |
-| Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left (`make check-banned`); setup +13.5 ps, hold +10.2 / +8.0 ps after repair; the incremental global route now clears only the touched nets, but the detailed route did not finish (27,488 violations after its first round), SIGNOFF FAIL | `runs/omm_slice_eco_2.rst` |
+| Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left (`make check-banned`); routed clean after 36 detailed-route rounds (4 h 22 min), with DRC, LVS, hold and the frozen items passing; setup -599.9 ps at SS and 194 slew misses after the route, against +13.5 ps read by the repair before it, so SIGNOFF FAIL | slice ECO 3, `runs/omm_slice_eco_3.rst` |
 
 ## Status
 
@@ -68,7 +68,7 @@ Open:
 - Static drop: the grid of commit 117409d (M7 pairs on the slices' middle lines, M8 at 5.4 um) read 1.19% / 1.24% against 1.5%, and 1.86% summed, when rebuilt on top 38's database. No top routed with it has been signed off, and its M8 at 59% coverage has not been through the DRC deck.
 - Hold buffers: 18,069 in top 38, 15,288 on scan inputs, came from hold repair run without clock reconvergence pessimism removal (35 ps at FF on every link). Repaired with it, top 41's tree took 4,762 (`runs/omm_eval_cts_4.rst`). The lockup latches that would remove the last misses between clock gates are not written. In shift mode OpenSTA disables each clock gate's clock arc under `test_mode`, so most scan links' hold checks are not timed there; they are checked in the flow's own mode and by the scan simulation.
 - Slice clocks: each slice is now fed from the clock port's first buffer, and the top's tree runs behind a chain of ten buffers; on top 41's tree the slice pins are 1 to 18 ps ahead of their aim in the flow's estimate. Flat timing, with every driver annotated, shows that top 38's misses at the slices are paths between the top's logic and a slice, up to 266.6 ps short for slices 0 and 4, which moving their clocks alone can't close; the routed figure for the new tree is not yet read.
-- Kit update: the slice's ECO swapped every banned cell and met timing on the derived kit. Its incremental global route took the wires off 2,689 untouched nets in ECO 1; from ECO 2 it clears only the touched nets, but the detailed router still sweeps the whole slice and left 27,488 violations after its first round, so its database was written without a detailed route and `signoff run signoff/omm_slice_eco.toml` gave SIGNOFF FAIL on routing, LVS, parasitics, slack and record (`runs/omm_slice_eco_1.rst`, `runs/omm_slice_eco_2.rst`). The top's repair round met the same router behaviour on top 38's database (`runs/omm_eval_eco_1.rst`), so the cause is likely common to both. The top's ECO has its stages (`make eco-kit-top`, reading the slice ECO's views and GDS) and its configuration (`signoff/omm_eval_eco.toml`), not yet run, since the top has no closed routed database. `make views` writes and checks the hand-off views; it has been run on the signed-off slice only (`make views-omm_slice`, 13 views, 423 pins matching between LEF and each Liberty). The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
+- Kit update: the slice's ECO swapped every banned cell and met timing on the derived kit before its route. Its incremental global route clears only the touched nets (ECO 2), but the detailed router reworks the whole slice: ECO 3 ran it to the end, clean after 36 rounds and 4 h 22 min, and its sign-off then read setup -599.9 ps at SS and 194 slew misses, not traced, with no repair after the route (SIGNOFF FAIL on electrical, slack open; `runs/omm_slice_eco_3.rst`). The top's ECO has its stages (`make eco-kit-top`, reading the slice ECO's views and GDS) and its configuration (`signoff/omm_eval_eco.toml`), not yet run, since the top has no closed routed database. `make views` writes and checks the hand-off views; it has been run on the signed-off slice only (`make views-omm_slice`, 13 views, 423 pins matching between LEF and each Liberty). The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
 ## Running
