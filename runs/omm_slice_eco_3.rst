@@ -38,12 +38,12 @@ Sign-off
 
 Routing, LVS and parasitics now pass on their items and failed only because their pending rows from ECO 2 had nothing left under them, so those rows are removed. DRC, the frozen items, equivalence, the bench, gate-level simulation, the derived corners, the drop and the ``banned_cells_left`` fault pass. Hold is met in both modes at every corner.
 
-Setup and slew are far from what the repair read before the route (+13.5 ps setup, no slew miss). The worst setup path starts at the input ``req_rays[117]``, and the worst slew is on a hold buffer's input, so nets that the repair left short are now long, but which nets the router lengthened, and why, was not traced. The slack and electrical items stand in ``signoff/pending`` with these figures. A repair round after the route, with a route of only the nets that it touches, is the next step, and it meets the same router sweep.
+Setup and slew are far from what the repair read before the route (+13.5 ps setup, no slew miss). The worst setup path starts at the input ``req_rays[117]``, and the worst slew is on a hold buffer's input, so nets that the repair left short are now long. One was traced. The worst slew is on the scan link from ``data_rays[121]`` to ``data_rays[118]``, whose net grew from 2.3 fF in the closed slice to 57.2 fF (the two SPEF files), because its hold buffer ``hold4609``, swapped from ``BUFx2`` to ``BUFx3``, was moved from (108.6, 8.6) to (75.4, 14.0) um by the ECO's legalization of the swapped cells, 33 um from both of its pins. The others were not traced, but the 1,591 legalized swaps are the likely cause, rather than the router. The slack and electrical items stand in ``signoff/pending`` with these figures. A repair round after the route, with a route of only the nets that it touches, is the next step, and it meets the same router sweep.
 
 What failed or was not done
 ---------------------------
 
 * The ECO is not signed off: setup -599.9 ps at SS, 194 slew and 5 capacitance misses, all after the route.
-* The lengthened nets were not traced, and no repair ran after the route.
+* Of the lengthened nets, one was traced, to a swapped hold buffer moved 33 um by the legalization. The legalization needs a bound on how far a swapped cell may move, and no repair ran after the route.
 * A full route from the kept guides, in place of the sweep, was not tried.
 * The slice ECO's stamps in the build folder predate commit ced8314's edits of ``eco/eco.mk`` and ``eco/common.tcl``, which change nothing for the slice, so a later ``make eco-kit-slice`` in the same folder runs the ECO again from the swap.
