@@ -75,3 +75,21 @@ Top 47's global route overflowed 92 times (M4 48, M6 20, M2 14; wire length 1,79
 The 92 lie in about 45 tiles, none over by more than 2, at the foot of the grouper region (x = 60 to 100 um, y = 120 to 140 um). That is not the zero that detailed routing waits for. It was started on top 47 all the same (``make route-top``, six rounds), because a further placement and tree would take 75 minutes before another global route and leave no time for a detailed route in this session, and because the residue is local and shallow where top 38's 763 were spread over the band. Its outcome is recorded below.
 
 ``omm_eval_46_place.png`` and ``omm_eval_46_congestion.png`` are top 46's placed cells and the placer's wire density estimate, drawn with the commands of ``make pictures-top``. The grouper fills the band's west end, and the estimate is highest along the band's foot under it, where the port registers and the grouper's inputs meet.
+
+Top 47's detailed route
+-----------------------
+
+``make route-top THREADS=8`` ran the flow's detailed route, six rounds at most, from 08:29, beside the slice ECO's route and a CI rehearsal. Its first rounds left more violations than top 37's, although top 37 had been routed from an overflow of 763:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Top 47
+     - Top 37
+   * - 0
+     - 103,390
+     - 93,224
+   * - 1
+     - 58,429
+     - 39,648
