@@ -93,3 +93,6 @@ Top 47's detailed route
    * - 1
      - 58,429
      - 39,648
+   * - 2
+     - 60,042
+     - 38,338
