@@ -96,3 +96,6 @@ Top 47's detailed route
    * - 2
      - 60,042
      - 38,338
+   * - 3
+     - 32,645
+     - 11,258
