@@ -99,3 +99,11 @@ Top 47's detailed route
    * - 3
      - 32,645
      - 11,258
+   * - 4
+     - 27,817
+     - not run (top 37 stopped after round 3)
+   * - 5
+     - 25,132
+     - not run
+
+The route took 3 h 15 min at 26.7 GB. Of the 24,419 markers in its report (``5_route_drc.rpt``), 23,623 are on the grouper's nets, 23,376 lie at x = 50 to 100 um, and 16,326 in the 10 um strip y = 130 to 140 um, just above the port registers at the band's foot. They are end-of-line keep-outs and shorts on M2 to M4 (M4 keep-out 3,306, M2 shorts 3,003, M2 keep-out 2,631, M3 keep-out 2,352, M3 shorts 2,078). That strip is where the global route's 92 overflows were, and its cells stand at 0.73 to 0.81 of its area in the global route's database, against 0.45 to 0.65 in the rest of the grouper region, almost all of them the grouper's. So the grouper is packed against the band's foot inside its region, and the router cannot clear it. What packs it there (the write stage's registers moved to their loads, the region's density, or the legalization after the tree's repair) was not read. The route stage's database stands with these violations, and eco-top, the final stage and sign-off were not run on it.

@@ -41,7 +41,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Top clock tree: port registers from the mean arrival | 45.5 ps | 27.0 ps in the flow's estimate after the tree (top 41); 156.1 ps slow on top 38's routed database | top 41's tree database; `make check-clocks` on top 38 |
 | Top clock pin slew, TT | 60 ps | 46.1 ps | `make check-clocks` on top 38 |
 | Top global route overflow | 0 | 92 after the tree and ten rounds (M4 48, M6 20, M2 14), in about 45 tiles at the foot of the grouper region; 18 for the placed cells; 763 for top 38 | top 47 (top 46's tree, M2 and M3 reserve of commit 6e96106), `runs/omm_eval_grouper_2.rst` |
-| Top detailed route | no violation | 5,772 violations after six rounds (the bound) | top 38, `runs/omm_eval_route_4.rst` |
+| Top detailed route | no violation | 25,132 violations after six rounds, 97% on the grouper's nets in a strip at the foot of its region (top 47, `runs/omm_eval_grouper_2.rst`); 5,772 for top 38 on the RTL before the narrowing | top 47; top 38, `runs/omm_eval_route_4.rst` |
 | Top setup and hold after the tree (flow, placement parasitics) | 0 | +6.6 ps setup at SS, hold met at the 15 ps margin with 3,610 hold buffers (top 43: -53.8 ps in the grouper, 4,778; top 38: 18,069) | top 46, `runs/omm_eval_grouper_2.rst` |
 | Static IR drop, top | 1.5% | 2.80% VDD (u_slice_1), 2.32% VSS (u_slice_2) on top 38; 1.19% / 1.24% with the grid of commit 117409d rebuilt on top 38's database (estimate, not a sign-off run) | top 38's sign-off; `doc/floorplan.rst`, Top power grid |
 | Static IR drop, summed over the levels | 2.5% | 3.47% VDD, 2.93% VSS | `make check-ir` on top 38's sign-off |
@@ -62,7 +62,7 @@ Closed: the specification and interface, the design review table, both Murphi mo
 
 Open:
 - The top is not signed off. Its last sign-off is top 38's (`runs/omm_eval_route_4.rst`), SIGNOFF OPEN on slack (setup -345.6 ps, hold -95.4 ps at SS), slew (3,485 pins at SS), clocks (port registers up to 77.9 ps from the mean, 10 clock pins over 60 ps at TT), routing (5,771 router violations), DRC (565 markers in the windows sampled), LVS (218 shorts), static drop (2.80% VDD, 2.32% VSS) and the record row. Each has its row in `signoff/pending`.
-- Congestion: the regions of the place stage kept 34% of the band's rows for 4% of its cells; sized for their cells at a density of 0.50, the placed cells overflowed 26 times (top 41, `runs/omm_eval_place_8.rst`). The narrowed grouper's own nets across its middle then overflowed the band's horizontal tracks wherever it stood among the other units (top 44: 12,330 after the tree; top 45: 11,149 placed). With a region at the band's west end its placed cells overflow 18 times (top 46), 700 after the tree, and 92 with 15% of M2 and M3 kept for pin access rather than 25% (top 47, `runs/omm_eval_grouper_2.rst`). The 92 are not zero; top 47's detailed route was started all the same, for lack of time for another placement in this session, and its rounds 0 to 3 left 103,390, 58,429, 60,042 and 32,645 violations, about three times top 37's by round 3 (93,224, 39,648, 38,338, 11,258). The lower M2 reserve, which leaves the router fewer M2 tracks for the cells' pins, and the grouper's cells packed at the placement density in one region are the two changes from top 37 on the router's side; which one costs the rounds is not yet read.
+- Congestion: the regions of the place stage kept 34% of the band's rows for 4% of its cells; sized for their cells at a density of 0.50, the placed cells overflowed 26 times (top 41, `runs/omm_eval_place_8.rst`). The narrowed grouper's own nets across its middle then overflowed the band's horizontal tracks wherever it stood among the other units (top 44: 12,330 after the tree; top 45: 11,149 placed). With a region at the band's west end its placed cells overflow 18 times (top 46), 700 after the tree, and 92 with 15% of M2 and M3 kept for pin access rather than 25% (top 47, `runs/omm_eval_grouper_2.rst`). The 92 are not zero; top 47's detailed route was started all the same, for lack of time for another placement in this session, and its rounds 0 to 3 left 103,390, 58,429, 60,042 and 32,645 violations, about three times top 37's by round 3 (93,224, 39,648, 38,338, 11,258). It ended its six rounds at 25,132 violations, 97% of them on the grouper's nets and two thirds in a 10 um strip at x = 50 to 100 um just above the port registers at the band's foot, where the grouper's cells stand at 0.73 to 0.81 of the area against about 0.5 elsewhere in its region. What packs the grouper there was not read; eco-top, the final stage and sign-off were not run on this route.
 - Setup at SS: the grouper was narrowed in the RTL (commit 649f2e5, seven changes, `runs/omm_eval_grouper_1.rst`), read against the specification (design review rows 18 to 21), and checked by the bench, mutants, Murphi models, formal checks and an equivalence bench against the grouper before it. The top shrank from 83,097 to 71,963 cells, and setup after the tree went from -53.8 ps (top 43) to +6.6 ps (top 46) on placement parasitics. The routed figure is not yet read.
 - The repair round on routed wires is a stage of the flow (`eco-top`, commit 5aa777e). On top 38's routed database its repair part met hold and took the slew misses from 3,423 to 307 (`runs/omm_eval_eco_1.rst`); its route reran the whole band as a detailed route of its own does (64,271 and 15,368 violations after its first two rounds) and started over when a second pin lost its access (DRT-1231) in the third, so no database routed by it exists yet, and each repair on routed wires costs a detailed route of the top.
 - Static drop: the grid of commit 117409d (M7 pairs on the slices' middle lines, M8 at 5.4 um) read 1.19% / 1.24% against 1.5%, and 1.86% summed, when rebuilt on top 38's database. No top routed with it has been signed off, and its M8 at 59% coverage has not been through the DRC deck.
