@@ -55,8 +55,20 @@ foreach line [split [read $file] "\n"] {
   }
 }
 close $file
+# the cells that the swap's legalization moved, the swapped ones and their
+# neighbours pushed aside, at their closed places
+set moved [dict create]
+set file [open $dir/1_moved.txt]
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^(\S+) (-?\d+) (-?\d+)$} $line -> name x y]} {
+    dict set moved $name [list $x $y]
+  } elseif {[string trim $line] ne ""} {
+    error "eco: unparsed line in 1_moved.txt: $line"
+  }
+}
+close $file
 set replayed {}
-dict for {name origin} $swapped {
+dict for {name origin} $moved {
   set inst [$block findInst $name]
   set location [$inst getLocation]
   if {$location ne $origin} {
@@ -126,7 +138,7 @@ foreach inst [$block getInsts] {
     dict set changed $name 1
   }
 }
-eco_legalize $block $changed
+set repair_moved [eco_legalize $block $changed]
 check_placement -verbose
 
 # a net loses its wire if its pins changed, or if any cell on it is new,
@@ -135,7 +147,7 @@ set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now || [dict exists $swapped $name]} {
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now || [dict exists $swapped $name] || [dict exists $moved $name]} {
     dict set touched $name 1
   }
 }
@@ -180,7 +192,17 @@ dict for {name before} $cells_before {
   }
 }
 puts $report "cells_swapped [dict size $swapped]"
-puts $report "cells_swapped_and_moved [expr {[llength $replayed] / 2}]"
+puts $report "cells_moved_by_swap [expr {[llength $replayed] / 2}]"
+set farthest 0
+dict for {name origin} $repair_moved {
+  set inst [$block findInst $name]
+  if {![dict exists $cells_before $name]} continue
+  lassign [$inst getLocation] x y
+  set farthest [expr {max($farthest, abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]))}]
+}
+puts $report "cells_moved_by_repair_legalization [dict size $repair_moved]"
+puts $report "repair_legalization_left_to_legalizer $::eco_legalize_fallback"
+puts $report "repair_legalization_farthest_move_um [format %.3f [expr {$farthest / double([$block getDbUnitsPerMicron])}]]"
 puts $report "cells_added $added"
 puts $report "cells_resized_by_repair $resized"
 puts $report "cells_touched [dict size $touched]"

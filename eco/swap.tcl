@@ -106,13 +106,32 @@ foreach name [dict keys $swapped] {
 puts $report "kept_in_place $kept"
 puts $report "legalized [dict size $moving]"
 
-eco_legalize $block $moving
+set moved [eco_legalize $block $moving]
 check_placement -verbose
 set file [open $dir/1_swap.txt w]
 dict for {name swap} $swapped {
   puts $file "$name [join $swap]"
 }
 close $file
+# every cell that the legalization moved, swapped or pushed aside, at its
+# closed place, and how far
+set file [open $dir/1_moved.txt w]
+set pushed 0
+set farthest 0
+dict for {name origin} $moved {
+  lassign $origin x y
+  lassign [[$block findInst $name] getLocation] nx ny
+  set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+  set farthest [expr {max($farthest, $distance)}]
+  if {![dict exists $swapped $name]} {
+    incr pushed
+  }
+  puts $file "$name $x $y"
+}
+close $file
+puts $report "pushed_aside $pushed"
+puts $report "left_to_legalizer $::eco_legalize_fallback"
+puts $report "farthest_move_um [format %.3f [expr {$farthest / double([$block getDbUnitsPerMicron])}]]"
 puts $report "banned_left [eco_banned_count $block $banned]"
 close $report
 write_db $dir/1_swap.odb
