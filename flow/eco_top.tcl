@@ -71,20 +71,28 @@ report_state $report setup
 repair_timing -hold -verbose -setup_margin $::env(ECO_SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_SLACK_MARGIN)
 report_state $report hold
 
-# legalize the new and resized cells only
-set locked {}
+# legalize the new and resized cells only, each where it can stand by pushing
+# its row neighbours aside (the kit update's legalizer, eco/common.tcl): the
+# legalizer alone, every other cell locked, took cells to the nearest free gap,
+# up to 57 um away on the slice's ECO
+source $::env(PROJECT_DIR)/eco/common.tcl
+set changed [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
-  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {![dict exists $cells_before $name] || [lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    dict set changed $name 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+set legalized [eco_legalize $block $changed]
+set farthest 0
+dict for {name origin} $legalized {
+  if {![dict exists $cells_before $name]} continue
+  lassign [[$block findInst $name] getLocation] x y
+  set farthest [expr {max($farthest, abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]))}]
 }
+puts $report "legalization_moved [dict size $legalized]"
+puts $report "legalization_left_to_legalizer $::eco_legalize_fallback"
+puts $report "legalization_farthest_move_um [format %.3f [expr {$farthest / double([$block getDbUnitsPerMicron])}]]"
 check_placement -verbose
 
 # a net loses its wire if its pins changed, or if any cell on it is new,

@@ -25,7 +25,7 @@ route-top: grt-top
 # has a session of its own, since it drops the router's patches
 include flow/omm_eval/eco.mk
 eco-top: route-top
-	$(call stage,omm_eval,eco,$(top_inputs) $(BUILD)/omm_eval/route.stamp flow/omm_eval/*.tcl flow/omm_eval/eco.mk flow/extract_routed.tcl flow/eco_top.tcl,\
+	$(call stage,omm_eval,eco,$(top_inputs) $(BUILD)/omm_eval/route.stamp flow/omm_eval/*.tcl flow/omm_eval/eco.mk flow/extract_routed.tcl flow/eco_top.tcl eco/common.tcl,\
 	  ($(call openroad,omm_eval,EXTRACT_STAGE=5_3_fillcell,$(CURDIR)/flow/extract_routed.tcl)) && \
 	  ($(call openroad,omm_eval,$(TOP_ECO_SETTINGS),$(CURDIR)/flow/eco_top.tcl)))
 
