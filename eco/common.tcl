@@ -80,6 +80,9 @@ proc eco_legalize {block changed} {
     if {![$inst isPlaced] || [dict exists $changed [$inst getName]]} continue
     set box [$inst getBBox]
     set movable [expr {[$inst getPlacementStatus] eq "PLACED" && [[$inst getMaster] getType] eq "CORE"}]
+    if {$movable} {
+      set movable [eco_push_weight $inst]
+    }
     if {[$box yMax] - [$box yMin] <= $row_height} {
       dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$inst getName] $movable]
       continue
@@ -173,7 +176,7 @@ proc eco_legalize {block changed} {
           if {$pushes eq "fail"} continue
           set offset_pushes {}
           foreach {cell shift} $pushes {
-            set cost [expr {$cost + abs($shift)}]
+            set cost [expr {$cost + abs($shift) * [lindex $cells $cell 3]}]
             lappend offset_pushes [expr {$cell + $first}] $shift
           }
           if {$best eq "" || $cost < [lindex $best 0]} {
@@ -235,6 +238,25 @@ proc eco_legalize {block changed} {
     }
   }
   return $moved
+}
+
+# a cell on a clock net is pushed aside only where nothing else will do, and
+# a cell that drives one never: its clock net is routed again among the routed
+# signal nets, and pushed as freely as the others (slice ECO 4), the rerouted
+# nets missed the clock slew and port-register skew limits. Flops held in
+# place as well (ECO 5's first swap), 91 cells found no place within reach and
+# went up to 44 um. Returns the cost of a unit of push, 0 for none
+proc eco_push_weight {inst} {
+  set weight 1
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    if {[$iterm isOutputSignal]} {
+      return 0
+    }
+    set weight 200
+  }
+  return $weight
 }
 
 # the pushes that free [low, high) in a row's sorted cells: {index shift ...},
