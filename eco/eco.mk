@@ -94,9 +94,24 @@ eco-kit-route-%: eco-kit-repair-%
 	  $(call eco_openroad,$(call eco_level,$*),,4_route,$(CURDIR)/eco/route.tcl,$(ECO_ROUTE_THREADS)) && \
 	  cat $(call eco_build,$(call eco_level,$*))/reports/3_route.rpt)
 
+# a second round on the routed wires, extracted with the derived rules: the
+# nets that the first round's route took again came out up to 36 fF longer
+# than the closed ones among the nets left in place (slice ECO 4), so their
+# slew, load and timing are repaired, and the nets that this touches routed
+eco-kit-post-%: eco-kit-route-%
+	$(call stage,eco/$(call eco_level,$*),post,$(call eco_inputs,$(call eco_level,$*)) $(call eco_build,$(call eco_level,$*))/route.stamp \
+	    eco/extract.tcl eco/repair.tcl eco/route.tcl flow/$(call eco_level,$*)/route.tcl,\
+	  cp $(call eco_results,$(call eco_level,$*))/6_final.odb $(call eco_results,$(call eco_level,$*))/5_routed.odb && \
+	  $(call eco_openroad,$(call eco_level,$*),ECO_STAGE=5_routed,4_post_extract,$(CURDIR)/eco/extract.tcl) && \
+	  $(call eco_openroad,$(call eco_level,$*),ECO_ROUND=post ECO_SETUP_MARGIN=$(ECO_KIT_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_KIT_HOLD_MARGIN) \
+	    ECO_SLEW_MARGIN=$(ECO_KIT_SLEW_MARGIN) ECO_CAP_MARGIN=$(ECO_KIT_CAP_MARGIN) ECO_SETUP_PASSES=$(ECO_KIT_SETUP_PASSES),4_post_repair,$(CURDIR)/eco/repair.tcl) && \
+	  cat $(call eco_build,$(call eco_level,$*))/reports/4_repair.rpt && \
+	  $(call eco_openroad,$(call eco_level,$*),ECO_ROUND=post,4_post_route,$(CURDIR)/eco/route.tcl,$(ECO_ROUTE_THREADS)) && \
+	  cat $(call eco_build,$(call eco_level,$*))/reports/5_route.rpt)
+
 # the ECO's parasitics, views for the level above (one corner a session) and GDS
-eco-kit-final-%: eco-kit-route-%
-	$(call stage,eco/$(call eco_level,$*),final,$(call eco_inputs,$(call eco_level,$*)) $(call eco_build,$(call eco_level,$*))/route.stamp \
+eco-kit-final-%: eco-kit-post-%
+	$(call stage,eco/$(call eco_level,$*),final,$(call eco_inputs,$(call eco_level,$*)) $(call eco_build,$(call eco_level,$*))/post.stamp \
 	    eco/extract.tcl eco/abstract.tcl flow/abstract.tcl flow/views/abstract.tcl,\
 	  $(call eco_openroad,$(call eco_level,$*),ECO_STAGE=6_final,5_extract,$(CURDIR)/eco/extract.tcl) && \
 	  for corner in slow typical fast; do \

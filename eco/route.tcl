@@ -2,9 +2,17 @@
 # on the slice held over 8 GB with four
 set dir $::env(ECO_DIR)
 set reports $::env(ECO_REPORTS)
-read_db $dir/3_groute.odb
-set report [open $reports/3_route.rpt w]
-file delete $reports/3_route_drc.rpt
+set round [expr {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) ne "" ? $::env(ECO_ROUND) : "swap"}]
+if {$round eq "swap"} {
+  lassign {3_groute 3} source prefix
+} elseif {$round eq "post"} {
+  lassign {5_groute 5} source prefix
+} else {
+  error "eco: unknown ECO_ROUND $round"
+}
+read_db $dir/$source.odb
+set report [open $reports/${prefix}_route.rpt w]
+file delete $reports/${prefix}_route_drc.rpt
 set bounded [expr {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""}]
 if {$bounded && $::env(ECO_ROUTE_END_ITER) == 0} {
   # no detailed route at all: the touched nets keep only their guides. Only
@@ -12,13 +20,13 @@ if {$bounded && $::env(ECO_ROUTE_END_ITER) == 0} {
   # the chain and sign-off's other checks can be read
   utl::warn FLW 936 "eco: detailed routing skipped (ECO_ROUTE_END_ITER = 0)"
 } elseif {$bounded} {
-  detailed_route -output_drc $reports/3_route_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+  detailed_route -output_drc $reports/${prefix}_route_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_END_ITER)
 } else {
-  detailed_route -output_drc $reports/3_route_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/${prefix}_route_drc.rpt -verbose 1
 }
 set markers 0
-if {[file exists $reports/3_route_drc.rpt]} {
-  set drc [open $reports/3_route_drc.rpt]
+if {[file exists $reports/${prefix}_route_drc.rpt]} {
+  set drc [open $reports/${prefix}_route_drc.rpt]
   set markers [regexp -all -line {^violation type} [read $drc]]
   close $drc
 }
