@@ -223,12 +223,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# shift chains in the order of the tree
-source [file join [file dirname [info script]] scan_order.tcl]
-restitch_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 fill_clk} \
-  $::env(REPORTS_DIR)/4_scan_chains.txt
-estimate_parasitics -placement
-
 # registers behind the inputs' budgets
 # an input's delay counts from a register at the mean arrival, and the fill
 # arbiter's request registers, clocked before it, missed their paths from
@@ -265,6 +259,16 @@ dict for {name item} $skewed {
   $clock_pin connect $net
 }
 utl::info FLW 925 "clock: [dict size $skewed] registers and gates behind the inputs' budgets, $added buffers"
+detailed_placement
+estimate_parasitics -placement
+
+# shift chains in the order of the tree
+# after the registers' own delays, which the order must see: stitched before
+# them, u_rob/head[3] came 57.9 ps behind its chain neighbour and took five
+# hold buffers (top 48)
+source [file join [file dirname [info script]] scan_order.tcl]
+restitch_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 fill_clk} \
+  $::env(REPORTS_DIR)/4_scan_chains.txt
 detailed_placement
 estimate_parasitics -placement
 

@@ -47,16 +47,71 @@ proc scan_port_buffer {net} {
   return $inst
 }
 
+# chains of one clock share out its leaves whole
+# the chains were cut into stripes at global placement, before the tree stage
+# split the clock gates by place, so 919 of 1,790 gate groups were spread over
+# two to four chains, and a link between two gates misses hold by the derate
+# below the point where their clock paths part (top 48: 59% of such links
+# against 1.8% within a gate). Each clock's leaves are taken by their middle's
+# height, low to high, and dealt to its chains in order, each chain filled to
+# its share of the flops
+proc regroup_chains {block chains} {
+  set members [dict create]
+  set by_clock [dict create]
+  foreach {chain clock} $chains {
+    lassign [scan_chain $block "scan_in\[$chain\]" "scan_out\[$chain\]"] flops out_buffer
+    dict set members $chain [list $flops $out_buffer]
+    dict lappend by_clock $clock $chain
+  }
+  dict for {clock clock_chains} $by_clock {
+    if {[llength $clock_chains] < 2} continue
+    set leaves [dict create]
+    set total 0
+    foreach chain $clock_chains {
+      foreach inst [lindex [dict get $members $chain] 0] {
+        dict lappend leaves [scan_leaf $inst] $inst
+        incr total
+      }
+    }
+    set heights {}
+    dict for {leaf insts} $leaves {
+      set sum_y 0
+      foreach inst $insts {
+        incr sum_y [lindex [$inst getLocation] 1]
+      }
+      lappend heights [list $leaf [expr {$sum_y / [llength $insts]}]]
+    }
+    set index 0
+    set filled 0
+    set dealt [dict create]
+    foreach item [lsort -integer -index 1 $heights] {
+      set insts [dict get $leaves [lindex $item 0]]
+      set share [expr {($index + 1) * $total / double([llength $clock_chains])}]
+      if {$index < [llength $clock_chains] - 1 && $filled + [llength $insts] / 2.0 > $share} {
+        incr index
+      }
+      dict lappend dealt [lindex $clock_chains $index] {*}$insts
+      incr filled [llength $insts]
+    }
+    foreach chain $clock_chains {
+      set flops [expr {[dict exists $dealt $chain] ? [dict get $dealt $chain] : {}}]
+      dict set members $chain [list $flops [lindex [dict get $members $chain] 1]]
+    }
+  }
+  return $members
+}
+
 proc restitch_chains {chains report} {
   set block [ord::get_db_block]
   set arrivals [::clock_arrival::latencies]
+  set chain_members [regroup_chains $block $chains]
   set file [open $report w]
   foreach {chain clock} $chains {
     set latency [dict create]
     dict for {pin corners} [dict get $arrivals $clock] {
       dict set latency [[[sta::sta_to_db_pin $pin] getInst] getName] [dict get $corners fast]
     }
-    lassign [scan_chain $block "scan_in\[$chain\]" "scan_out\[$chain\]"] flops out_buffer
+    lassign [dict get $chain_members $chain] flops out_buffer
     set leaves [dict create]
     foreach inst $flops {
       dict lappend leaves [scan_leaf $inst] $inst

@@ -1,6 +1,20 @@
 # cells on the worst setup paths take the super-low threshold flavour of their
 # own footprint, in rounds, while the flavour's share of logic cells stays
 # under the given percentage; the footprint is the same, so nothing moves
+# a path's pins begin with its launch clock's tree once the tree is built,
+# and a tree buffer swapped for one path moves the clock of every register
+# below it: after top 48's tree the first round took the worst slack from
+# -19.3 to -114.9 ps
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc swap_critical_to_slvt {rounds paths share_limit} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -25,7 +39,7 @@ proc swap_critical_to_slvt {rounds paths share_limit} {
       foreach pin [[$path_end path] pins] {
         if {[sta::Pin_is_top_level_port $pin]} continue
         set inst [sta::sta_to_db_inst [sta::Pin_instance $pin]]
-        if {$inst eq "NULL"} continue
+        if {$inst eq "NULL" || [drives_clock $inst]} continue
         set name [[$inst getMaster] getName]
         if {![regsub {_ASAP7_75t_(R|L)$} $name {_ASAP7_75t_SL} fast_name]} continue
         if {[string match ICG* $name] || [string match DFFHQx4* $name]} continue
