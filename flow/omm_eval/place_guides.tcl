@@ -168,13 +168,19 @@ utl::info FLW 913 "intake control: $members cells in [format %.1f [expr {$side /
 # 250 um, where the intake, lanes and request crossbar meet (top 44); held
 # west of the intake the stripe followed it to 140 to 180 um (top 45). Its
 # region therefore starts at the band's west end, where few other nets pass,
-# and is sized for its cells at the placement density
-set width [expr {[members_area {^u_grouper/}] / ($density * $band_height)}]
+# and is sized for its cells at the placement density. It leaves the band's
+# lowest 20 rows to the port registers and the intake's buffers: reaching down
+# to them, the grouper's compares packed the rows above the port registers at
+# 0.8 to 0.97 cell density after the tree, where 79% of top 48's 6,660 router
+# violations stood (x = 25 to 125 um, y = 124 to 145 um); without them the
+# placed band's foot there stands at 0.76 at most, and the region at 0.69
+set foot [expr {20 * [$band_low yMax] - 20 * [$band_low yMin]}]
+set width [expr {[members_area {^u_grouper/}] / ($density * ($band_height - $foot))}]
 set grouper_low [lindex [lsort -integer [lmap row $rows { [$row getBBox] xMin }]] 0]
 set grouper_high [expr {round($grouper_low + $width)}]
 set region [odb::dbRegion_create $block grouper]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region $grouper_low [$band_low yMin] $grouper_high [$band_high yMax]
+odb::dbBox_create $region $grouper_low [expr {[$band_low yMin] + $foot}] $grouper_high [$band_high yMax]
 set group [odb::dbGroup_create $region grouper]
 set members 0
 foreach inst [$block getInsts] {
