@@ -45,6 +45,8 @@ The kit update (:doc:`specification`, Kit update) is derived at build time by ``
 
 The slice's ECO (``make eco-kit-slice``, ``eco/eco.mk``) starts from a copy of the closed routed database and writes ``build/eco/omm_slice``: the database, DEF and GDS under ``results/asap7/omm_slice/base``, and the views for the top under ``views``: ``omm_slice.lef``, ``omm_slice_slow.lib``, ``omm_slice_typical.lib``, ``omm_slice_fast.lib`` (each corner written in a session of its own, on the ECO's wires extracted with the derived rules and the derived Liberty) and ``omm_slice.gds``. Pins, outline and macros are those of the closed slice, so the LEF has the same size, pins and obstructions, and the hand-off rules above (M6 blocked over the slice) hold unchanged. The top's ECO is to read these views in place of ``build/omm_slice/views``.
 
-The ECO swaps each banned instance for its allowed twin. A swapped cell stays at its origin where the wider cell fits there, and only the others are legalized, with every other cell locked. Timing is then repaired with allowed cells on the closed wires extracted with the derived rules, and only the repair's new and resized cells are legalized. The nets whose pins changed, or that have a new, resized, moved or swapped cell, lose their wires. The incremental global route gives new guides to those nets alone. It ends with ``-allow_congestion``, so its overflow is left to the detailed router, and the step stops if any other net has lost its wire. The detailed router then routes the touched nets along those guides.
+The ECO swaps each banned instance for its allowed twin. A swapped cell stays at its origin where the wider cell fits there. Each other one takes the nearest place, in its own row or up to thirty rows away, that it can take by pushing its row neighbours aside, port cells first. A cell that drives a clock net is never pushed, and a cell on one only where nothing else will do, so that the clock nets above the tree's leaves keep their wires. Timing is then repaired with allowed cells on the closed wires extracted with the derived rules, and the repair's new and resized cells are placed in the same way. The nets whose pins changed, or that have a new, resized, moved or swapped cell, lose their wires. The incremental global route gives new guides to those nets alone. It ends with ``-allow_congestion``, so its overflow is left to the detailed router, and the step stops if more than 50 other nets have lost their wires. The detailed router then routes the nets without wires along those guides.
+
+A second round (``eco-kit-post``) extracts the routed database with the derived rules and repairs it again on those wires, since a net routed again among the untouched routed nets can come out much longer than before. It places, clears and routes only what it changes, in the same way.
 
 State of the slice's ECO (run records "Slice kit-update ECO 1" and "Slice kit-update ECO 2"). The derived kit passes its check. The 2,621 banned instances of the closed slice (2,608 ``BUFx2``, 12 ``CKINVDCx5p33`` in the clock tree and one SLVT scan flop) are swapped, and none remains. On the closed wires extracted with the derived rules, the swap missed setup at SS by 2.4 ps on the registered read's fan-out. Repair with allowed cells left +13.5 ps of setup at SS and +8.0 ps of hold at FF. The incremental global route now clears the wires of the 4,262 touched nets and of no other net, and with the 76 new nets it leaves 4,393 nets to route. The detailed route has not finished. Its first round covers the whole slice, took 21 minutes at four threads and left 27,488 violations, and its second round passed the 10 GB that the machine leaves the run. The ECO's database, GDS and views were therefore written without a detailed route. Their routing is open and their timing is of unrouted nets, so they are not yet fit for the top. Until the slice's ECO signs off, the top's ECO has only these provisional views to read.
