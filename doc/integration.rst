@@ -49,4 +49,4 @@ The ECO swaps each banned instance for its allowed twin. A swapped cell stays at
 
 A second round (``eco-kit-post``) extracts the routed database with the derived rules and repairs it again on those wires, since a net routed again among the untouched routed nets can come out much longer than before. It places, clears and routes only what it changes, in the same way.
 
-State of the slice's ECO (run records "Slice kit-update ECO 1" and "Slice kit-update ECO 2"). The derived kit passes its check. The 2,621 banned instances of the closed slice (2,608 ``BUFx2``, 12 ``CKINVDCx5p33`` in the clock tree and one SLVT scan flop) are swapped, and none remains. On the closed wires extracted with the derived rules, the swap missed setup at SS by 2.4 ps on the registered read's fan-out. Repair with allowed cells left +13.5 ps of setup at SS and +8.0 ps of hold at FF. The incremental global route now clears the wires of the 4,262 touched nets and of no other net, and with the 76 new nets it leaves 4,393 nets to route. The detailed route has not finished. Its first round covers the whole slice, took 21 minutes at four threads and left 27,488 violations, and its second round passed the 10 GB that the machine leaves the run. The ECO's database, GDS and views were therefore written without a detailed route. Their routing is open and their timing is of unrouted nets, so they are not yet fit for the top. Until the slice's ECO signs off, the top's ECO has only these provisional views to read.
+State of the slice's ECO (run record "Slice ECO 5"). The derived kit passes its check, and the 2,621 banned instances of the closed slice (2,608 ``BUFx2``, 12 ``CKINVDCx5p33`` in the clock tree and one SLVT scan flop) are swapped, none remaining. Both rounds route clean, and DRC, LVS, hold at every corner, load and port-register skew pass. The ECO is not signed off: setup misses by 129.9 ps at SS, 113 pins are over the slew limit, and 29 clock pins are over 60 ps at TT, all on nets that the ECO routed again. Its views are written and fit the top's ECO in size and pins, but their timing carries these misses.
