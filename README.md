@@ -2,13 +2,13 @@
 
 `omm_eval` answers alpha-tested hits from a GPU ray-tracing core's traversal unit with the 2-bit opacity state of the micro-triangle that each hit falls in, eight hits a cycle, from a cache of micromap blocks held in eight bank slices (`omm_slice`, hardened once and placed eight times, 40 SRAM macros in all). It is built on ASAP7 at 1.1 GHz, with an 800 MHz fill port from the L1 on its own clock.
 
-![routed top, top 38](runs/omm_eval_38_layout.png)
+![routed top, top 48](runs/omm_eval_48_layout.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port contract in [doc/interface.rst](doc/interface.rst), the floorplan and its derivation in [doc/floorplan.rst](doc/floorplan.rst), the design review in [doc/design_review.rst](doc/design_review.rst), the protocol models in [doc/model_checking.rst](doc/model_checking.rst), the test plan in [doc/verification.rst](doc/verification.rst) and the notes for integration in [doc/integration.rst](doc/integration.rst). Runs and their records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). The top's routed and sign-off figures still come from top 38, built by `make THREADS=17 signoff` on commit 53b38ca with the RTL before the narrowing (`runs/omm_eval_route_4.rst`), whose sign-off stands SIGNOFF OPEN. Its placement, tree and global route figures come from top 46, the flow of commit 4bc9071 on the narrowed RTL, built with `make grt-top THREADS=8` in the main build folder (`runs/omm_eval_grouper_2.rst`). The tables and this README are as of the last commit that changes them.
+Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). The top's routed and sign-off figures come from top 48 (`runs/omm_eval_route_5.rst`): the flow of commit 7570f73, placed, clocked and globally routed in a worktree and copied into the main build folder, routed there by `make route-top THREADS=8`, and finished by hand without the repair round on routed wires, which was stopped for time; its sign-off is SIGNOFF FAIL. The flow was then changed at the tree stage and the grouper's region (commits b1aa854, 3e65d75) and taken through global routing as top 49 in a worktree (`runs/omm_eval_cts_5.rst`, `runs/omm_eval_grouper_4.rst`). The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit 3e65d75 and the records committed after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -30,7 +30,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Slice static IR drop, VDD / VSS | 1.0% | 0.66% / 0.61% (estimate: fakeram power from Liberty only) | slice sign-off 3 |
 | Slice DRC, LVS | clean | both pass | slice sign-off 3 |
 | Slice port skew | 30 ps | 29.3 ps | slice sign-off 3 |
-| Top setup slack at placement, SS, OCV | about -45 ps or better | 0.0 ps after the place stage's repair | top 46, `runs/omm_eval_grouper_2.rst` |
+| Top setup slack at placement, SS, OCV | about -45 ps or better | +0.1 ps after the place stage's repair and SLVT swap (-29.1 ps after the repair alone) | top 48, `runs/omm_eval_grouper_3.rst` |
 | Slice setup slack at placement, SS, OCV | about -45 ps or better | +27.5 ps | slice route 3's placement, `make report-slice` |
 | Slice cells in synthesis (limit 66,000) | 66,000 | 18,629 | slice sign-off 1 |
 | Top cells in synthesis | 1.5 times the planned 68,000 | 71,963 cells on the narrowed RTL (83,097 on d388705, where `signoff --only logic` passed) | synthesis of top 44 |
@@ -40,35 +40,34 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Plain channels | 12 um | 11.856 to 12.000 um, edges included | `make check-channels` on top 38 |
 | Top clock tree: port registers from the mean arrival | 45.5 ps | 27.0 ps in the flow's estimate after the tree (top 41); 156.1 ps slow on top 38's routed database | top 41's tree database; `make check-clocks` on top 38 |
 | Top clock pin slew, TT | 60 ps | 46.1 ps | `make check-clocks` on top 38 |
-| Top global route overflow | 0 | 92 after the tree and ten rounds (M4 48, M6 20, M2 14), in about 45 tiles at the foot of the grouper region; 18 for the placed cells; 763 for top 38 | top 47 (top 46's tree, M2 and M3 reserve of commit 6e96106), `runs/omm_eval_grouper_2.rst` |
-| Top detailed route | no violation | 25,132 violations after six rounds, 97% on the grouper's nets in a strip at the foot of its region (top 47, `runs/omm_eval_grouper_2.rst`); 5,772 for top 38 on the RTL before the narrowing | top 47; top 38, `runs/omm_eval_route_4.rst` |
-| Top setup and hold after the tree (flow, placement parasitics) | 0 | +6.6 ps setup at SS, hold met at the 15 ps margin with 3,610 hold buffers (top 43: -53.8 ps in the grouper, 4,778; top 38: 18,069) | top 46, `runs/omm_eval_grouper_2.rst` |
-| Static IR drop, top | 1.5% | 2.80% VDD (u_slice_1), 2.32% VSS (u_slice_2) on top 38; 1.19% / 1.24% with the grid of commit 117409d rebuilt on top 38's database (estimate, not a sign-off run) | top 38's sign-off; `doc/floorplan.rst`, Top power grid |
-| Static IR drop, summed over the levels | 2.5% | 3.47% VDD, 2.93% VSS | `make check-ir` on top 38's sign-off |
-| Top DRC (kit's deck) and router violations | clean | 565 markers in the 344 of 1,716 windows that the deck sampled; 5,771 router violations | top 38's sign-off |
-| Top setup slack, routed, SS / TT | 0 | -345.6 / -69.4 ps (2,634 endpoints miss at SS) | top 38's sign-off |
-| Top hold slack, routed, SS / TT / FF | 0 | -95.4 / -89.4 / -87.0 ps | top 38's sign-off |
-| Top clock pin slew, routed, TT | 60 ps | 77.1 ps, 10 of 15,608 clock pins over | top 38's sign-off |
-| Top slew and capacitance | 320 ps | 3,485 pins over at SS (worst 1.232 ns, `scan_out[25]`); 7 pins over their capacitance | top 38's sign-off |
-| Top LVS (traced metal) | clean | 218 shorts, VDD to VSS among them | top 38's sign-off |
+| Top global route overflow | 0 | 0 after the tree (top 48, 22.6% of the resources used; top 49, 21.0%); 92 for top 47, 763 for top 38 | top 48, `runs/omm_eval_grouper_3.rst`; top 49, `runs/omm_eval_grouper_4.rst` |
+| Top detailed route | no violation | 6,660 violations after six rounds, 97.5% on the grouper's nets and 79% at the band's foot under its region, where the cells stood at 0.80 to 0.97 of the area (top 47: 25,132; top 38: 5,771) | top 48, `runs/omm_eval_route_5.rst` |
+| Top setup and hold after the tree (flow, placement parasitics) | 0 | top 49's tree: setup 0.0 ps at SS, hold -17.8 ps at `u_rob/result_data[48]` SI with 2,913 hold buffers; top 48: setup -27.1 ps, hold met with 3,487 | top 49, `runs/omm_eval_grouper_4.rst`; top 48, `runs/omm_eval_cts_5.rst` |
+| Static IR drop, top | 1.5% | 1.19% VDD, 1.24% VSS (the grid of commit 117409d) | top 48's sign-off |
+| Static IR drop, summed over the levels | 2.5% | 3.47% VDD, 2.93% VSS on top 38; not run on top 48's sign-off | `make check-ir` on top 38's sign-off |
+| Top DRC (kit's deck) and router violations | clean | 581 markers in the 344 of 1,716 windows that the deck sampled, at the band's foot under the grouper; 6,660 router violations | top 48's sign-off |
+| Top setup slack, routed, SS / TT | 0 | -419.9 / -91.6 ps (2,271 endpoints miss at SS), with no repair on the routed wires | top 48's sign-off |
+| Top hold slack, routed, SS / TT / FF | 0 | -67.7 / -65.1 / -65.0 ps, from `hit_data` into `u_intake/beat_data` | top 48's sign-off |
+| Top clock pin slew, routed, TT | 60 ps | 78.3 ps, 24 of 15,544 clock pins over; port registers up to 83.4 ps from the mean arrival at SS (118 of 714 over 45.5 ps) | top 48's sign-off |
+| Top slew and capacitance | 320 ps | 4,236 pins over at SS (worst 1.482 ns, `scan_out[20]`); 2 pins over their capacitance | top 48's sign-off |
+| Top LVS (traced metal) | clean | 284 shorts, VDD to VSS among them | top 48's sign-off |
 | Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -345.6 ps at SS, hold -64.5 ps at FF; no path within a slice misses, the misses at the slices' pins are top-to-slice paths (-104.0 ps setup into, -180.8 ps out of the slices, -27.1 ps hold into them); 0 drivers unannotated, 1,797 without a load | `make check-flat` of commit 7b01769 on top 38's sign-off files |
-| Top repair on routed wires (`eco-top`) | 0 | setup -345.6 to -144.1 ps at SS, hold -94.1 to +5.0 ps, slew misses 3,423 to 307 on the flow's extraction; its route reran the whole band (64,271 and 15,368 violations after its first two rounds) and restarted on a second pin without access; no routed database yet | on top 38's routed database, `runs/omm_eval_eco_1.rst` |
+| Top repair on routed wires (`eco-top`) | 0 | on top 48's route: setup -419.9 to -10.5 ps at SS, hold -68.9 to +5.0 ps, slew misses 4,238 to 218 on the flow's extraction, 7,664 cells placed by pushing their neighbours (farthest 9.3 um); its route covered the whole band again and was stopped for time | top 48, `runs/omm_eval_route_5.rst` |
 | Kit update: derived kit differs from the kit in exactly the banned cells and the capacitance factors | check passes, fails on bad derivations | passes; fails on a missed flop and on a wrong M5 factor | `make check-kit-update check-kit-update-case` |
-| Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left (`make check-banned`); routed clean after 36 detailed-route rounds (4 h 22 min), with DRC, LVS, hold and the frozen items passing; setup -599.9 ps at SS and 194 slew misses after the route, against +13.5 ps read by the repair before it, so SIGNOFF FAIL | slice ECO 3, `runs/omm_slice_eco_3.rst` |
+| Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left; both rounds route clean; DRC, LVS, hold, load, port-register skew and the frozen items pass; setup -129.9 ps at SS (-599.9 in ECO 3), 113 slew misses, 29 clock pins over 60 ps at TT, so SIGNOFF FAIL | slice ECO 5, `runs/omm_slice_eco_5.rst` |
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement now meets setup at SS and its placed cells route globally with an overflow of 26 (top 41). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 5599e2a in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in 22 minutes, at low priority beside two detailed routes. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement meets setup at SS, and its global route after the tree has no overflow (top 48). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 5599e2a in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in 22 minutes, at low priority beside two detailed routes. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
-- The top is not signed off. Its last sign-off is top 38's (`runs/omm_eval_route_4.rst`), SIGNOFF OPEN on slack (setup -345.6 ps, hold -95.4 ps at SS), slew (3,485 pins at SS), clocks (port registers up to 77.9 ps from the mean, 10 clock pins over 60 ps at TT), routing (5,771 router violations), DRC (565 markers in the windows sampled), LVS (218 shorts), static drop (2.80% VDD, 2.32% VSS) and the record row. Each has its row in `signoff/pending`.
-- Congestion: the regions of the place stage kept 34% of the band's rows for 4% of its cells; sized for their cells at a density of 0.50, the placed cells overflowed 26 times (top 41, `runs/omm_eval_place_8.rst`). The narrowed grouper's own nets across its middle then overflowed the band's horizontal tracks wherever it stood among the other units (top 44: 12,330 after the tree; top 45: 11,149 placed). With a region at the band's west end its placed cells overflow 18 times (top 46), 700 after the tree, and 92 with 15% of M2 and M3 kept for pin access rather than 25% (top 47, `runs/omm_eval_grouper_2.rst`). The 92 are not zero; top 47's detailed route was started all the same, for lack of time for another placement in this session, and its rounds 0 to 3 left 103,390, 58,429, 60,042 and 32,645 violations, about three times top 37's by round 3 (93,224, 39,648, 38,338, 11,258). It ended its six rounds at 25,132 violations, 97% of them on the grouper's nets and two thirds in a 10 um strip at x = 50 to 100 um just above the port registers at the band's foot, where the grouper's cells stand at 0.73 to 0.81 of the area against about 0.5 elsewhere in its region. What packs the grouper there was not read; eco-top, the final stage and sign-off were not run on this route.
-- Setup at SS: the grouper was narrowed in the RTL (commit 649f2e5, seven changes, `runs/omm_eval_grouper_1.rst`), read against the specification (design review rows 18 to 21), and checked by the bench, mutants, Murphi models, formal checks and an equivalence bench against the grouper before it. The top shrank from 83,097 to 71,963 cells, and setup after the tree went from -53.8 ps (top 43) to +6.6 ps (top 46) on placement parasitics. The routed figure is not yet read.
-- The repair round on routed wires is a stage of the flow (`eco-top`, commit 5aa777e). On top 38's routed database its repair part met hold and took the slew misses from 3,423 to 307 (`runs/omm_eval_eco_1.rst`); its route reran the whole band as a detailed route of its own does (64,271 and 15,368 violations after its first two rounds) and started over when a second pin lost its access (DRT-1231) in the third, so no database routed by it exists yet, and each repair on routed wires costs a detailed route of the top.
-- Static drop: the grid of commit 117409d (M7 pairs on the slices' middle lines, M8 at 5.4 um) read 1.19% / 1.24% against 1.5%, and 1.86% summed, when rebuilt on top 38's database. No top routed with it has been signed off, and its M8 at 59% coverage has not been through the DRC deck.
-- Hold buffers: 18,069 in top 38, 15,288 on scan inputs, came from hold repair run without clock reconvergence pessimism removal (35 ps at FF on every link). Repaired with it, top 41's tree took 4,762 (`runs/omm_eval_cts_4.rst`). The lockup latches that would remove the last misses between clock gates are not written. In shift mode OpenSTA disables each clock gate's clock arc under `test_mode`, so most scan links' hold checks are not timed there; they are checked in the flow's own mode and by the scan simulation.
-- Slice clocks: each slice is now fed from the clock port's first buffer, and the top's tree runs behind a chain of ten buffers; on top 41's tree the slice pins are 1 to 18 ps ahead of their aim in the flow's estimate. Flat timing, with every driver annotated, shows that top 38's misses at the slices are paths between the top's logic and a slice, up to 266.6 ps short for slices 0 and 4, which moving their clocks alone can't close; the routed figure for the new tree is not yet read.
-- Kit update: the slice's ECO swapped every banned cell and met timing on the derived kit before its route. Its incremental global route clears only the touched nets (ECO 2), but the detailed router reworks the whole slice: ECO 3 ran it to the end, clean after 36 rounds and 4 h 22 min, and its sign-off then read setup -599.9 ps at SS and 194 slew misses, not traced, with no repair after the route (SIGNOFF FAIL on electrical, slack open; `runs/omm_slice_eco_3.rst`). The top's ECO has its stages (`make eco-kit-top`, reading the slice ECO's views and GDS) and its configuration (`signoff/omm_eval_eco.toml`), not yet run, since the top has no closed routed database. `make views` writes and checks the hand-off views; it has been run on the signed-off slice only (`make views-omm_slice`, 13 views, 423 pins matching between LEF and each Liberty). The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
+- The top is not signed off. Its last sign-off is top 48's (`runs/omm_eval_route_5.rst`), SIGNOFF FAIL, read on the route stage's database without the repair round on routed wires: routing (6,660 router violations), DRC (581 markers in the windows sampled), LVS (284 shorts), slack (setup -419.9 ps, hold -67.7 ps at SS), slew (4,236 pins at SS), clocks (port registers up to 83.4 ps from the mean, 24 clock pins over 60 ps at TT) and the record row are open in `signoff/pending`. The `levels` check failed because the slice's sign-off report predated a change of `rtl/omm_grouper.sv`; the slice's sign-off was run again after it. The static drop passes (1.19% / 1.24%).
+- Congestion: without the write-stage move of tops 37 to 47, which put 1,100 of the grouper's cells at one place after global placement, the top's global route has no overflow (top 48, `runs/omm_eval_grouper_3.rst`). Its detailed route still left 6,660 violations, 79% at the band's foot under the grouper's region, where the compares stood at 0.80 to 0.97 of the area above the port registers. Commit 3e65d75 keeps the region off the band's lowest 20 rows: top 49's placement has 20 bins over 0.8 against 56, and no global-route overflow (`runs/omm_eval_grouper_4.rst`). Top 49 has not been routed in detail.
+- Setup at SS: the grouper was narrowed in the RTL (commit 649f2e5, `runs/omm_eval_grouper_1.rst`, design review rows 18 to 21). After the tree, top 48 read -27.1 ps, from an SLVT swap that also swapped the launch clock's tree buffers; with those passed over (commit b1aa854), top 49's tree reads 0.0 ps. The routed figure of top 48, -419.9 ps, is before any repair on routed wires.
+- The repair round on routed wires (`eco-top`) reached -10.5 ps setup, +5.0 ps hold and 218 slew misses on top 48's wires before its route, which covers the whole band again and was stopped for time. Each repair on routed wires still costs a detailed route of the top.
+- Hold: top 48's 3,487 hold buffers were traced (`runs/omm_eval_hold_1.rst`): 2,225 on scan links between clock gates, from chains formed before the gates are split, and about 810 on `hit_data`, from the minimum input delay taken at a reference pin. Chains dealt by whole leaves (commit b1aa854) took the count to 2,505 on top 48's placement. On top 49's placement the tree's hold repair stopped at -17.8 ps on the reorder buffer's result registers, behind the input-budget delays. The `hit_data` minimum input delay, a figure of the interface, and lockup latches are not changed or written.
+- Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
+- The flat timing check and the summed drop check were last run on top 38's sign-off.
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
 ## Running
