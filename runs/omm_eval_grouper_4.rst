@@ -37,6 +37,6 @@ Top 48's router violations stood where the grouper's region met the port registe
 What is open
 ------------
 
-* Hold is not met after top 49's tree. Its repair began at -70.9 ps on ``u_rob/result_data[17]`` SI and stopped at -17.8 ps on ``u_rob/result_data[48]`` SI. The result registers stand behind the input-budget delays for ``result_ready``, and their scan predecessors, chained now after those delays, are still on earlier leaves. Not traced further.
+* Hold is not met after top 49's tree. Its repair began at -70.9 ps on ``u_rob/result_data[17]`` SI and stopped at -17.8 ps on ``u_rob/result_data[48]`` SI. The result registers stand behind the input-budget delays for ``result_ready``, and their scan predecessors are on earlier leaves: in top 49's chains ``u_rob/result_data[48]`` follows ``u_intake/mode[0]``, since the leaves are ordered by place and only the flops within a leaf by latency. Ordering the leaves of a chain by latency as well was not tried.
 * The densest bins at the foot are still 0.93 to 0.97. Their cells were not read.
 * The detailed route of top 49 was not run.
