@@ -92,10 +92,10 @@ Sign-off
      - 2.80% / 2.32%
      - 1.19% / 1.24% (limit 1.5%)
 
-The static drop now passes with the grid of commit 117409d, so the ``ir`` check failed only on its pending row, which is removed. The ``levels`` check failed because the slice's sign-off report predates a change of ``rtl/omm_grouper.sv``, a file of the top's RTL list, so the slice's sign-off was run again after it. The slack, electrical and clock misses are those of a route with no repair on its wires. Routing, DRC and LVS are at the band's foot under the grouper, as read above.
+The static drop now passes with the grid of commit 117409d, so the ``ir`` check failed only on its pending row, which is removed. The ``levels`` check failed because the slice's sign-off report predates a change of ``rtl/omm_grouper.sv``, a file of the top's RTL list, so the slice's sign-off was run again after it: SIGNOFF PASS, 29 checks. ``make check-ir`` on the two sign-offs then gave 1.855% on VDD and 1.857% on VSS summed over the levels, against 2.5%, and its pending row is removed. The slack, electrical and clock misses are those of a route with no repair on its wires. Routing, DRC and LVS are at the band's foot under the grouper, as read above.
 
 What failed or was not done
 ---------------------------
 
 * The repair round on routed wires did not finish, since its route covers the whole band again. The sign-off reads the route stage's database, finished by hand, and ``make`` does not know it.
-* The flat timing check and the summed drop check were not run on this sign-off.
+* The flat timing check was not run on this sign-off.

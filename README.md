@@ -44,7 +44,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Top detailed route | no violation | 6,660 violations after six rounds, 97.5% on the grouper's nets and 79% at the band's foot under its region, where the cells stood at 0.80 to 0.97 of the area (top 47: 25,132; top 38: 5,771) | top 48, `runs/omm_eval_route_5.rst` |
 | Top setup and hold after the tree (flow, placement parasitics) | 0 | top 49's tree: setup 0.0 ps at SS, hold -17.8 ps at `u_rob/result_data[48]` SI with 2,913 hold buffers; top 48: setup -27.1 ps, hold met with 3,487 | top 49, `runs/omm_eval_grouper_4.rst`; top 48, `runs/omm_eval_cts_5.rst` |
 | Static IR drop, top | 1.5% | 1.19% VDD, 1.24% VSS (the grid of commit 117409d) | top 48's sign-off |
-| Static IR drop, summed over the levels | 2.5% | 3.47% VDD, 2.93% VSS on top 38; not run on top 48's sign-off | `make check-ir` on top 38's sign-off |
+| Static IR drop, summed over the levels | 2.5% | 1.86% VDD, 1.86% VSS (top 48 with the slice's own drop) | `make check-ir` on top 48's and the slice's sign-off files |
 | Top DRC (kit's deck) and router violations | clean | 581 markers in the 344 of 1,716 windows that the deck sampled, at the band's foot under the grouper; 6,660 router violations | top 48's sign-off |
 | Top setup slack, routed, SS / TT | 0 | -419.9 / -91.6 ps (2,271 endpoints miss at SS), with no repair on the routed wires | top 48's sign-off |
 | Top hold slack, routed, SS / TT / FF | 0 | -67.7 / -65.1 / -65.0 ps, from `hit_data` into `u_intake/beat_data` | top 48's sign-off |
@@ -61,13 +61,13 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement meets setup at SS, and its global route after the tree has no overflow (top 48). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 5599e2a in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in 22 minutes, at low priority beside two detailed routes. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
-- The top is not signed off. Its last sign-off is top 48's (`runs/omm_eval_route_5.rst`), SIGNOFF FAIL, read on the route stage's database without the repair round on routed wires: routing (6,660 router violations), DRC (581 markers in the windows sampled), LVS (284 shorts), slack (setup -419.9 ps, hold -67.7 ps at SS), slew (4,236 pins at SS), clocks (port registers up to 83.4 ps from the mean, 24 clock pins over 60 ps at TT) and the record row are open in `signoff/pending`. The `levels` check failed because the slice's sign-off report predated a change of `rtl/omm_grouper.sv`; the slice's sign-off was run again after it. The static drop passes (1.19% / 1.24%).
+- The top is not signed off. Its last sign-off is top 48's (`runs/omm_eval_route_5.rst`), SIGNOFF FAIL, read on the route stage's database without the repair round on routed wires: routing (6,660 router violations), DRC (581 markers in the windows sampled), LVS (284 shorts), slack (setup -419.9 ps, hold -67.7 ps at SS), slew (4,236 pins at SS), clocks (port registers up to 83.4 ps from the mean, 24 clock pins over 60 ps at TT) and the record row are open in `signoff/pending`. The `levels` check failed because the slice's sign-off report predated a change of `rtl/omm_grouper.sv`; the slice's sign-off was run again after it and passes (SIGNOFF PASS, commit ca7cddd's build). The static drop passes (1.19% / 1.24%, 1.86% summed with the slice's).
 - Congestion: without the write-stage move of tops 37 to 47, which put 1,100 of the grouper's cells at one place after global placement, the top's global route has no overflow (top 48, `runs/omm_eval_grouper_3.rst`). Its detailed route still left 6,660 violations, 79% at the band's foot under the grouper's region, where the compares stood at 0.80 to 0.97 of the area above the port registers. Commit 3e65d75 keeps the region off the band's lowest 20 rows: top 49's placement has 20 bins over 0.8 against 56, and no global-route overflow (`runs/omm_eval_grouper_4.rst`). Top 49 has not been routed in detail.
 - Setup at SS: the grouper was narrowed in the RTL (commit 649f2e5, `runs/omm_eval_grouper_1.rst`, design review rows 18 to 21). After the tree, top 48 read -27.1 ps, from an SLVT swap that also swapped the launch clock's tree buffers; with those passed over (commit b1aa854), top 49's tree reads 0.0 ps. The routed figure of top 48, -419.9 ps, is before any repair on routed wires.
 - The repair round on routed wires (`eco-top`) reached -10.5 ps setup, +5.0 ps hold and 218 slew misses on top 48's wires before its route, which covers the whole band again and was stopped for time. Each repair on routed wires still costs a detailed route of the top.
 - Hold: top 48's 3,487 hold buffers were traced (`runs/omm_eval_hold_1.rst`): 2,225 on scan links between clock gates, from chains formed before the gates are split, and about 810 on `hit_data`, from the minimum input delay taken at a reference pin. Chains dealt by whole leaves (commit b1aa854) took the count to 2,505 on top 48's placement. On top 49's placement the tree's hold repair stopped at -17.8 ps on the reorder buffer's result registers, behind the input-budget delays. The `hit_data` minimum input delay, a figure of the interface, and lockup latches are not changed or written.
 - Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
-- The flat timing check and the summed drop check were last run on top 38's sign-off.
+- The flat timing check was last run on top 38's sign-off; the summed drop passes on top 48's (1.86% on each rail).
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
 ## Running
