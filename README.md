@@ -58,7 +58,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement meets setup at SS, and its global route after the tree has no overflow (top 48). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 5599e2a in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in 22 minutes, at low priority beside two detailed routes. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement meets setup at SS, and its global route after the tree has no overflow (top 48). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 952c213 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 15 minutes, at low priority beside the slice's sign-off; the commits after it change records, `signoff/pending` and this README only. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
 - The top is not signed off. Its last sign-off is top 48's (`runs/omm_eval_route_5.rst`), SIGNOFF FAIL, read on the route stage's database without the repair round on routed wires: routing (6,660 router violations), DRC (581 markers in the windows sampled), LVS (284 shorts), slack (setup -419.9 ps, hold -67.7 ps at SS), slew (4,236 pins at SS), clocks (port registers up to 83.4 ps from the mean, 24 clock pins over 60 ps at TT) and the record row are open in `signoff/pending`. The `levels` check failed because the slice's sign-off report predated a change of `rtl/omm_grouper.sv`; the slice's sign-off was run again after it on slice route 4's build and passes (SIGNOFF PASS, 29 checks). The static drop passes (1.19% / 1.24%, 1.86% summed with the slice's).
