@@ -101,6 +101,11 @@ proc regroup_chains {block chains} {
   return $members
 }
 
+# the latency difference, in seconds at the fast corner, beyond which a leaf leaves
+# the place order: about the hold that a scan link meets with no buffer, a
+# flop's minimum clock-to-output and a short wire less the derate
+set ::scan_skew_apart 25e-12
+
 proc restitch_chains {chains report} {
   set block [ord::get_db_block]
   set arrivals [::clock_arrival::latencies]
@@ -128,12 +133,43 @@ proc restitch_chains {chains report} {
       }
       lappend places [list $leaf [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
     }
-    set places [lsort -integer -index 2 $places]
+    # a leaf's latency is its latest flop's; leaves that the tree skews more
+    # than scan_skew_apart from the chain's median leaf are taken out of the
+    # place order: the late ones (the result gates delayed for the
+    # result_ready budget) open the chain and the early ones close it, each
+    # group from the latest to the earliest, so that no link runs from an
+    # early leaf to a late one (top 49: u_intake/mode[0] into the skewed
+    # u_rob/result_data[48] missed hold by 17.8 ps after 2,913 buffers)
+    set leaf_latency [dict create]
+    foreach leaf [dict keys $leaves] {
+      dict set leaf_latency $leaf [tcl::mathfunc::max {*}[lmap inst [dict get $leaves $leaf] {
+        dict get $latency [$inst getName]
+      }]]
+    }
+    set sorted_latencies [lsort -real [dict values $leaf_latency]]
+    set median [lindex $sorted_latencies [expr {[llength $sorted_latencies] / 2}]]
+    set late {}
+    set early {}
+    set middle {}
+    foreach place $places {
+      set leaf_value [dict get $leaf_latency [lindex $place 0]]
+      if {$leaf_value > $median + $::scan_skew_apart} {
+        lappend late [list {*}$place $leaf_value]
+      } elseif {$leaf_value < $median - $::scan_skew_apart} {
+        lappend early [list {*}$place $leaf_value]
+      } else {
+        lappend middle $place
+      }
+    }
+    set places [lsort -integer -index 2 $middle]
     set half [expr {[llength $places] / 2}]
     set west [lsort -integer -decreasing -index 1 [lrange $places 0 [expr {$half - 1}]]]
     set east [lsort -integer -index 1 [lrange $places $half end]]
+    set late [lsort -real -decreasing -index 3 $late]
+    set early [lsort -real -decreasing -index 3 $early]
+    puts "chain $chain: [llength $late] late and [llength $early] early of [dict size $leaves] leaves, median [format %.1f [expr {$median * 1e12}]] ps"
     set ordered {}
-    foreach place [concat $west $east] {
+    foreach place [concat $late $west $east $early] {
       set members [lmap inst [dict get $leaves [lindex $place 0]] {
         list $inst [dict get $latency [$inst getName]]
       }]
