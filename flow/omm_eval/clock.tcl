@@ -223,44 +223,148 @@ foreach inst [$block getInsts] {
   }
 }
 
-# registers behind the inputs' budgets
-# an input's delay counts from a register at the mean arrival, and the fill
-# arbiter's request registers, clocked before it, missed their paths from
-# fill_req_ready by up to 93.6 ps after top 41's tree, as did the reorder
-# buffer's result gates from result_ready. Each register or clock gate that
-# ends a failing path from an input takes its clock through buffers of its
-# own, one for each 25 ps it is short and at most four; on top 41's tree that
-# left -4.7 ps, and hold repair then covers the later capture
-set skew_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set skewed [dict create]
-foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
-  set inst [[sta::sta_to_db_pin [$path_end pin]] getInst]
-  dict set skewed [$inst getName] [list $inst [sta::time_sta_ui [$path_end slack]]]
+# registers on the port paths
+# sign-off holds the core clock's port registers within 45.5 ps of the mean
+# arrival of all its registers. The port registers of the estimate are
+# gathered here, both to bound the budget delays below and to bring early
+# ones up to the mean
+proc core_port_registers {inputs outputs} {
+  set found [dict create]
+  set cells [concat [sta::get_fanout -from $inputs -endpoints_only -only_cells -trace_arcs enabled] \
+    [sta::get_fanin -to $outputs -startpoints_only -only_cells -trace_arcs enabled]]
+  foreach cell $cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL" || $inst eq ""} continue
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] || $master eq "omm_slice"} continue
+    if {[$inst findITerm CLK] eq "NULL"} continue
+    dict set found [$inst getName] $inst
+  }
+  return $found
 }
-set added 0
-dict for {name item} $skewed {
-  lassign $item inst slack
+
+# each register's clock arrival at SS in ps, midway between early and late
+proc register_arrivals {} {
+  set found [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] core_clk] {
+    if {![dict exists $corners slow]} continue
+    dict set found [[[sta::sta_to_db_pin $pin] getInst] getName] [expr {[dict get $corners slow] * 1e12}]
+  }
+  return $found
+}
+
+proc clock_delay_buffers {inst count suffix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
   set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} continue
   set net [$clock_pin getNet]
   lassign [$inst getLocation] x y
-  for {set index 0} {$index < min(4, int(ceil(-$slack / 25.0)))} {incr index} {
-    set buffer [odb::dbInst_create $block $skew_master ${name}_skew$index]
-    set next [odb::dbNet_create $block ${name}_skew$index]
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $block $master [$inst getName]_$suffix$index]
+    set next [odb::dbNet_create $block [$inst getName]_$suffix$index]
     $next setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $next
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     set net $next
-    incr added
   }
   $clock_pin disconnect
   $clock_pin connect $net
 }
-utl::info FLW 925 "clock: [dict size $skewed] registers and gates behind the inputs' budgets, $added buffers"
+
+# a BUFx4 with one clock pin to drive delays the clock by about 23 ps at SS
+set delay_step 23.0
+# the band that the estimate aims the port registers at, 15 ps inside
+# sign-off's 45.5 ps for the routed wires
+set port_band 30.0
+set mean [mean_clock_arrival core_clk slow]
+set port_registers [core_port_registers [concat $hit_inputs $result_inputs $request_inputs] \
+  [concat $hit_outputs $result_outputs $request_outputs]]
+set arrivals [register_arrivals]
+
+# registers behind the inputs' budgets
+# an input's delay counts from a register at the mean arrival, and the fill
+# arbiter's request registers, clocked before it, missed their paths from
+# fill_req_ready by up to 93.6 ps after top 41's tree, as did the reorder
+# buffer's result gates from result_ready. Each register or clock gate that
+# ends a failing path from an input takes its clock through buffers of its
+# own, one for each 25 ps it is short and at most four, and no more than
+# keep its port registers inside the band: top 49's result gates took their
+# 52 registers 96 ps past the mean, which timing repair has to make up for
+set skewed [dict create]
+foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 2000 -endpoint_path_count 1 -slack_max 0] {
+  set inst [[sta::sta_to_db_pin [$path_end pin]] getInst]
+  dict set skewed [$inst getName] [list $inst [sta::time_sta_ui [$path_end slack]]]
+}
+set added 0
+set bounded 0
+dict for {name item} $skewed {
+  lassign $item inst slack
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set sinks [list $inst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm getInst
+    }]
+  }
+  set latest {}
+  foreach sink $sinks {
+    if {![dict exists $port_registers [$sink getName]] || ![dict exists $arrivals [$sink getName]]} continue
+    set arrival [dict get $arrivals [$sink getName]]
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  set count [expr {min(4, int(ceil(-$slack / 25.0)))}]
+  if {$latest ne ""} {
+    set room [expr {int(floor(($mean + $port_band - $latest) / $delay_step))}]
+    if {$room < $count} {
+      set count [expr {max(0, $room)}]
+      incr bounded
+    }
+  }
+  if {$count == 0} continue
+  clock_delay_buffers $inst $count skew
+  incr added $count
+}
+utl::info FLW 925 "clock: [dict size $skewed] registers and gates behind the inputs' budgets, $added buffers, $bounded held to the port band"
+
+# early port registers
+# registers on early leaves stood up to 59.5 ps ahead of the mean after top
+# 49's tree; each takes a delay buffer for each step that it lies below the band
+estimate_parasitics -placement
+set arrivals [register_arrivals]
+set raised 0
+dict for {name inst} $port_registers {
+  if {![dict exists $arrivals $name]} continue
+  set arrival [dict get $arrivals $name]
+  if {$arrival >= $mean - $port_band} continue
+  set count [expr {min(4, int(ceil(($mean - $port_band - $arrival) / $delay_step)))}]
+  clock_delay_buffers $inst $count early
+  incr raised
+}
+utl::info FLW 926 "clock: [dict size $port_registers] port registers, $raised brought up towards the mean arrival of [format %.1f $mean] ps"
 detailed_placement
 estimate_parasitics -placement
+
+# port registers against the mean, as sign-off reads them
+set mean [mean_clock_arrival core_clk slow]
+set arrivals [register_arrivals]
+set over 0
+set worst 0.0
+dict for {name inst} $port_registers {
+  if {![dict exists $arrivals $name]} continue
+  set arrival [dict get $arrivals $name]
+  set offset [expr {abs($arrival - $mean)}]
+  set worst [expr {max($worst, $offset)}]
+  if {$offset > 45.5} {
+    incr over
+  }
+}
+utl::info FLW 927 "clock: port registers up to [format %.1f $worst] ps from the mean of [format %.1f $mean] ps, $over over 45.5 ps"
 
 # shift chains in the order of the tree
 # after the registers' own delays, which the order must see: stitched before

@@ -176,6 +176,19 @@ proc restitch_chains {chains report} {
       lappend ordered {*}[lsort -real -decreasing -index 1 $members]
     }
 
+    # a synchroniser's first stage must feed its own second stage and nothing
+    # else, and the last flop of a chain also drives the scan output's buffer:
+    # top 50's fill chain ended on u_fill_fifo/u_read_gray_sync/first[3], the
+    # synchroniser wrapper's first stage, and sign-off's crossing check failed
+    # on it. Such a tail goes before the last other flop
+    set last [llength $ordered]
+    while {$last > 0 && [string match */*_sync/first* [[lindex $ordered [expr {$last - 1}] 0] getName]]} {
+      incr last -1
+    }
+    if {$last > 0 && $last < [llength $ordered]} {
+      set ordered [concat [lrange $ordered 0 [expr {$last - 2}]] [lrange $ordered $last end] [list [lindex $ordered [expr {$last - 1}]]]]
+    }
+
     foreach inst $flops {
       [$inst findITerm SI] disconnect
     }
