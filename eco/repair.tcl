@@ -81,10 +81,39 @@ if {$round eq "swap"} {
   }
   close $file
 }
+# a moved cell whose pins all still touch their nets' guides is not put back
+# for the opening, so that those nets keep the guides that the closed route
+# took. Put back, every pushed flop's nets came out of the incremental route
+# round the macros (net3735 from 105 to 287 um of guide, clock leaf nets up
+# to three times their closed length, slice ECO 5)
+proc pins_in_guides {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    set pin [$iterm getBBox]
+    set inside 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$pin xMin] <= [$box xMax] && [$pin xMax] >= [$box xMin] && [$pin yMin] <= [$box yMax] && [$pin yMax] >= [$box yMin]} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
 set replayed {}
+set kept_guides 0
 dict for {name origin} $moved {
   set inst [$block findInst $name]
   set location [$inst getLocation]
+  if {$location ne $origin && [pins_in_guides $inst]} {
+    incr kept_guides
+    continue
+  }
   if {$location ne $origin} {
     $inst setLocation {*}$origin
     lappend replayed $inst $location
@@ -206,17 +235,33 @@ dict for {name before} $cells_before {
   }
 }
 puts $report "cells_swapped [dict size $swapped]"
-puts $report "cells_moved_by_swap [expr {[llength $replayed] / 2}]"
+puts $report "cells_moved_by_swap [expr {[llength $replayed] / 2 + $kept_guides}]"
+puts $report "cells_moved_keeping_guides $kept_guides"
+# a new cell is timed where the repair put it, so its move counts as well:
+# load_slew5500 went 17.8 um to the legalizer's place (slice ECO 5)
+set unit [$block getDbUnitsPerMicron]
 set farthest 0
+set farthest_new 0
+set new_far 0
 dict for {name origin} $repair_moved {
   set inst [$block findInst $name]
-  if {![dict exists $cells_before $name]} continue
   lassign [$inst getLocation] x y
-  set farthest [expr {max($farthest, abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1]))}]
+  set distance [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]
+  if {[dict exists $cells_before $name]} {
+    set farthest [expr {max($farthest, $distance)}]
+    continue
+  }
+  set farthest_new [expr {max($farthest_new, $distance)}]
+  if {$distance > 5 * $unit} {
+    puts "eco: new cell $name moved [format %.3f [expr {$distance / double($unit)}]] um by the legalization"
+    incr new_far
+  }
 }
 puts $report "cells_moved_by_repair_legalization [dict size $repair_moved]"
 puts $report "repair_legalization_left_to_legalizer $::eco_legalize_fallback"
-puts $report "repair_legalization_farthest_move_um [format %.3f [expr {$farthest / double([$block getDbUnitsPerMicron])}]]"
+puts $report "repair_legalization_farthest_move_um [format %.3f [expr {$farthest / double($unit)}]]"
+puts $report "repair_legalization_farthest_new_cell_um [format %.3f [expr {$farthest_new / double($unit)}]]"
+puts $report "repair_legalization_new_cells_over_5um $new_far"
 puts $report "cells_added $added"
 puts $report "cells_resized_by_repair $resized"
 puts $report "cells_touched [dict size $touched]"
@@ -239,8 +284,123 @@ foreach net [$block getNets] {
   }
   incr lost
 }
+
+# guides of the nets to be routed
+# the incremental route leads a touched net round the macros where the pin
+# strip at the south edge is congested, and the detailed router follows it
+# (net5499 at 375 um of wire for pins 82 um apart, slice ECO 5). A net whose
+# guides run over twice its pins' extent plus 20 um gets a direct tree in
+# their place: a trunk along its pins' longer side at their median, five
+# gcells wide on the layers of that direction, a branch from each pin to the
+# trunk on the other layers, and a box round each pin on every layer. Its pin
+# access guides on M1 are kept. The pins' whole box as guide stalled the
+# router's guide tiles rounds, which route each guide as one worker (51
+# violations left after 21 minutes of the round, slice ECO 6)
+set tech [[ord::get_db] getTech]
+set grid [$block getGCellGrid]
+set die [$block getDieArea]
+set grid_xs [lsort -integer -unique [concat [$grid getGridX] [$die xMax]]]
+set grid_ys [lsort -integer -unique [concat [$grid getGridY] [$die yMax]]]
+set bottom [$block getMinRoutingLayer]
+set top [$block getMaxRoutingLayer]
+set layers {}
+set horizontal {}
+set vertical {}
+for {set level $bottom} {$level <= $top} {incr level} {
+  set layer [$tech findRoutingLayer $level]
+  set above [$tech findRoutingLayer [expr {min($level + 1, $top)}]]
+  lappend layers [list $layer $above]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    lappend horizontal [list $layer $above]
+  } else {
+    lappend vertical [list $layer $above]
+  }
+}
+set margin 2
+proc gcell {lines value} {
+  return [expr {max(0, min([llength $lines] - 2, [lsearch -sorted -integer -bisect $lines $value]))}]
+}
+proc add_guide {net pairs column_low row_low column_high row_high} {
+  upvar #0 grid_xs grid_xs grid_ys grid_ys margin margin guide_boxes guide_boxes
+  set x0 [lindex $grid_xs [expr {max(0, $column_low - $margin)}]]
+  set y0 [lindex $grid_ys [expr {max(0, $row_low - $margin)}]]
+  set x1 [lindex $grid_xs [expr {min([llength $grid_xs] - 1, $column_high + $margin + 1)}]]
+  set y1 [lindex $grid_ys [expr {min([llength $grid_ys] - 1, $row_high + $margin + 1)}]]
+  foreach pair $pairs {
+    lassign $pair layer above
+    set key "[$layer getName] $x0 $y0 $x1 $y1"
+    if {[dict exists $guide_boxes $key]} continue
+    dict set guide_boxes $key 1
+    set box [odb::Rect]
+    $box init $x0 $y0 $x1 $y1
+    odb::dbGuide_create $net $layer $above $box 0
+  }
+}
+set detours 0
+set replaced 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+  set xs {}
+  set ys {}
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    set box [$iterm getBBox]
+    lappend pins [list [gcell $grid_xs [$box xCenter]] [gcell $grid_ys [$box yCenter]]]
+  }
+  foreach bterm [$net getBTerms] {
+    lassign [$bterm getFirstPinLocation] found x y
+    lappend xs $x
+    lappend ys $y
+    set box [$bterm getBBox]
+    lappend pins [list [gcell $grid_xs [$box xCenter]] [gcell $grid_ys [$box yCenter]]]
+  }
+  if {[llength $xs] < 2} continue
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set run 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    set run [expr {$run + max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+  }
+  if {$run <= 2 * $extent + 20 * $unit} continue
+  incr detours
+  if {$detours <= 20} {
+    puts "eco: [$net getName] has [format %.1f [expr {$run / double($unit)}]] um of guide for [format %.1f [expr {$extent / double($unit)}]] um of pins"
+  }
+
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getRoutingLevel] >= $bottom} {
+      odb::dbGuide_destroy $guide
+    }
+  }
+  set columns_used [lsort -integer [lmap pin $pins {lindex $pin 0}]]
+  set rows_used [lsort -integer [lmap pin $pins {lindex $pin 1}]]
+  set guide_boxes [dict create]
+  if {[lindex $columns_used end] - [lindex $columns_used 0] >= [lindex $rows_used end] - [lindex $rows_used 0]} {
+    set trunk [lindex $rows_used [expr {[llength $rows_used] / 2}]]
+    add_guide $net $horizontal [lindex $columns_used 0] $trunk [lindex $columns_used end] $trunk
+    foreach pin $pins {
+      lassign $pin column row
+      add_guide $net $vertical $column [expr {min($row, $trunk)}] $column [expr {max($row, $trunk)}]
+      add_guide $net $layers $column $row $column $row
+    }
+  } else {
+    set trunk [lindex $columns_used [expr {[llength $columns_used] / 2}]]
+    add_guide $net $vertical $trunk [lindex $rows_used 0] $trunk [lindex $rows_used end]
+    foreach pin $pins {
+      lassign $pin column row
+      add_guide $net $horizontal [expr {min($column, $trunk)}] $row [expr {max($column, $trunk)}] $row
+      add_guide $net $layers $column $row $column $row
+    }
+  }
+  incr replaced
+}
 puts $report "nets_without_wire [dict size $unrouted]"
 puts $report "wires_lost_in_global_route $lost"
+puts $report "guides_over_twice_extent $detours"
+puts $report "guides_replaced_by_direct_tree $replaced"
 close $report
 # a few nets through the congested cells lose their wires and are routed with
 # the touched ones (4 in the slice's round after its route); many mean that
