@@ -420,6 +420,42 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - not read
      - ``omm_eval_eco_1.rst``
+   * - top 48, commit 7570f73, no write-stage move
+     - routed, six rounds; finished without the repair round
+     - -419.9 (sign-off, SS)
+     - -301,100
+     - -67.7 SS / -65.0 FF (sign-off)
+     - 0 after the tree
+     - 6,660 router violations
+     - not read
+     - ``omm_eval_route_5.rst``
+   * - top 49, grouper region off the band's foot (commit 3e65d75), worktree
+     - global route
+     - 0.0 (flow, tree, after repair and SLVT swap)
+     - not read
+     - -17.8 fast (flow, after repair, 2,913 hold buffers)
+     - 0 after the tree
+     - 0
+     - not read
+     - ``omm_eval_grouper_4.rst``
+   * - top 50, commit bc6324b, main build
+     - routed, six rounds; finished without the repair round, whose route did not converge
+     - -210.5 (sign-off, SS)
+     - -16,030
+     - -32.2 SS / -26.7 FF (sign-off)
+     - 0 after the tree
+     - 159 router violations
+     - not read
+     - ``omm_eval_route_6.rst``
+   * - top 51, commit 40ba427, worktree, taken into the main build
+     - global route; detailed route started
+     - 0.0 (flow, tree, after repair and SLVT swap)
+     - not read
+     - +15.0 fast (flow, after repair, 2,889 hold buffers)
+     - 0 after the tree
+     - 0
+     - not read
+     - ``omm_eval_cts_6.rst``
 
 
 Top 8 is top 7 placed again. Tops 9 and 10 take the grouper of commit 45cf583 with the port registers held above their pins and a placement density of 0.40, and top 10 also the fill path's region at the east end (``omm_eval_place_4.rst``). Their overflow is that of the report's global route with the platform's layer reserve and ten rounds. Top 7 was built from the grouper of commit 02f9471 and timed without the global route. Top 6 was 72,992 cells placed, 31.5% of the band's rows at the floorplan and 35.5% after placement, eight core chains of 1,291 to 1,299 flops and a fill chain of 1,109. Slice 4 is the slice that the top reads: 18,856 cells placed, 54.1% utilization at the floorplan and 54.7% after placement, four chains of 982 to 983 flops. Its wall-clock times on four threads were 41 s for synthesis, 56 s for the floorplan and about 3 min for placement, 7 min in all with its report and views. On eight threads the top took 3 min 38 s to synthesize, about 1 min for the floorplan and 6 min to place, and its report's global route 13 min.
@@ -428,7 +464,9 @@ The slice's rows from the clock tree on are read differently. The global route r
 
 Tops 39 to 42 (``omm_eval_place_8.rst``, ``omm_eval_cts_4.rst``) are placement and tree experiments in work trees of their own, judged at placement by global routing of the placed cells (``flow/route_probe.tcl``) and at the tree stage's global route; top 41 is the placement of record from commit db3ebd6. The repair round on routed wires was tried on a copy of top 38's routed database (``omm_eval_eco_1.rst``). Top 38 (``omm_eval_route_4.rst``) is the run of ``make signoff`` on commit 53b38ca, which repeats top 37 and routes two rounds further; the same record holds top 37's final stage and sign-off, a repair trial on its routed wires and a reading of its congestion. Top 37 (``omm_eval_route_3.rst``) takes the flow answers to what top 36's sign-off showed: the grid kept off the slices' M6 and with vias on the band's edge rails, the test controls' trees rebuilt by placed loads, and clock gate copies within 30 um. Slice route 4 and tops 35 and 36 are in ``omm_eval_route_2.rst``: slice route 4 and top 36 come from one run of ``make signoff`` in an empty build folder, and top 35 tried placement regions sized to their cells. Tops 29 to 34 (``omm_eval_route_1.rst``) take the slice view that obstructs M1 to M5 and the top's M6 blockage over the slices (commit a025421); tops 32 and 34 also the outline without rows beside the slices (commit 7e4bf6c), and top 34 the tree of commit 854d84a. Their flow figures come from the flow's own repair logs, on placement parasitics. Tops 20 to 27 take RTL d388705 on the taller band of commit 9eabf09 (``omm_eval_place_7.rst``), with the place stage's repair on one thread and the SLVT swap; top 26 is the placed figure of record, and top 25 carries the third clock tree (``omm_eval_cts_3.rst``). Slice route 3 is the slice that the top now reads, built on four threads in a work tree of its own from commit 9eabf09 with the changes of commit 5253dbf. Tops 13 to 16 decided the RTL changes after freeze and the top's placement stage (``omm_eval_place_6.rst``); their rows give the placed figure after the place stage's setup repair. Tops 17 to 19 took RTL d388705: top 17 stopped in scan stitching, and the setup repair of tops 18 and 19 stalled in its first pass; see that record. ``omm_eval_cts_2.rst`` is the top's second clock tree, on top 16, and the start of its global route. Top 12 is the first placement of the frozen RTL (commit 216c5b1). Other records: ``omm_eval_cts_1.rst`` (the top's first clock tree, on top 10), ``omm_slice_cts_2.rst``, ``omm_slice_route_1.rst`` and ``omm_slice_route_2.rst`` (the slice's clock tree and routes), ``omm_slice_signoff_1.rst`` and ``omm_slice_signoff_2.rst`` (its sign-off runs), ``omm_slice_cts_1.rst`` (a first clock tree of the slice, stopped in hold repair), ``omm_slice_synth.rst`` (first cell counts), ``omm_eval_synth.rst`` (the top's synthesis faults and size), ``omm_eval_pdn.rst`` (the top's grid), ``check_floorplan_case.rst`` (the floorplan check on a bad input).
 
-Tops 44 to 49 take the narrowed grouper of commit 649f2e5 (``omm_eval_grouper_1.rst``). Tops 44 to 47 (``omm_eval_grouper_2.rst``) placed it free, west of the intake and in a region at the band's west end, and top 47 was routed. Top 48 (``omm_eval_grouper_3.rst``) drops the write-stage move and is the first with no global-route overflow; its placement variants e1 to e5 ran in work trees of their own, and its detailed route and sign-off, without the repair round on routed wires, are in ``omm_eval_route_5.rst`` (pictures ``omm_eval_48_*``). Its hold buffers are traced in ``omm_eval_hold_1.rst``. Top 49's tree (``omm_eval_cts_5.rst``) and placement (``omm_eval_grouper_4.rst``) were built in work trees from top 48's floorplan and taken through global routing only. The kit-update ECO of the slice is in ``omm_slice_eco_1.rst`` to ``omm_slice_eco_5.rst``.
+Tops 44 to 49 take the narrowed grouper of commit 649f2e5 (``omm_eval_grouper_1.rst``). Tops 44 to 47 (``omm_eval_grouper_2.rst``) placed it free, west of the intake and in a region at the band's west end, and top 47 was routed. Top 48 (``omm_eval_grouper_3.rst``) drops the write-stage move and is the first with no global-route overflow; its placement variants e1 to e5 ran in work trees of their own, and its detailed route and sign-off, without the repair round on routed wires, are in ``omm_eval_route_5.rst`` (pictures ``omm_eval_48_*``). Its hold buffers are traced in ``omm_eval_hold_1.rst``. Top 49's tree (``omm_eval_cts_5.rst``) and placement (``omm_eval_grouper_4.rst``) were built in work trees from top 48's floorplan and taken through global routing only. The kit-update ECO of the slice is in ``omm_slice_eco_1.rst`` to ``omm_slice_eco_6.rst``.
+
+Tops 50 and 51 take top 49's placement. Top 50's tree orders each chain's skewed leaves apart, and top 51's holds the port registers to the mean arrival (``omm_eval_cts_6.rst``). Top 50 was routed in the main build folder and signed off without the repair round on routed wires (``omm_eval_route_6.rst``, pictures ``omm_eval_50_*``, drawn by ``make pictures-top``). Top 51's tree and global route were made in a worktree and taken into the main build folder with their stamps recomputed by hand.
 
 The pictures ``omm_slice_place.png`` and ``omm_eval_place.png`` are made by ``make pictures`` from the placed databases; the top's pictures show top 36, drawn by ``flow/picture.tcl`` from its placed database with the commands of ``make pictures-top``; the routed top's pictures are named in ``omm_eval_route_2.rst`` (top 36) and ``omm_eval_route_4.rst`` (tops 37 and 38: ``omm_eval_37_*`` and ``omm_eval_38_*``).
 
