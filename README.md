@@ -58,7 +58,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement meets setup at SS, its global route after the tree has no overflow (tops 48 to 51), and top 50's detailed route leaves 159 violations. The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 952c213 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 15 minutes, at low priority beside the slice's sign-off; the commits after it change records, `signoff/pending` and this README only. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement meets setup at SS, its global route after the tree has no overflow (tops 48 to 51), and top 50's detailed route leaves 159 violations. The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 952c213 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 15 minutes, at low priority beside the slice's sign-off; the commits after it change the top's tree stage (`flow/omm_eval/clock.tcl`, `flow/omm_eval/scan_order.tcl`), the kit update's repair round (`eco/repair.tcl`), records, `signoff/pending` and this README, none of which CI runs, and CI was not rehearsed again. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
 - The top is not signed off. Its last sign-off is top 50's (`runs/omm_eval_route_6.rst`), SIGNOFF FAIL, read on the route stage's database without the repair round on routed wires: routing (159 router violations, most on the intake's `beat_data` fan-out near x = 249 um), DRC, LVS (19 shorts), slack (setup -210.5 ps, hold -32.2 ps at SS), slew (2,321 pins at SS), clocks (port registers up to 102.5 ps from the mean, 1 clock pin at 60.9 ps at TT), crossings (the fill chain ended on a synchroniser's first stage) and the record row are open in `signoff/pending`. The static drop passes.
