@@ -44,7 +44,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Top detailed route | no violation | 159 violations after six rounds, 117 of them within 5 um of x = 249, y = 132 um on the intake's `beat_data` fan-out (top 48: 6,660, 79% at the band's foot under the grouper; top 38: 5,771) | top 50, `runs/omm_eval_route_6.rst` |
 | Top setup and hold after the tree (flow, placement parasitics) | 0 | top 51's tree: setup 0.0 ps at SS, hold +15.0 ps with 2,889 hold buffers; top 50: 0.0 ps, +7.0 ps with 2,854; top 49: hold -17.8 ps with 2,913 | `runs/omm_eval_cts_6.rst` |
 | Static IR drop, top | 1.5% | passes on top 50 (sign-off `ir`); 1.19% VDD, 1.24% VSS on top 48 (the grid of commit 117409d) | top 50's and top 48's sign-off |
-| Static IR drop, summed over the levels | 2.5% | 1.86% VDD, 1.86% VSS (top 48 with the slice's own drop) | `make check-ir` on top 48's and the slice's sign-off files |
+| Static IR drop, summed over the levels | 2.5% | 1.86% VDD, 1.86% VSS (top 50 with the slice's own drop; the same on top 48) | `make check-ir` on top 50's and the slice's sign-off files |
 | Top DRC (kit's deck) and router violations | clean | top 50: 159 router violations; the deck's run had not ended when this README was written (top 48: 581 markers in the 344 of 1,716 windows sampled, 6,660 router violations) | top 50's and top 48's sign-off |
 | Top setup slack, routed, SS / TT | 0 | -210.5 ps at SS (454 endpoints miss, `u_intake/beat_data` into the lanes), with no repair on the routed wires (top 48: -419.9 ps) | top 50's sign-off |
 | Top hold slack, routed, SS / TT / FF | 0 | -32.2 / -29.1 / -26.7 ps, from `hit_data` into `u_intake/beat_data` (top 48: -67.7 / -65.1 / -65.0 ps) | top 50's sign-off |
@@ -67,7 +67,7 @@ Open:
 - The repair round on routed wires (`eco-top`) reaches -4.7 ps setup and +5.0 ps hold on top 50's extracted wires before its route, but its route does not converge: the route stage's wrapper also skips the round's incremental global route, so the cleared nets keep the first route's guides and the repair's new nets get none. Restoring it made the round's legalization too slow to finish in a trial. Each repair on routed wires still costs a detailed route of the top.
 - Hold: top 48's 3,487 hold buffers were traced (`runs/omm_eval_hold_1.rst`): 2,225 on scan links between clock gates and about 810 on `hit_data`, from the minimum input delay taken at a reference pin. Chains dealt by whole leaves and ordered by latency take the count to 2,854 to 2,889 on top 49's placement. The `hit_data` minimum input delay, a figure of the interface, and lockup latches are not changed or written.
 - Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). Their cause is the incremental global route, which sends a touched net round the macros where the south pin strip is congested. Commit 1b46dff gives such nets a direct guide tree; slice ECO 6 with it was not finished (`runs/omm_slice_eco_6.rst`), and the main build folder still holds ECO 5. The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
-- The flat timing check was last run on top 38's sign-off; the summed drop passes on top 48's (1.86% on each rail) and was not run on top 50's.
+- The flat timing check was last run on top 38's sign-off; the summed drop passes on top 48's and top 50's (1.86% on each rail, `make check-ir`).
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
 ## Running
