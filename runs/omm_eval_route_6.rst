@@ -130,6 +130,8 @@ Sign-off
      - pass
      - pass
 
+``make check-flat`` on these sign-off files, run while the sign-off was still on its DRC (so the top's own figures were not read, which the check also fails on), gave setup -210.5 ps at SS and hold -36.7 ps at SS and -32.8 ps at FF. No path within a slice misses. At the slices' pins, setup misses by 106.2 ps into them and 114.7 ps out of them at SS, and hold by 27.8 ps into them at FF (top 38: -104.0, -180.8 and -27.1 ps). Every driver with a load is annotated.
+
 The crossing check failed on the chain order of this session: ``u_fill_fifo/u_read_gray_sync/first[3]``, a synchroniser's first stage, ended the fill chain and so also drove ``scan_out[8]``. The tree stage now keeps such a stage off a chain's end (commit 40ba427, ``omm_eval_cts_6.rst``). The setup and slew misses are before any repair on routed wires. The worst slews are on the scan outputs, whose last flops drive their ports through the router's long wires.
 
 What is open

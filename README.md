@@ -51,7 +51,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Top clock pin slew, routed, TT | 60 ps | 60.9 ps on 1 of 15,544 clock pins (top 48: 78.3 ps on 24); port registers up to 102.5 ps from the mean arrival at SS (67 of 714 over 45.5 ps, all behind the tree's input-budget delays, which top 51's tree holds within 33.5 ps in its estimate) | top 50's sign-off; top 51, `runs/omm_eval_cts_6.rst` |
 | Top slew and capacitance | 320 ps | 2,321 pins over at SS (worst 2.572 ns, `scan_out[29]`), 1 pin over its capacitance, before any repair on the routed wires (top 48: 4,236 and 2) | top 50's sign-off |
 | Top LVS (traced metal) | clean | 19 shorts at the router's violations left (top 48: 284) | top 50's sign-off |
-| Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -345.6 ps at SS, hold -64.5 ps at FF; no path within a slice misses, the misses at the slices' pins are top-to-slice paths (-104.0 ps setup into, -180.8 ps out of the slices, -27.1 ps hold into them); 0 drivers unannotated, 1,797 without a load | `make check-flat` of commit 7b01769 on top 38's sign-off files |
+| Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -210.5 ps at SS, hold -36.7 ps at SS and -32.8 ps at FF; no path within a slice misses; at the slices' pins -106.2 ps setup into and -114.7 ps out of them at SS, -27.8 ps hold into them at FF; 0 drivers unannotated (top 38: setup -345.6 ps, hold -64.5 ps) | `make check-flat` on top 50's sign-off files |
 | Top repair on routed wires (`eco-top`) | 0 | on top 50's route: setup -210.5 to -4.7 ps at SS, hold -31.8 to +5.0 ps, slew misses 2,327 to 161 on the flow's extraction, 3,430 cells placed by pushing their neighbours (farthest 5.1 um); its route did not converge (68,871, 41,058, 70,331 violations) with the incremental global route skipped, and with it restored (a worktree trial, not committed) the stage was still legalizing after 55 minutes, against 7 minutes to its route without it | top 50, `runs/omm_eval_route_6.rst` |
 | Kit update: derived kit differs from the kit in exactly the banned cells and the capacitance factors | check passes, fails on bad derivations | passes; fails on a missed flop and on a wrong M5 factor | `make check-kit-update check-kit-update-case` |
 | Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left; both rounds route clean; DRC, LVS, hold, load, port-register skew and the frozen items pass; setup -129.9 ps at SS (-599.9 in ECO 3), 113 slew misses, 29 clock pins over 60 ps at TT, so SIGNOFF FAIL | slice ECO 5, `runs/omm_slice_eco_5.rst` |
@@ -67,7 +67,7 @@ Open:
 - The repair round on routed wires (`eco-top`) reaches -4.7 ps setup and +5.0 ps hold on top 50's extracted wires before its route, but its route does not converge: the route stage's wrapper also skips the round's incremental global route, so the cleared nets keep the first route's guides and the repair's new nets get none. Restoring it made the round's legalization too slow to finish in a trial. Each repair on routed wires still costs a detailed route of the top.
 - Hold: top 48's 3,487 hold buffers were traced (`runs/omm_eval_hold_1.rst`): 2,225 on scan links between clock gates and about 810 on `hit_data`, from the minimum input delay taken at a reference pin. Chains dealt by whole leaves and ordered by latency take the count to 2,854 to 2,889 on top 49's placement. The `hit_data` minimum input delay, a figure of the interface, and lockup latches are not changed or written.
 - Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). Their cause is the incremental global route, which sends a touched net round the macros where the south pin strip is congested. Commit 1b46dff gives such nets a direct guide tree; slice ECO 6 with it was not finished (`runs/omm_slice_eco_6.rst`), and the main build folder still holds ECO 5. The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
-- The flat timing check was last run on top 38's sign-off; the summed drop passes on top 48's and top 50's (1.86% on each rail, `make check-ir`).
+- The flat timing check fails on top 50's sign-off files, on the top's own misses and at the slices' pins; the summed drop passes on top 48's and top 50's (1.86% on each rail, `make check-ir`).
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
 ## Running
