@@ -36,7 +36,7 @@ Run
      - 4,057
      - 6,900
      - 184 / 184
-     - 26,629, 3,262, 1,984, 386, 135, 32, 12 and 12 violations after eight rounds in 54 min at four threads; the process was ended in its ninth round (2 violations at 80%) with the session that ran it, and the stage was started again
+     - 26,629, 3,262, 1,984, 386, 135, 32, 12 and 12 violations after eight rounds in 54 min at four threads; the process was ended in its ninth round (2 violations at 80%) with the session that ran it. The stage was started again and stopped in its first round, to keep the machine's memory for the top's route and sign-off
    * - on the routed wires, ECO 5
      - 462
      - 1,286
@@ -93,7 +93,7 @@ Sign-off
 What is open
 ------------
 
-* The first round's route was ended in its ninth round and started again, and the second round, the final stage and sign-off had not finished when this record was written, so no timing, slew or clock figure of ECO 6 is given. The main build folder still holds ECO 5, whose stamps no longer match the committed ``eco/repair.tcl``.
+* The first round's route was ended in its ninth round, started again and stopped, so the second round, the final stage and sign-off had not finished when this record was written, so no timing, slew or clock figure of ECO 6 is given. The main build folder still holds ECO 5, whose stamps no longer match the committed ``eco/repair.tcl``.
 * The direct trees were not tried through the detailed router on their own before the run. The box guides' trial was stopped by its time limit at 3 violations, so it did not show a clean route.
 * The threshold of twice the extent plus 20 um leaves shorter detours to the global route. They were not counted.
 * The repair's legalization still moves new cells up to 7.4 um in the first round. The figure is now reported, but nothing limits it.

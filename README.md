@@ -66,7 +66,7 @@ Open:
 - Clock tree: the port registers that the tree delayed for the input budgets (the reorder buffer's result gates and head registers) stood 102.5 ps past the mean on top 50. Commit 40ba427 bounds those delays to a band of 30 ps round the mean and brings early port registers up; top 51's tree meets the bound in the flow's estimate with setup 0.0 ps and hold +15.0 ps (`runs/omm_eval_cts_6.rst`). Top 51's tree and global route were taken into the main build folder from its worktree (stamps recomputed by hand), and its detailed route was started by `make route-top THREADS=8`; it had not ended when this README was written.
 - The repair round on routed wires (`eco-top`) reaches -4.7 ps setup and +5.0 ps hold on top 50's extracted wires before its route, but its route does not converge: the route stage's wrapper also skips the round's incremental global route, so the cleared nets keep the first route's guides and the repair's new nets get none. Restoring it made the round's legalization too slow to finish in a trial. Each repair on routed wires still costs a detailed route of the top.
 - Hold: top 48's 3,487 hold buffers were traced (`runs/omm_eval_hold_1.rst`): 2,225 on scan links between clock gates and about 810 on `hit_data`, from the minimum input delay taken at a reference pin. Chains dealt by whole leaves and ordered by latency take the count to 2,854 to 2,889 on top 49's placement. The `hit_data` minimum input delay, a figure of the interface, and lockup latches are not changed or written.
-- Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). Their cause is the incremental global route, which sends a touched net round the macros where the south pin strip is congested. Commit 1b46dff gives such nets a direct guide tree; slice ECO 6 with it was not finished (`runs/omm_slice_eco_6.rst`), and the main build folder still holds ECO 5. The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
+- Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). Their cause is the incremental global route, which sends a touched net round the macros where the south pin strip is congested. Commit 1b46dff gives such nets a direct guide tree; slice ECO 6 with it reached 12 router violations after eight rounds of its first route and was not finished (`runs/omm_slice_eco_6.rst`), and the main build folder still holds ECO 5. The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
 - The flat timing check fails on top 50's sign-off files, on the top's own misses and at the slices' pins; the summed drop passes on top 48's and top 50's (1.86% on each rail, `make check-ir`).
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
