@@ -91,7 +91,7 @@ Top 50 was then finished by hand from the route stage's database (``do-5_route d
 Sign-off
 --------
 
-``signoff run signoff/omm_eval.toml -j 4 --out build/signoff/omm_eval`` on the finished database: SIGNOFF FAIL. Crossings failed, and slack, electrical, clocks, routing and LVS are open under their pending rows. The DRC deck's run over its sampled windows had not ended when this record was written.
+``signoff run signoff/omm_eval.toml -j 4 --out build/signoff/omm_eval`` on the finished database: SIGNOFF FAIL. It ran 92 minutes. Crossings failed, and slack, electrical, clocks, routing, LVS and DRC are open under their pending rows.
 
 .. list-table::
    :header-rows: 1
@@ -125,7 +125,7 @@ Sign-off
      - 19
    * - DRC markers in the sampled windows
      - 581
-     - not ended when this record was written
+     - 13 (4 M4 bends, 6 M5 spacing, 2 M4 spacing, 1 V4 spacing)
    * - static drop
      - pass
      - pass

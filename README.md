@@ -45,7 +45,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Top setup and hold after the tree (flow, placement parasitics) | 0 | top 51's tree: setup 0.0 ps at SS, hold +15.0 ps with 2,889 hold buffers; top 50: 0.0 ps, +7.0 ps with 2,854; top 49: hold -17.8 ps with 2,913 | `runs/omm_eval_cts_6.rst` |
 | Static IR drop, top | 1.5% | passes on top 50 (sign-off `ir`); 1.19% VDD, 1.24% VSS on top 48 (the grid of commit 117409d) | top 50's and top 48's sign-off |
 | Static IR drop, summed over the levels | 2.5% | 1.86% VDD, 1.86% VSS (top 50 with the slice's own drop; the same on top 48) | `make check-ir` on top 50's and the slice's sign-off files |
-| Top DRC (kit's deck) and router violations | clean | top 50: 159 router violations; the deck's run had not ended when this README was written (top 48: 581 markers in the 344 of 1,716 windows sampled, 6,660 router violations) | top 50's and top 48's sign-off |
+| Top DRC (kit's deck) and router violations | clean | 13 markers in the 344 of 1,716 windows that the deck sampled (4 M4 bends, 6 M5 and 2 M4 spacing, 1 V4 spacing), at the router's violations left; 159 router violations (top 48: 581 markers, 6,660 violations) | top 50's sign-off |
 | Top setup slack, routed, SS / TT | 0 | -210.5 ps at SS (454 endpoints miss, `u_intake/beat_data` into the lanes), with no repair on the routed wires (top 48: -419.9 ps) | top 50's sign-off |
 | Top hold slack, routed, SS / TT / FF | 0 | -32.2 / -29.1 / -26.7 ps, from `hit_data` into `u_intake/beat_data` (top 48: -67.7 / -65.1 / -65.0 ps) | top 50's sign-off |
 | Top clock pin slew, routed, TT | 60 ps | 60.9 ps on 1 of 15,544 clock pins (top 48: 78.3 ps on 24); port registers up to 102.5 ps from the mean arrival at SS (67 of 714 over 45.5 ps, all behind the tree's input-budget delays, which top 51's tree holds within 33.5 ps in its estimate) | top 50's sign-off; top 51, `runs/omm_eval_cts_6.rst` |
@@ -61,7 +61,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (on the final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated by slice route 4 from an empty build folder). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's placement meets setup at SS, its global route after the tree has no overflow (tops 48 to 51), and top 50's detailed route leaves 159 violations. The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 952c213 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 15 minutes, at low priority beside the slice's sign-off; the commits after it change the top's tree stage (`flow/omm_eval/clock.tcl`, `flow/omm_eval/scan_order.tcl`), the kit update's repair round (`eco/repair.tcl`), records, `signoff/pending` and this README, none of which CI runs, and CI was not rehearsed again. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
-- The top is not signed off. Its last sign-off is top 50's (`runs/omm_eval_route_6.rst`), SIGNOFF FAIL, read on the route stage's database without the repair round on routed wires: routing (159 router violations, most on the intake's `beat_data` fan-out near x = 249 um), DRC, LVS (19 shorts), slack (setup -210.5 ps, hold -32.2 ps at SS), slew (2,321 pins at SS), clocks (port registers up to 102.5 ps from the mean, 1 clock pin at 60.9 ps at TT), crossings (the fill chain ended on a synchroniser's first stage) and the record row are open in `signoff/pending`. The static drop passes.
+- The top is not signed off. Its last sign-off is top 50's (`runs/omm_eval_route_6.rst`), SIGNOFF FAIL, read on the route stage's database without the repair round on routed wires: routing (159 router violations, most on the intake's `beat_data` fan-out near x = 249 um), DRC (13 markers in the windows sampled), LVS (19 shorts), slack (setup -210.5 ps, hold -32.2 ps at SS), slew (2,321 pins at SS), clocks (port registers up to 102.5 ps from the mean, 1 clock pin at 60.9 ps at TT), crossings (the fill chain ended on a synchroniser's first stage) and the record row are open in `signoff/pending`. The static drop passes.
 - Congestion: with the grouper's region off the band's foot (commit 3e65d75), top 50's detailed route went from top 48's 6,660 violations to 159 in half the time, and the intake's port gates no longer come late. The 159 left sit at the intake's `beat_data` fan-out into the lanes.
 - Clock tree: the port registers that the tree delayed for the input budgets (the reorder buffer's result gates and head registers) stood 102.5 ps past the mean on top 50. Commit 40ba427 bounds those delays to a band of 30 ps round the mean and brings early port registers up; top 51's tree meets the bound in the flow's estimate with setup 0.0 ps and hold +15.0 ps (`runs/omm_eval_cts_6.rst`). Top 51's tree and global route were taken into the main build folder from its worktree (stamps recomputed by hand), and its detailed route was started by `make route-top THREADS=8`; it had not ended when this README was written.
 - The repair round on routed wires (`eco-top`) reaches -4.7 ps setup and +5.0 ps hold on top 50's extracted wires before its route, but its route does not converge: the route stage's wrapper also skips the round's incremental global route, so the cleared nets keep the first route's guides and the repair's new nets get none. Restoring it made the round's legalization too slow to finish in a trial. Each repair on routed wires still costs a detailed route of the top.
