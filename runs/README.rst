@@ -448,7 +448,7 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - ``omm_eval_route_6.rst``
    * - top 51, commit 40ba427, worktree, taken into the main build
-     - global route; detailed route started
+     - routed, six rounds (297 router violations); not finished or signed off
      - 0.0 (flow, tree, after repair and SLVT swap)
      - not read
      - +15.0 fast (flow, after repair, 2,889 hold buffers)

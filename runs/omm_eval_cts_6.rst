@@ -63,4 +63,4 @@ What is open
 
 * Top 48's routed port registers came up to 83.4 ps late behind the intake's port gates, whose leaf nets were routed through the band's foot (``omm_eval_route_5.rst``): the nets of ``clkbuf_3_0_0_clk`` to ``clkbuf_leaf_276_clk`` carried 24 to 58 fF against 11 to 38 fF in the placement estimate. The 30 ps band leaves 15 ps for that, which top 48's wires would not have met. Whether the foot's lower density (commit 3e65d75) keeps these nets short is read on top 50's route.
 * Top 50's hold repair ended at +7.0 ps, under its 15 ps margin, on ``u_rob/tag[2620]`` SI.
-* Top 51 was not routed in detail.
+* Top 51's detailed route (``make route-top THREADS=8`` in the main build folder, after its tree and global route were taken in from the worktree) left 71,848, 21,829, 19,336, 1,873, 595 and 297 violations after its six rounds, in 1 h 34 min beside the top 50 sign-off's DRC (top 50: 159). Its repair round, final stage and sign-off were not run, and its routed port registers were not read.

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). The top's routed and sign-off figures come from top 50 (`runs/omm_eval_route_6.rst`): the flow of commit bc6324b, built in the main build folder by `make grt-top THREADS=8` and `make route-top THREADS=10`, and finished by hand from the route stage's database without the repair round on routed wires, whose route did not converge; its sign-off is SIGNOFF FAIL. Top 48's figures are in `runs/omm_eval_route_5.rst`. The tree stage was then changed to hold the port registers to the mean arrival and to keep a synchroniser's first stage off a chain's end (commit 40ba427), and taken through global routing as top 51 in a worktree (`runs/omm_eval_cts_6.rst`); its tree and global route were taken into the main build folder, and its detailed route was started there. The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit 40ba427 and the records committed after it.
+Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). The top's routed and sign-off figures come from top 50 (`runs/omm_eval_route_6.rst`): the flow of commit bc6324b, built in the main build folder by `make grt-top THREADS=8` and `make route-top THREADS=10`, and finished by hand from the route stage's database without the repair round on routed wires, whose route did not converge; its sign-off is SIGNOFF FAIL. Top 48's figures are in `runs/omm_eval_route_5.rst`. The tree stage was then changed to hold the port registers to the mean arrival and to keep a synchroniser's first stage off a chain's end (commit 40ba427), and taken through global routing as top 51 in a worktree (`runs/omm_eval_cts_6.rst`); its tree and global route were taken into the main build folder and routed there (297 router violations). The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit 40ba427 and the records committed after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,7 +63,7 @@ Closed: the specification and interface, the design review table, both Murphi mo
 Open:
 - The top is not signed off. Its last sign-off is top 50's (`runs/omm_eval_route_6.rst`), SIGNOFF FAIL, read on the route stage's database without the repair round on routed wires: routing (159 router violations, most on the intake's `beat_data` fan-out near x = 249 um), DRC (13 markers in the windows sampled), LVS (19 shorts), slack (setup -210.5 ps, hold -32.2 ps at SS), slew (2,321 pins at SS), clocks (port registers up to 102.5 ps from the mean, 1 clock pin at 60.9 ps at TT), crossings (the fill chain ended on a synchroniser's first stage) and the record row are open in `signoff/pending`. The static drop passes.
 - Congestion: with the grouper's region off the band's foot (commit 3e65d75), top 50's detailed route went from top 48's 6,660 violations to 159 in half the time, and the intake's port gates no longer come late. The 159 left sit at the intake's `beat_data` fan-out into the lanes.
-- Clock tree: the port registers that the tree delayed for the input budgets (the reorder buffer's result gates and head registers) stood 102.5 ps past the mean on top 50. Commit 40ba427 bounds those delays to a band of 30 ps round the mean and brings early port registers up; top 51's tree meets the bound in the flow's estimate with setup 0.0 ps and hold +15.0 ps (`runs/omm_eval_cts_6.rst`). Top 51's tree and global route were taken into the main build folder from its worktree (stamps recomputed by hand), and its detailed route was started by `make route-top THREADS=8`; it had not ended when this README was written.
+- Clock tree: the port registers that the tree delayed for the input budgets (the reorder buffer's result gates and head registers) stood 102.5 ps past the mean on top 50. Commit 40ba427 bounds those delays to a band of 30 ps round the mean and brings early port registers up; top 51's tree meets the bound in the flow's estimate with setup 0.0 ps and hold +15.0 ps (`runs/omm_eval_cts_6.rst`). Top 51's tree and global route were taken into the main build folder from its worktree (stamps recomputed by hand), and routed by `make route-top THREADS=8` to 297 router violations after six rounds; its repair round, final stage and sign-off were not run.
 - The repair round on routed wires (`eco-top`) reaches -4.7 ps setup and +5.0 ps hold on top 50's extracted wires before its route, but its route does not converge: the route stage's wrapper also skips the round's incremental global route, so the cleared nets keep the first route's guides and the repair's new nets get none. Restoring it made the round's legalization too slow to finish in a trial. Each repair on routed wires still costs a detailed route of the top.
 - Hold: top 48's 3,487 hold buffers were traced (`runs/omm_eval_hold_1.rst`): 2,225 on scan links between clock gates and about 810 on `hit_data`, from the minimum input delay taken at a reference pin. Chains dealt by whole leaves and ordered by latency take the count to 2,854 to 2,889 on top 49's placement. The `hit_data` minimum input delay, a figure of the interface, and lockup latches are not changed or written.
 - Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). Their cause is the incremental global route, which sends a touched net round the macros where the south pin strip is congested. Commit 1b46dff gives such nets a direct guide tree; slice ECO 6 with it reached 12 router violations after eight rounds of its first route and was not finished (`runs/omm_slice_eco_6.rst`), and the main build folder still holds ECO 5. The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
