@@ -453,7 +453,7 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - +15.0 fast (flow, after repair, 2,889 hold buffers)
      - 0 after the tree
-     - 0
+     - 297 router violations
      - not read
      - ``omm_eval_cts_6.rst``
 
