@@ -10,7 +10,7 @@ The traversal unit sits next to the south edge, beside the hit and result pins, 
 
 The traversal unit must keep the warp framing of the hit port: four beats on consecutive cycles once beat 0 is taken, and configuration beats only between warps. After a core reset it abandons unanswered hits and starts again with beat 0 of a whole warp or with a configuration beat.
 
-The L1 must drop the answers to every request that it took before its return path left the fill reset, must send the four beats of an answer without another answer's beats between them, and must answer a request within seven core resets of taking it.
+The L1 must drop the answers to every request that it took before its return path left the fill reset, must let its return path leave reset within four ``fill_clk`` cycles after ``fill_rst_n`` rises, must send the four beats of an answer without another answer's beats between them, and must answer a request within seven core resets of taking it.
 
 Clocks and resets
 -----------------

@@ -172,14 +172,14 @@ A hit occupies 64 bits, from bit 63 down:
 
 A warp is four hit beats on consecutive cycles, beats 0 to 3, and position p of beat b holds lane 8b + p. The lane field is returned as given and is not used to place the hit. A position whose valid bit is 0 is not looked up.
 
-``hit_ready`` is high at a warp's first beat only when the evaluator has room for the whole warp: a free warp table and a free reorder-buffer entry. Once beat 0 is accepted, ``hit_ready`` stays high for beats 1 to 3, and the traversal unit must keep ``hit_valid`` high with ``hit_config`` low for those three cycles. A warp boundary is any cycle in which no warp is partly accepted. ``hit_ready`` is low while the core is in reset, during the tag walk that follows a core reset or an invalidation, and from the acceptance of a configuration beat until that beat has taken effect.
+``hit_ready`` is high at a warp's first beat only when the evaluator has room for the whole warp: a free warp table and a free reorder-buffer entry. Outside the cases below, ``hit_ready`` rises within a cycle at a warp boundary whenever a warp table and a reorder-buffer entry are free, or a configuration beat is offered. Once beat 0 is accepted, ``hit_ready`` stays high for beats 1 to 3, and the traversal unit must keep ``hit_valid`` high with ``hit_config`` low for those three cycles. A warp boundary is any cycle in which no warp is partly accepted. ``hit_ready`` is low while the core is in reset, during the tag walk that follows a core reset or an invalidation, and from the acceptance of a configuration beat until that beat has taken effect.
 
 Configuration beats
 -------------------
 
 Every port is a valid/ready handshake: a beat that is offered stays offered, with its data stable, until it is taken, except where Resets says otherwise.
 
-A beat with ``hit_config`` high is a configuration beat. It may be offered only at a warp boundary. Every configuration beat first drains the evaluator: it takes effect once every accepted hit has been answered at the result port and no fill is outstanding. ``hit_ready`` stays low until then.
+A beat with ``hit_config`` high is a configuration beat. It may be offered only at a warp boundary. Every configuration beat first drains the evaluator: it takes effect once every accepted hit has been answered at the result port and no miss entry waits for an answer. Answers still owed from before a core reset are not waited for. ``hit_ready`` stays low until then.
 
 .. list-table::
    :header-rows: 1
@@ -286,16 +286,16 @@ A slice that misses on a block sends one fill request for it, whatever the numbe
 
 An answer is four beats with the tag of its request, beat numbers 0 to 3 in order, beat k carrying block bits 128k+127:128k. The four beats of an answer are offered with no beat of another answer between them, but cycles with ``fill_data_valid`` low may separate them. Answers to different requests may come in any order. The evaluator keeps ``fill_data_ready`` high except while the fill side is in reset or in the buffer's reset handshake, and while its 8-beat buffer is full.
 
-The fill domain keeps an epoch, a 3-bit count of core resets that the fill reset clears. A beat whose tag epoch is not the current epoch is taken and dropped. The L1 returns the tag unchanged and gives no meaning to its fields. The epoch's value after power-up is not specified. The L1 must answer a request within seven core resets of taking it.
+The fill domain keeps an epoch, a 3-bit count of core resets that the fill reset clears. A beat whose tag epoch is not the current epoch is taken and dropped. The L1 returns the tag unchanged and gives no meaning to its fields. The epoch's value after power-up, or after a core reset and a fill reset that overlap, is not specified. The L1 must answer a request within seven core resets of taking it.
 
 Resets
 ------
 
 Either reset pin may fall and rise at any time. Inside, each reset passes through synchronizers and is used synchronously, so it takes effect in each clock domain within four rising edges of that domain's clock after its pin falls, and until then the ports behave as before. Each reset must stay low for at least 8 cycles of ``fill_clk`` (10 ns), with both clocks running. At power-up both are asserted.
 
-A core reset alone (``rst_n`` low) discards every hit in flight, every result not yet taken, every queued request and every miss entry, returns the configuration registers to their reset values, and advances the epoch by one. The results of hits accepted before the reset are never given. After ``rst_n`` rises, ``hit_ready`` stays low while the tag walk invalidates every set (128 cycles), and ``result_valid`` and ``fill_req_valid`` stay low until a hit needs them. The traversal unit's own port side is reset with the core: it abandons its unanswered hits, and its first beat after the reset is beat 0 of a whole warp or a configuration beat.
+A core reset alone (``rst_n`` low) discards every hit in flight, every result not yet taken, every queued request and every miss entry, returns the configuration registers to their reset values, and advances the epoch by one. Two core resets less than 10 ns apart may advance it once. Once the reset has taken effect, no result of a hit accepted before it is given. Until then beats may still be transferred, and hits taken then are discarded. After ``rst_n`` rises, ``hit_ready`` stays low while the tag walk invalidates every set (128 cycles), and ``result_valid`` and ``fill_req_valid`` stay low until a hit needs them. The traversal unit's own port side is reset with the core: it abandons its unanswered hits, and its first beat after the reset is beat 0 of a whole warp or a configuration beat.
 
-A fill reset alone (``fill_rst_n`` low) empties the fill buffer, clears the epoch, and discards every partly received answer. The L1's return path is reset with it and drops every answer that it owes: the L1 must drop the answer to any request that it took before its return path left reset. Hits, results and resident blocks are kept, and hit traffic goes on. From the moment the core sees the fill reset until the fill link is up again, ``fill_req_valid`` is low. Once the link is up, every request still outstanding is sent again, with the new epoch, and the waiting hits complete.
+A fill reset alone (``fill_rst_n`` low) empties the fill buffer, clears the epoch, and discards every partly received answer. The L1's return path is reset with it and drops every answer that it owes: the L1 must drop the answer to any request that it took before its return path left reset. Its return path must leave reset within four ``fill_clk`` cycles after ``fill_rst_n`` rises, and the evaluator sends no fill request before then. Hits, results and resident blocks are kept, and hit traffic goes on. From the moment the core sees the fill reset until the fill link is up again, ``fill_req_valid`` is low. Once the link is up, every request still outstanding is sent again, with the new epoch, and the waiting hits complete.
 
 The fill link is up when both domains have left reset and the core holds the current epoch. ``fill_data_ready`` is low from the time the fill side sees either reset until both sides of the buffer have been cleared and left reset, so no beat is taken while the logic behind the port is in reset. A beat taken after that but before the core holds the new epoch is dropped by the epoch rule or belongs to an answer that the L1 no longer owes.
 

@@ -114,7 +114,7 @@ Each rule below was a choice made in writing the models, and the models pass onl
 #. When the core sees a fill reset, every sent or assembling miss entry returns to "to be sent", and the top's per-slice fill request buffer is emptied (``FLUSH_REQUEST_BUFFER``). The fill request port drops its request too.
 #. The L1 drops the answer to every request that it took before its return path left reset, including requests taken while the fill reset is asserted (``L1_DROPS_AT_FILL_RESET``), as the interface contract says.
 #. The L1 answers within 7 core resets (``ANSWER_WITHIN``). An answer counts as given only when all four beats have been taken.
-#. ``fill_data_ready`` follows the write side: it is high once the write side has left hold and the FIFO has room. The model takes beats before the core has loaded the epoch and shows that this is harmless, since such a beat carries an old epoch and is dropped, or follows a fill reset whose answers the L1 dropped. The interface says instead that ready is low while the link (which includes the core holding the epoch) is down. The fill side cannot see that without one more synchronizer, so the interface text must be changed to "while the fill side is in hold" or the synchronizer added.
+#. ``fill_data_ready`` follows the write side: it is high once the write side has left hold and the FIFO has room. The model takes beats before the core has loaded the epoch and shows that this is harmless, since such a beat carries an old epoch and is dropped, or follows a fill reset whose answers the L1 dropped. The interface (Resets) ties ``fill_data_ready`` to the buffer's hold in the same way.
 #. A request whose own block is written by a fill between its tag read and its compare, the compare cycle included, is replayed: it returns to the queue with its age and without release priority (``REPLAY_RULE`` 2). A write of another block in its set does not replay it, because its miss is then real.
 #. A request that finds every miss entry busy is granted again only while a miss entry is free (``WAIT_FOR_FREE_ENTRY``).
 #. Released requests are granted oldest first, ahead of other requests, and a grant takes with it every eligible request of the same block, in age order, whose ray slots are free. A new request may enter only a queue entry that was free at the start of the cycle.
