@@ -59,7 +59,7 @@ test-formal-mutants:
 
 .PHONY: all place signoff synth-slice floorplan-slice place-slice report-slice abstract-slice \
 	synth-top floorplan-top place-top report-top early early-slice early-top \
-	check-floorplan check-floorplan-slice check-floorplan-case pictures model test test-rays4 ci clean
+	check-floorplan check-floorplan-slice check-floorplan-case check-scan-chains check-scan-chains-case pictures model test test-rays4 ci clean
 
 all: place
 
@@ -163,6 +163,33 @@ check-floorplan-case: synth-slice
 	  else \
 	    echo "check-floorplan-case: the check failed the bad floorplan, as it must"; \
 	  fi
+
+# the chains of each level's final database: each on one clock, every flop
+# on one, and every synchroniser's stages together and in order, no chain
+# ending on a first stage (flow/scan_chains.tcl)
+CHAIN_STAGE ?= 6_final
+
+check-scan-chains:
+	status=0; \
+	($(call openroad,omm_slice,CHECK_STAGE=$(CHAIN_STAGE),$(CURDIR)/flow/check_scan_chains.tcl)) || status=1; \
+	($(call openroad,omm_eval,CHECK_STAGE=$(CHAIN_STAGE),$(CURDIR)/flow/check_scan_chains.tcl)) || status=1; \
+	exit $$status
+
+# the check must fail on the top's placed chains with u_core_reset/first
+# moved to the end of chain 0, on that item alone
+check-scan-chains-case:
+	@mkdir -p $(BUILD)/checks/cases
+	($(call openroad,omm_eval,CASE_FROM=$(call results,omm_eval)/3_place.odb CASE_DB=$(BUILD)/checks/cases/chain_ends_on_first_stage.odb,$(CURDIR)/tests/cases/scan_chain_ends_on_first_stage.tcl))
+	@if ($(call openroad,omm_eval,CHECK_STAGE=3_place CHECK_DB=$(BUILD)/checks/cases/chain_ends_on_first_stage.odb,$(CURDIR)/flow/check_scan_chains.tcl)) \
+	    > $(BUILD)/checks/cases/chain_ends_on_first_stage.log; then \
+	  echo "check-scan-chains-case: the check passed a bad input"; exit 1; \
+	fi
+	@grep -E '^(pass|FAIL) ' $(BUILD)/checks/cases/chain_ends_on_first_stage.log
+	@if [ "$$(grep -c '^FAIL ' $(BUILD)/checks/cases/chain_ends_on_first_stage.log)" != 1 ] || \
+	  ! grep -q '^FAIL   sync_not_chain_end .*u_core_reset/first[^ ]* ends at scan_out\[0\]' $(BUILD)/checks/cases/chain_ends_on_first_stage.log; then \
+	  echo "check-scan-chains-case: the check failed, but not on u_core_reset/first ending chain 0 alone"; exit 1; \
+	fi
+	@echo "check-scan-chains-case: the check failed the bad input, as it must"
 
 model:
 	$(MAKE) -C model

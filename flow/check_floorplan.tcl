@@ -23,32 +23,16 @@ proc um {value} {
   return [expr {double($value) / $unit}]
 }
 
-# a net and the nets that buffers on it drive, a few deep
-proc buffered_nets {net} {
-  set nets [list $net]
-  set index 0
-  while {$index < [llength $nets] && $index < 8} {
-    foreach iterm [[lindex $nets $index] getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend nets $output
-        }
-      }
-    }
-    incr index
-  }
-  return $nets
-}
+# the chain checks, and buffered_nets, which the pin checks use too
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 # targets
 if {$design eq "omm_slice"} {
-  set targets [dict create max_layer M6 pin_layer M5 supply_layers {M6} chains 4 \
+  set targets [dict create max_layer M6 pin_layer M5 supply_layers {M6} \
     halo_x 2.0 halo_y 1.5 start_utilization {53.0 55.0} placed_utilization 70 \
     west_orientation MY east_orientation R0]
 } else {
-  set targets [dict create max_layer M7 pin_layer M7 supply_layers {M8 M9} chains 9 \
+  set targets [dict create max_layer M7 pin_layer M7 supply_layers {M8 M9} \
     halo_x 1.0 halo_y 1.0 start_utilization {20 50} placed_utilization 60 \
     aspect {1.58 1.62} channel 12.0 band 60.0]
 }
@@ -298,65 +282,9 @@ if {$stage eq "2_floorplan"} {
     "[format %.1f $utilization]% of [format %.0f [expr {$free / $unit / $unit}]] um2 of rows ([format %.0f $outside] um2 outside the halos)"
 }
 
-# scan chains
+# scan chains, and the synchronisers' stages in them
 if {$stage ne "2_floorplan"} {
-  set plain {}
-  set scan_flops 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(DFF|DHL|DLL)} $master]} {
-      lappend plain [$inst getName]
-    }
-    if {[regexp {^SDFH} $master]} {
-      incr scan_flops
-    }
-  }
-  check no_plain_flops [expr {![llength $plain]}] "[llength $plain] flops without scan [lrange $plain 0 3]"
-
-  set clock_of [dict create]
-  foreach clock [all_clocks] {
-    foreach cell [all_registers -clock $clock -edge_triggered] {
-      dict set clock_of [[sta::sta_to_db_inst $cell] getName] [get_name $clock]
-    }
-  }
-  set chains 0
-  set stitched 0
-  for {set chain 0} {$chain < [dict get $targets chains]} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set clocks {}
-    set length 0
-    while {1} {
-      set next ""
-      foreach candidate [buffered_nets $net] {
-        foreach iterm [$candidate getITerms] {
-          if {[[$iterm getMTerm] getName] eq "SI" && [regexp {^SDFH} [[[$iterm getInst] getMaster] getName]]} {
-            set next [$iterm getInst]
-          }
-        }
-      }
-      if {$next eq ""} break
-      incr length
-      set clock [expr {[dict exists $clock_of [$next getName]] ? [dict get $clock_of [$next getName]] : "none"}]
-      if {$clock ni $clocks} {
-        lappend clocks $clock
-      }
-      set net [[$next findITerm QN] getNet]
-      if {$length > 100000} break
-    }
-    set reaches 0
-    foreach candidate [buffered_nets $net] {
-      foreach bterm [$candidate getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$chain\]"} {
-          set reaches 1
-        }
-      }
-    }
-    check chain_$chain [expr {$reaches && $length > 0 && [llength $clocks] == 1}] \
-      "$length flops on [join $clocks {, }], [expr {$reaches ? "reaches" : "misses"}] scan_out\[$chain\]"
-    incr stitched $length
-    incr chains
-  }
-  check chain_cover [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on the $chains chains"
+  chain_checks $block [dict merge $targets [chain_targets $design]]
 }
 
 puts "$failures failures"

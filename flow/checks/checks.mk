@@ -39,10 +39,10 @@ endef
 	check-pins-case check-clocks-case check-ir-case check-flat-case check-scan-paths-case
 
 checks: check-vt check-utilization check-channels check-outline check-pins check-clocks check-ir check-flat \
-	check-scan-paths
+	check-scan-paths check-scan-chains
 
 checks-cases: check-vt-case check-utilization-case check-channels-case check-outline-case \
-	check-pins-case check-clocks-case check-ir-case check-flat-case check-scan-paths-case
+	check-pins-case check-clocks-case check-ir-case check-flat-case check-scan-paths-case check-scan-chains-case
 
 # threshold voltage mix, each level
 check-vt:

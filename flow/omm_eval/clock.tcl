@@ -371,7 +371,7 @@ utl::info FLW 927 "clock: port registers up to [format %.1f $worst] ps from the 
 # them, u_rob/head[3] came 57.9 ps behind its chain neighbour and took five
 # hold buffers (top 48)
 source [file join [file dirname [info script]] scan_order.tcl]
-restitch_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 fill_clk} \
+restitch_chains {0 core_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk 8 fill_clk} {rst_n fill_rst_n} \
   $::env(REPORTS_DIR)/4_scan_chains.txt
 detailed_placement
 estimate_parasitics -placement

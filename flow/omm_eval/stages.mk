@@ -19,10 +19,13 @@ route-top: grt-top
 	$(call stage,omm_eval,route,$(top_inputs) $(BUILD)/omm_eval/grt.stamp flow/omm_eval/*.tcl,\
 	  $(call orfs,omm_eval) do-5_2_route do-5_3_fillcell)
 
-# a repair round on the routed wires, which writes the route stage's result
-# that the final stage reads; only the nets whose pins changed lose their
-# wires, since a full detailed route of the top takes two hours. Extraction
-# has a session of its own, since it drops the router's patches
+# a repair round on the routed wires, which writes the route stage's result;
+# only the nets whose pins changed lose their wires, since a full detailed
+# route of the top takes two hours. Extraction has a session of its own,
+# since it drops the router's patches. It is not in the build: its route did
+# not converge on top 50 (commit bc6324b, runs/omm_eval_route_6.rst), since
+# the route stage's global_route wrapper also skips its incremental global
+# route, and final-top reads the route stage's database
 include flow/omm_eval/eco.mk
 eco-top: route-top
 	$(call stage,omm_eval,eco,$(top_inputs) $(BUILD)/omm_eval/route.stamp flow/omm_eval/*.tcl flow/omm_eval/eco.mk flow/extract_routed.tcl flow/eco_top.tcl eco/common.tcl,\
@@ -32,9 +35,9 @@ eco-top: route-top
 # the slices' gds joins the merge once the routed slice exists; then the nets
 # that carry an instance's name are renamed on the final database, which
 # yosys could not read otherwise (flow/omm_eval/rename_nets.tcl)
-final-top: eco-top
-	$(call stage,omm_eval,final,$(top_inputs) $(BUILD)/omm_eval/eco.stamp flow/omm_eval/*.tcl $(wildcard $(SLICE_GDS)),\
-	  $(call orfs,omm_eval) do-finish do-gds && \
+final-top: route-top
+	$(call stage,omm_eval,final,$(top_inputs) $(BUILD)/omm_eval/route.stamp flow/omm_eval/*.tcl $(wildcard $(SLICE_GDS)),\
+	  $(call orfs,omm_eval) do-5_route do-5_route.sdc do-finish do-gds && \
 	  ($(call openroad,omm_eval,RENAME_DB=$(call results,omm_eval)/6_final.odb,$(CURDIR)/flow/omm_eval/rename_nets.tcl)))
 
 # pictures of the top for runs/: placement, the placer's congestion estimate
