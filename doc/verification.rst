@@ -332,11 +332,13 @@ With ``test_mode`` high the two groupers differ from the first warp, so ``make t
 Scan shift simulation
 ---------------------
 
-``make test-scan`` (``tests/scan/scan_shift.py``, rules in ``tests/scan/scan.mk``) writes the netlist of each placed database with OpenROAD, traces every chain through the ``SI`` pins from its ``scan_in`` bit to its ``scan_out`` bit, compares each trace with the stitcher's chain report, and simulates the netlist in Icarus with the kit's cell models, the project's ``ICGx1`` model and the fakeram models. With ``test_mode`` and ``scan_en`` high and both clocks at 10 ns, each output must equal its input delayed by the chain's length, inverted once for each flop (the kit's scan flop has only ``QN``) and each inverter on the chain. The top is simulated with the slice's placed netlist in each of its eight copies, so that chains 9 to 40 pass through the slices.
+``make test-scan`` (``tests/scan/scan_shift.py``, rules in ``tests/scan/scan.mk``) writes the netlist of each final database with OpenROAD, traces every chain through the ``SI`` pins from its ``scan_in`` bit to its ``scan_out`` bit, compares each trace with the chain report of the tree stage, which stitches the chains again, and simulates the netlist in Icarus with the kit's cell models, the project's ``ICGx1`` model and the fakeram models. With ``test_mode`` and ``scan_en`` high and both clocks at 10 ns, each output must equal its input delayed by the chain's length, inverted once for each flop (the kit's scan flop has only ``QN``) and each inverter on the chain. The top is simulated with the slice's final netlist in each of its eight copies, so that chains 9 to 40 pass through the slices. (``make test-scan-slice``, which CI runs, reads the placed slice and its placement chains.)
 
-All four chains of the slice (982 or 983 flops) and all 41 chains of the top (1,320 to 1,328 flops in chains 0 to 7, 1,109 in the fill clock's chain 8, and the slices' chains) passed, on the slice's placed database and on the top's of top 7; the slice passed again on its next placement, with the same lengths. ``make test-scan-case`` cuts chain 1 of a copy of the slice's netlist in the middle, and the check failed on that chain and passed the other three, as it must. The record *Scan shift simulation, placed slice and top* in the runs folder has the lengths and the output of the bad input.
+All four chains of the slice (982 or 983 flops) and all 41 chains of the top (1,787 to 1,814 flops in chains 0 to 7, 1,109 in the fill clock's chain 8, and the slices' chains) passed on the final databases of slice route 6 and top 52. ``make test-scan-case`` cuts chain 1 of a copy of the slice's netlist in the middle, and the check failed on that chain and passed the other three, as it must. The record *Scan shift simulation, placed slice and top* in the runs folder has the output of the bad input, and the record *Top 52: the tree stage's restitch keeps each synchroniser whole, from synthesis to sign-off* the final run.
 
-The simulation has no delays and does not capture, and neither netlist has a clock tree yet. It shows that each chain is whole and in the stitcher's order, not that it shifts at speed.
+The simulation has no delays and does not capture. It shows that each chain is whole and in the stitcher's order, not that it shifts at speed.
+
+``make check-scan-chains`` (``flow/check_scan_chains.tcl`` with the items of ``flow/scan_chains.tcl``) reads the chains of each final database: no flop without scan, each chain's length, clock and port, every scan flop on a chain, the synchronisers' first stages found by structure (none in the slice, 15 in the top), no chain ending on a first stage, and each first stage followed on its chain by its own second stage. ``make check-floorplan``, which CI runs, tests the same items on the placed levels. Both levels' final databases pass. ``make check-scan-chains-case`` moves ``u_core_reset/first`` to the end of chain 0 on the top's placed database, and the check must fail on that item alone; it did.
 
 Four-state simulation
 ---------------------

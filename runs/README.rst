@@ -466,7 +466,7 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - ``omm_eval_cts_6.rst``
    * - top 52, commit 47f0029, main build from synthesis
-     - routed, six rounds; finished without a repair round on routed wires; signed off
+     - routed, six rounds; finished without a repair round on routed wires; SIGNOFF OPEN
      - -193.5 (sign-off, SS)
      - not read
      - -28.1 SS / -25.0 FF (sign-off)

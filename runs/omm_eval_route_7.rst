@@ -78,7 +78,18 @@ Sign-off
     OPEN  drc          3 of 10 items passed, 3420 s
     SIGNOFF FAIL omm_eval (not signed off): 22 passed; failed: crossings; open: routing, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
 
-The crossing check's only failure was the pending row: ``fail pending/*: nothing fails under the pending row omm_eval:crossings: remove the row``. Its items all pass: no register without a clock of the SDC, no unlisted crossing, both synchronisers of the fill FIFO, both qualified crossings, the reach of ``rst_n`` and the listed ``scan_in`` crossings. The row was removed, and every other pending row was keyed to the items that fail.
+The crossing check's only failure was the pending row: ``fail pending/*: nothing fails under the pending row omm_eval:crossings: remove the row``. Its items all pass: no register without a clock of the SDC, no unlisted crossing, both synchronisers of the fill FIFO, both qualified crossings, the reach of ``rst_n`` and the listed ``scan_in`` crossings. The row was removed, and every other pending row was keyed to the items that fail. With the record's row removed as well, the run was repeated with ``--record`` (same command, 61 minutes)::
+
+    OPEN  electrical   7 of 13 items passed, 497 s
+    OPEN  slack        23 of 30 items passed, 505 s
+    OPEN  lvs          6 of 7 items passed, 733 s
+    OPEN  clocks       14 of 16 items passed, 2113 s
+    OPEN  routing      4 of 29 items passed, 2149 s
+    OPEN  drc          3 of 10 items passed, 3450 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN omm_eval (not signed off): 23 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every item's line, passed or failed, reads as in the first run, the crossing row's failure aside. The top's row of ``runs/signoff.csv`` comes from it (setup -193.5 ps, hold -28.1 ps, 71,955 cells in the synthesized netlist that sign-off counts, 325.4 mW on the workload).
 
 .. list-table::
    :header-rows: 1

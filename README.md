@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). Slice route 6, built by `make THREADS=8 final-slice views-slice` in an empty build folder on commit 47f0029, repeated its figures exactly and passed sign-off again (slice sign-off 4, SIGNOFF PASS with 29 checks, `runs/omm_eval_route_7.rst`). The top's figures come from top 52 (`runs/omm_eval_route_7.rst`): `make THREADS=12 final-top` on commit 47f0029 in the same build folder, from synthesis on the routed slice's views, whose tree stage keeps each synchroniser's stages together in the scan chains; it is routed and finished from the route stage's database, with no repair round on routed wires, and its sign-off is SIGNOFF FAIL, whose only failure was the crossing check's pending row, under which nothing failed any more; that row is removed. Top 50's figures are in `runs/omm_eval_route_6.rst` and top 48's in `runs/omm_eval_route_5.rst`. The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit 3fad01b and the records committed after it.
+Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). Slice route 6, built by `make THREADS=8 final-slice views-slice` in an empty build folder on commit 47f0029, repeated its figures exactly and passed sign-off again (slice sign-off 4, SIGNOFF PASS with 29 checks, `runs/omm_eval_route_7.rst`). The top's figures come from top 52 (`runs/omm_eval_route_7.rst`): `make THREADS=12 final-top` on commit 47f0029 in the same build folder, from synthesis on the routed slice's views, whose tree stage keeps each synchroniser's stages together in the scan chains; it is routed and finished from the route stage's database, with no repair round on routed wires, and its sign-off is SIGNOFF OPEN (23 checks passed; routing, DRC, LVS, slack, clocks and electrical open under `signoff/pending`, each row keyed to the items that fail), run with `--record`, which wrote the top's row of `runs/signoff.csv`. Top 50's figures are in `runs/omm_eval_route_6.rst` and top 48's in `runs/omm_eval_route_5.rst`. The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit 5f55ccf and the records committed after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -62,7 +62,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (41 chains on top 52's and slice route 6's final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated from empty build folders by slice route 4 and by slice route 6 with slice sign-off 4). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. The top's tree stage keeps each of its 15 synchronisers' stages together and in order in the scan chains, with no chain ending on a first stage, on the placed and the final database (`make check-scan-chains`), and top 52's crossing check passes. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's global route after the tree has no overflow (tops 48 to 52). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 47f0029 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 23 minutes, at low priority beside the slice's route; the commits after it change `signoff/pending`, run records, pictures and this README, none of which decides a CI step, and CI was not rehearsed again. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
-- The top is not signed off. Top 52's sign-off (`runs/omm_eval_route_7.rst`) is SIGNOFF FAIL on the crossing check's pending row alone, now removed, read on the route stage's database with no repair round on routed wires. Open in `signoff/pending`, each row keyed to the items that fail: routing (277 rule violations and 65 shorts, most on the intake's `beat_data` fan-out near x = 249 um, y = 132 um), DRC (32 markers in the windows sampled), LVS (33 shorts), setup (-193.5 ps at SS), hold (-28.1 / -25.3 / -25.0 ps at SS / TT / FF), slew (2,295 pins at SS, the worst on the scan outputs), the core clock's port registers (58.0 ps at SS and 48.1 ps at TT against 45.5 ps) and the record row. Crossings, the static drop, capacitance, clock pin slew and the other checks pass.
+- The top is not signed off. Top 52's sign-off (`runs/omm_eval_route_7.rst`) is SIGNOFF OPEN, read on the route stage's database with no repair round on routed wires. Open in `signoff/pending`, each row keyed to the items that fail: routing (277 rule violations and 65 shorts, most on the intake's `beat_data` fan-out near x = 249 um, y = 132 um), DRC (32 markers in the windows sampled), LVS (33 shorts), setup (-193.5 ps at SS), hold (-28.1 / -25.3 / -25.0 ps at SS / TT / FF), slew (2,295 pins at SS, the worst on the scan outputs), the core clock's port registers (58.0 ps at SS and 48.1 ps at TT against 45.5 ps). Crossings, the record, the static drop, capacitance, clock pin slew and the other checks pass.
 - Congestion: the router's violations left on tops 50 to 52 (159, 297, 276) sit at the intake's `beat_data` fan-out into the lanes near x = 249 um, y = 132 um; the setup misses are on the same nets.
 - Clock tree: top 52's tree holds the port registers within 33.3 ps of the mean arrival in the flow's estimate; routed, 15 of them stand up to 58.0 ps from it at SS, the worst `u_rob/head[4]` (top 50: 67, 102.5 ps). `make check-clocks` on the tree's database counts each slice's clock pin as a port register at its pin arrival, which the tree sets a slice's insertion ahead of the top's registers, so it fails on the eight slices as the tree is built (251.3 ps at SS); that weakness of the check is listed, not mended.
 - The repair round on routed wires (`make eco-top`, `flow/eco_top.tcl`) is outside the build and CI, and `final-top` reads the route stage's database. It was run at commit bc6324b on top 50 (`runs/omm_eval_route_6.rst`): it reached -4.7 ps setup and +5.0 ps hold on the extracted wires before its route, but its route did not converge, since the route stage's wrapper also skips the round's incremental global route, so the cleared nets keep the first route's guides and the repair's new nets get none; restoring it made the round's legalization too slow to finish in a trial. Each repair on routed wires still costs a detailed route of the top.
