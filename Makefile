@@ -59,7 +59,7 @@ test-formal-mutants:
 
 .PHONY: all place signoff synth-slice floorplan-slice place-slice report-slice abstract-slice \
 	synth-top floorplan-top place-top report-top early early-slice early-top \
-	check-floorplan check-floorplan-slice check-floorplan-case check-scan-chains check-scan-chains-case pictures model test test-rays4 ci clean
+	check-floorplan check-floorplan-slice check-floorplan-case check-scan-chains check-scan-chains-case check-gap-deck-case pictures model test test-rays4 ci clean
 
 all: place
 
@@ -190,6 +190,20 @@ check-scan-chains-case:
 	  echo "check-scan-chains-case: the check failed, but not on u_core_reset/first ending chain 0 alone"; exit 1; \
 	fi
 	@echo "check-scan-chains-case: the check failed the bad input, as it must"
+
+# the own deck of metal gaps (signoff/decks/metal_gaps.drc), which sign-off's
+# drc check runs at both levels, must mark the two gaps at short edges of the
+# case's layout and nothing else; the flow's deck is run on it too, and its
+# markers are printed (it gives none there)
+check-gap-deck-case:
+	@mkdir -p $(BUILD)/checks/cases
+	$${PYTHON_EXE:-python3} tests/cases/metal_gap_short_edge.py $(BUILD)/checks/cases/metal_gaps.gds
+	klayout -b -r signoff/decks/metal_gaps.drc -rd input=$(BUILD)/checks/cases/metal_gaps.gds -rd top_cell=GAPS \
+	  -rd report=$(BUILD)/checks/cases/metal_gaps.lyrdb > $(BUILD)/checks/cases/metal_gaps.log 2>&1
+	klayout -b -r $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc -rd in_gds=$(BUILD)/checks/cases/metal_gaps.gds \
+	  -rd report_file=$(BUILD)/checks/cases/metal_gaps_flow.lyrdb > $(BUILD)/checks/cases/metal_gaps_flow.log 2>&1
+	@echo "the flow's deck on the case:"; $(PYTHON) tests/cases/metal_gap_short_edge.py --markers $(BUILD)/checks/cases/metal_gaps_flow.lyrdb | grep '^marker' || echo "  no marker"
+	$(PYTHON) tests/cases/metal_gap_short_edge.py --markers $(BUILD)/checks/cases/metal_gaps.lyrdb
 
 model:
 	$(MAKE) -C model

@@ -78,3 +78,9 @@ from = ["scan_in"]
 to = ["u_slice_*.scan_in"]
 modes = ["func"]
 reason = "the slices' chains pass through the top's scan pins; in func mode scan_en is 0, so a slice's scan input reaches only the unselected SI of its first flop, and make check-scan-paths proves that no func path leaves or enters a scan port"
+
+# the flow's deck misses M2 and M3 gaps under 18 nm where a short edge touches
+# them; this deck measures every such gap (items own/metal_gaps/RULE; its case
+# is make check-gap-deck-case)
+[decks]
+own = ["signoff/decks/metal_gaps.drc"]

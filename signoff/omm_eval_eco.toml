@@ -113,3 +113,9 @@ build = "cp build/omm_eval/results/asap7/omm_eval/base/6_final.odb build/eco/omm
 command = "make --no-print-directory check-banned BANNED_DB=build/eco/omm_eval/results/asap7/omm_eval/base/6_final.odb"
 says = "banned instances remain"
 needs = ["build/omm_eval/results/asap7/omm_eval/base/6_final.odb", "build/eco/omm_eval/results/asap7/omm_eval/base/6_final.odb"]
+
+# the flow's deck misses M2 and M3 gaps under 18 nm where a short edge touches
+# them; this deck measures every such gap (items own/metal_gaps/RULE; its case
+# is make check-gap-deck-case)
+[decks]
+own = ["signoff/decks/metal_gaps.drc"]

@@ -45,3 +45,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the four chains are stitched after global placement; the RTL ties scan_out low"
+
+# the flow's deck misses M2 and M3 gaps under 18 nm where a short edge touches
+# them; this deck measures every such gap (items own/metal_gaps/RULE; its case
+# is make check-gap-deck-case)
+[decks]
+own = ["signoff/decks/metal_gaps.drc"]
