@@ -37,6 +37,7 @@ step bench-slice signoff_step build/ci/bench_slice.log run signoff/omm_slice.tom
 step place-slice make place-slice
 step early-slice signoff_step build/ci/early_slice.log run signoff/omm_slice.toml --early $results/3_place.odb --out build/signoff/early_slice
 step floorplan-targets make check-floorplan-slice
+step gap-deck-case make check-gap-deck-case
 step scan-shift-slice make test-scan-slice
 step synth-top make SLICE_VIEW_STAGE=3_place synth-top
 step early-top signoff_step build/ci/early_top.log run signoff/omm_eval.toml --early build/omm_eval/results/asap7/omm_eval/base/1_2_yosys.v --out build/signoff/early_top
