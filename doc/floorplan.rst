@@ -211,9 +211,9 @@ Wire length alone did not put the index lanes over their positions nor the resul
    * - the core reset synchronizer
      - held in the rows above ``rst_n``'s pin through global placement
      - its second stage gates ``hit_ready`` and ``result_valid``, whose pins stand beside ``rst_n``'s; wire length alone put it 140 um east
-   * - the intake's cells other than its port registers
-     - a square at the foot of the band over ``hit_valid``'s pin, as large as the cells need at the placement density (13.2 um), for global placement only
-     - the warp framing takes ``hit_valid`` and ``hit_config`` with 360 ps of the cycle gone
+   * - the intake's cells other than its port registers and the inverters and buffers on those registers' outputs
+     - a square at the foot of the band over ``hit_valid``'s pin, as large as the cells need at the placement density (9.8 um, 315 cells), for global placement only; the 512 inverters after the ``beat_data`` registers (a scan flop has only ``QN``) are left to wire length
+     - the warp framing takes ``hit_valid`` and ``hit_config`` with 360 ps of the cycle gone. Held in the square, the ``beat_data`` inverters drew every one of those nets from its register to the square and out to its lane, about a thousand nets through 13.2 um at x = 249 um, y = 132 um, where most of the detailed router's violations stood on tops 50 to 52
    * - the grouper
      - a region at the band's west end, the band's height and as wide as its cells need at the placement density (142 um), for global placement only
      - about 1,800 of its own nets cross its middle, and wherever that middle met the other units' nets the band's horizontal tracks overflowed (tops 44 and 45); at the west end few other nets pass

@@ -361,6 +361,13 @@ Every flop and memory word starts unknown. Both resets are low for 20 ns at powe
 
 The bench drives a single traffic pattern and no configuration beat, and checks nothing before each reset has had four edges to act. The synthesized netlist of the top is older than the grouper of commit 45cf583; the gate netlist check has to be run again on the next synthesis of the top.
 
+Metal gaps at short edges
+-------------------------
+
+Sign-off's ``drc`` check runs the flow's KLayout deck and, through ``[decks] own`` in each level's configuration, the project's deck ``signoff/decks/metal_gaps.drc`` (items ``own/metal_gaps/M2.GAP.1`` and ``own/metal_gaps/M3.GAP.1``). The flow's deck keeps an M2 or M3 space marker under 18 nm (``M2.S.1``, ``M3.S.1``) only where no edge of 36 nm or less touches it, and its 25 nm rule only where no longer edge touches it, so a gap between a line end, a via's landing or a jog and another shape counts in neither. The own deck marks every M2 and M3 gap under 18 nm, the layers' minimum space in the technology LEF, in any direction and whatever the lengths of the edges. M1, drawn here by the kit's cells alone, and M4 to M7, whose spacing the flow's deck takes by projection with no filter on edge length, are not measured by it.
+
+``make check-gap-deck-case`` (in CI) writes a layout (``tests/cases/metal_gap_short_edge.py``) with, on each of M2 and M3, the 18 nm end of a stub 14 nm from a wire's side, two wires 18 nm apart and a stub's end 18 nm from a wire. The own deck must mark the two 14 nm gaps and nothing else, and does; the flow's deck gives no marker at all on that layout.
+
 What was not run
 ----------------
 

@@ -85,16 +85,16 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # parasitics estimate that follows (EST-0005, top 34)
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
-# detailed routing stops after its round 3 (four rounds, 0 to 3) rather than
-# the flow's 64, so that a congested route ends in bounded time with its
-# violations counted: top 34's first round had 80,450 violations at 90% after
-# 27 minutes on fourteen threads, so thirty rounds would not have ended in a
-# working session. Top 36's rounds took about 26, 29, 26 and 19 minutes and left
-# 101,529, 44,372, 44,278 and 15,662 violations. Top 37's took 27, 28, 23 and
-# 18 minutes and left 93,224, 39,648, 38,338 and 11,258: rounds after the
-# third work only around the violations left, so two more rounds (to round 5)
-# cost about twenty minutes for a cleaner database
-export DETAILED_ROUTE_END_ITERATION = 5
+# detailed routing ends at round 20 rather than the flow's 64 (at a setting of
+# 5, top 52 ran rounds 0 to 5), so that a route that does not converge ends in
+# bounded time with its violations counted; the router stops by itself at a
+# round that leaves none. Top 34's first round had 80,450 violations at 90% after 27
+# minutes on fourteen threads, and top 36's first four rounds took about 26,
+# 29, 26 and 19 minutes; rounds after the third work only around the
+# violations left. With six rounds top 52 left 276 violations, still falling
+# (1,840, 443, 276 in its rounds 3 to 5) and most of them at the intake's
+# funnel that the placement guides no longer make
+export DETAILED_ROUTE_END_ITERATION = 20
 # as after the tree, setup is not repaired on global-route parasitics until the
 # grouper's write path is shortened in its RTL, where repair spent its time
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -145,21 +145,60 @@ utl::info FLW 906 "fill path: $members cells in [format %.1f [expr {$width / $un
 # intake control
 # the warp framing and hit_ready take hit_valid and hit_config from the middle
 # pins with 360 ps of the cycle gone, so the intake's cells other than its port
-# registers stand in a square at the foot of the band over those pins
+# registers stand in a square at the foot of the band over those pins. The
+# inverters and buffers on the port registers' outputs stay out of it: each
+# scan flop has only QN, so synthesis puts an inverter after each beat_data
+# register, and as members of the square those 512 inverters drew every
+# beat_data net from its register above its pin to the square and out again to
+# its lane, a 13 um funnel of about a thousand nets at x = 249 um, y = 132 um,
+# where most of the detailed router's violations stood (tops 50 to 52: 117 of
+# 159, 214 of 276); placed by wire length they stand between their register
+# and their lane
+set port_stages {}
+foreach item $ports {
+  set nets {}
+  foreach iterm [[lindex $item 1] getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match u_intake/* [$inst getName]] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        dict set port_stages [$inst getName] 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+}
+set intake {}
+set area 0
+foreach inst [$block getInsts] {
+  if {![string match u_intake/* [$inst getName]] || [$inst getPlacementStatus] eq "FIRM"} continue
+  if {[dict exists $port_stages [$inst getName]]} continue
+  lappend intake $inst
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
 set hit_x [pin_x [$block findBTerm hit_valid]]
-set side [expr {round(sqrt([members_area {^u_intake/}] / $density))}]
+set side [expr {round(sqrt($area / $density))}]
 set region [odb::dbRegion_create $block intake_control]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {$hit_x - $side / 2}] [$band_low yMin] [expr {$hit_x + $side / 2}] [expr {[$band_low yMin] + $side}]
 set group [odb::dbGroup_create $region intake_control]
-set members 0
-foreach inst [$block getInsts] {
-  if {[string match u_intake/* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
-    $group addInst $inst
-    incr members
-  }
+foreach inst $intake {
+  $group addInst $inst
 }
-utl::info FLW 913 "intake control: $members cells in [format %.1f [expr {$side / double($unit)}]] um over hit_valid"
+utl::info FLW 913 "intake control: [llength $intake] cells in [format %.1f [expr {$side / double($unit)}]] um over hit_valid, [dict size $port_stages] inverters and buffers on port registers' outputs left free"
 
 # grouper
 # the narrowed grouper's own nets, about 1,800 across its middle, fill the
