@@ -123,6 +123,15 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - 0 (router)
      - 3,145
      - ``omm_eval_route_7.rst``
+   * - slice route 7, ``make`` from an empty build folder on commit 69b5a33
+     - routed, repair round, GDS and views; SIGNOFF PASS with the own deck of metal gaps
+     - +8.8
+     - 0
+     - +8.1 / +5.7
+     - 0 (global route)
+     - 0 (router)
+     - 3,145
+     - ``omm_eval_route_8.rst``
    * - top 1, earlier RTL
      - global placement, stopped
      -
@@ -484,7 +493,7 @@ Tops 39 to 42 (``omm_eval_place_8.rst``, ``omm_eval_cts_4.rst``) are placement a
 
 Tops 44 to 49 take the narrowed grouper of commit 649f2e5 (``omm_eval_grouper_1.rst``). Tops 44 to 47 (``omm_eval_grouper_2.rst``) placed it free, west of the intake and in a region at the band's west end, and top 47 was routed. Top 48 (``omm_eval_grouper_3.rst``) drops the write-stage move and is the first with no global-route overflow; its placement variants e1 to e5 ran in work trees of their own, and its detailed route and sign-off, without the repair round on routed wires, are in ``omm_eval_route_5.rst`` (pictures ``omm_eval_48_*``). Its hold buffers are traced in ``omm_eval_hold_1.rst``. Top 49's tree (``omm_eval_cts_5.rst``) and placement (``omm_eval_grouper_4.rst``) were built in work trees from top 48's floorplan and taken through global routing only. The kit-update ECO of the slice is in ``omm_slice_eco_1.rst`` to ``omm_slice_eco_6.rst``.
 
-Tops 50 and 51 take top 49's placement. Top 50's tree orders each chain's skewed leaves apart, and top 51's holds the port registers to the mean arrival (``omm_eval_cts_6.rst``). Top 50 was routed in the main build folder and signed off without the repair round on routed wires (``omm_eval_route_6.rst``, pictures ``omm_eval_50_*``, drawn by ``make pictures-top``). Top 51's tree and global route were made in a worktree and taken into the main build folder with their stamps recomputed by hand. Top 52 is the whole top built again from synthesis by ``make final-top`` with the tree stage that keeps each synchroniser's stages together in the chains (commit 47f0029), and signed off (``omm_eval_route_7.rst``, pictures ``omm_eval_52_*``, drawn by ``make pictures-top``).
+Tops 50 and 51 take top 49's placement. Top 50's tree orders each chain's skewed leaves apart, and top 51's holds the port registers to the mean arrival (``omm_eval_cts_6.rst``). Top 50 was routed in the main build folder and signed off without the repair round on routed wires (``omm_eval_route_6.rst``, pictures ``omm_eval_50_*``, drawn by ``make pictures-top``). Top 51's tree and global route were made in a worktree and taken into the main build folder with their stamps recomputed by hand. Top 52 is the whole top built again from synthesis by ``make final-top`` with the tree stage that keeps each synchroniser's stages together in the chains (commit 47f0029), and signed off (``omm_eval_route_7.rst``, pictures ``omm_eval_52_*``, drawn by ``make pictures-top``). Top 53 is the whole top built again from synthesis with the ``beat_data`` inverters out of the intake-control square and detailed routing up to round 20 (commit d7a9db0, ``omm_eval_route_8.rst``).
 
 The pictures ``omm_slice_place.png`` and ``omm_eval_place.png`` are made by ``make pictures`` from the placed databases; the top's pictures show top 36, drawn by ``flow/picture.tcl`` from its placed database with the commands of ``make pictures-top``; the routed top's pictures are named in ``omm_eval_route_2.rst`` (top 36) and ``omm_eval_route_4.rst`` (tops 37 and 38: ``omm_eval_37_*`` and ``omm_eval_38_*``).
 

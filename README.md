@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). Slice route 6, built by `make THREADS=8 final-slice views-slice` in an empty build folder on commit 47f0029, repeated its figures exactly and passed sign-off again (slice sign-off 4, SIGNOFF PASS with 29 checks, `runs/omm_eval_route_7.rst`). The top's figures come from top 52 (`runs/omm_eval_route_7.rst`): `make THREADS=12 final-top` on commit 47f0029 in the same build folder, from synthesis on the routed slice's views, whose tree stage keeps each synchroniser's stages together in the scan chains; it is routed and finished from the route stage's database, with no repair round on routed wires, and its sign-off is SIGNOFF OPEN (23 checks passed; routing, DRC, LVS, slack, clocks and electrical open under `signoff/pending`, each row keyed to the items that fail), run with `--record`, which wrote the top's row of `runs/signoff.csv`. Top 50's figures are in `runs/omm_eval_route_6.rst` and top 48's in `runs/omm_eval_route_5.rst`. The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit 5f55ccf and the records committed after it.
+Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). Slice route 6, built by `make THREADS=8 final-slice views-slice` in an empty build folder on commit 47f0029, repeated its figures exactly and passed sign-off again (slice sign-off 4, SIGNOFF PASS with 29 checks, `runs/omm_eval_route_7.rst`). The top's figures come from top 52 (`runs/omm_eval_route_7.rst`): `make THREADS=12 final-top` on commit 47f0029 in the same build folder, from synthesis on the routed slice's views, whose tree stage keeps each synchroniser's stages together in the scan chains; it is routed and finished from the route stage's database, with no repair round on routed wires, and its sign-off is SIGNOFF OPEN (23 checks passed; routing, DRC, LVS, slack, clocks and electrical open under `signoff/pending`, each row keyed to the items that fail), run with `--record`, which wrote the top's row of `runs/signoff.csv`. Top 50's figures are in `runs/omm_eval_route_6.rst` and top 48's in `runs/omm_eval_route_5.rst`. Slice route 7, built the same way on commit 69b5a33, repeated them again, and slice sign-off 5 on it, whose `drc` check also runs the project's deck of metal gaps (`signoff/decks/metal_gaps.drc`) on the whole GDS, gave SIGNOFF PASS with 29 checks (`runs/omm_eval_route_8.rst`). Top 52's GDS breaks the kit's 18 nm M2 and M3 spacing at the router's violations left (M3 at x = 249.928, y = 134.214 um and at three more places, M2 at 249.363, 132.759 um), which sign-off did not show: the flow's deck drops such a gap where a short edge touches it, and its windows missed those places. Top 53 (commit d7a9db0) takes out the intake's funnel that held them and routes up to round 20; its results are in `runs/omm_eval_route_8.rst`. The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit d7a9db0 and the records committed after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,7 +29,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Slice hold slack, routed, both modes, SS / TT / FF | 0 | +8.1 / +12.2 / +5.7 ps | slice sign-off 3 |
 | Slice slew | 320 ps | no pin over, worst 291.6 ps | slice sign-off 3 |
 | Slice static IR drop, VDD / VSS | 1.0% | 0.66% / 0.61% (estimate: fakeram power from Liberty only) | slice sign-off 3 |
-| Slice DRC, LVS | clean | both pass | slice sign-off 3 |
+| Slice DRC, LVS | clean | both pass; no M2 or M3 gap under 18 nm on the whole slice (own deck of metal gaps) | slice sign-off 3; slice sign-off 5 for the own deck |
 | Slice port skew | 30 ps | 29.3 ps | slice sign-off 3 |
 | Top setup slack at placement, SS, OCV | about -45 ps or better | -5.8 ps (`make report-top`); +0.1 ps in the flow's own figure after its repair and SLVT swap | top 52, `runs/omm_eval_route_7.rst` |
 | Slice setup slack at placement, SS, OCV | about -45 ps or better | +27.5 ps | slice route 3's placement, `make report-slice` |
@@ -46,7 +46,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Top setup and hold after the tree (flow, placement parasitics) | 0 | setup 0.0 ps at SS after 85 SLVT swaps, hold +15.0 ps with 2,889 hold buffers (top 51's tree the same) | top 52, `runs/omm_eval_route_7.rst` |
 | Static IR drop, top | 1.5% | passes on top 52 (sign-off `ir`); 1.19% VDD, 1.24% VSS, the worst at the slices' pins | top 52's sign-off, `make check-ir` |
 | Static IR drop, summed over the levels | 2.5% | 1.855% VDD, 1.857% VSS (top 52 with the slice's own drop; top 50: 1.86% on each) | `make check-ir` on top 52's and slice sign-off 4's files |
-| Top DRC (kit's deck) and router violations | clean | 32 markers of 7 rules in the 344 of 1,716 windows that the deck sampled (18 M4 horizontal spacing, 6 V4, 2 M4 vertical, 2 M5, 2 M4 bends, 1 V5, 1 V6), all at the router's violations left (top 50: 13); 277 router violations in 24 rule and layer items and 65 shorts in sign-off's `routing` check | top 52's sign-off |
+| Top DRC (kit's deck) and router violations | clean | 32 markers of 7 rules in the 344 of 1,716 windows that the deck sampled (18 M4 horizontal spacing, 6 V4, 2 M4 vertical, 2 M5, 2 M4 bends, 1 V5, 1 V6), all at the router's violations left (top 50: 13); 277 router violations in 24 rule and layer items and 65 shorts in sign-off's `routing` check. The GDS also has M2 and M3 gaps under 18 nm at those violations (M3 at x = 249.928, y = 134.214 um; 120.233, 136.637; 248.121, 136.830; 249.833, 128.536; M2 at 249.363, 132.759), outside the sampled windows and at short edges, which the flow's deck drops; the own deck of metal gaps now measures them on the whole die, and was not run on top 52 | top 52's sign-off |
 | Top setup slack, routed, SS / TT | 0 | -193.5 ps at SS (469 of 35,003 endpoints, `u_intake/beat_data` into the lanes), met at TT and FF, with no repair on the routed wires (top 50: -210.5 ps) | top 52's sign-off |
 | Top hold slack, routed, SS / TT / FF | 0 | -28.1 / -25.3 / -25.0 ps in both modes (23, 120 and 202 endpoints), the worst from `hit_data` into `u_intake/beat_data` (top 50: -32.2 / -29.1 / -26.7 ps) | top 52's sign-off |
 | Top clock tree, routed | 60 ps clock pin slew at TT; 45.5 ps port registers from the mean | clock pin slew 59.8 ps at TT, none over; port registers up to 58.0 ps at SS (15 of 714 over) and 48.1 ps at TT (1 over), the worst `u_rob/head[4]`, met at FF (top 50: 102.5 ps, 67 over, and 1 clock pin at 60.9 ps) | top 52's sign-off |
@@ -59,9 +59,10 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (41 chains on top 52's and slice route 6's final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated from empty build folders by slice route 4 and by slice route 6 with slice sign-off 4). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. The top's tree stage keeps each of its 15 synchronisers' stages together and in order in the scan chains, with no chain ending on a first stage, on the placed and the final database (`make check-scan-chains`), and top 52's crossing check passes. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's global route after the tree has no overflow (tops 48 to 52). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 47f0029 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 23 minutes, at low priority beside the slice's route; the commits after it change `signoff/pending`, run records, pictures and this README, none of which decides a CI step, and CI was not rehearsed again. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (41 chains on top 52's and slice route 6's final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated from empty build folders by slice route 4 and by slice route 6 with slice sign-off 4). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. The top's tree stage keeps each of its 15 synchronisers' stages together and in order in the scan chains, with no chain ending on a first stage, on the placed and the final database (`make check-scan-chains`), and top 52's crossing check passes. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's global route after the tree has no overflow (tops 48 to 52). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 47f0029 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 23 minutes, at low priority beside the slice's route; commit 69b5a33 adds the step `gap-deck-case` (`make check-gap-deck-case`), which passed when run alone with an empty `HOME` and that path; the whole of `.ci/run` was not rehearsed again. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
+- M2 and M3 gaps under 18 nm in the top's GDS: top 52's stand at the router's violations left, where the intake's `beat_data` nets all ran through a 13.2 um square (its inverters were held in the intake-control square). Top 53 (commit d7a9db0) leaves those inverters out of the square and lets detailed routing run to round 20; its route, final stage and sign-off are in `runs/omm_eval_route_8.rst` as far as they were run.
 - The top is not signed off. Top 52's sign-off (`runs/omm_eval_route_7.rst`) is SIGNOFF OPEN, read on the route stage's database with no repair round on routed wires. Open in `signoff/pending`, each row keyed to the items that fail: routing (277 rule violations and 65 shorts, most on the intake's `beat_data` fan-out near x = 249 um, y = 132 um), DRC (32 markers in the windows sampled), LVS (33 shorts), setup (-193.5 ps at SS), hold (-28.1 / -25.3 / -25.0 ps at SS / TT / FF), slew (2,295 pins at SS, the worst on the scan outputs), the core clock's port registers (58.0 ps at SS and 48.1 ps at TT against 45.5 ps). Crossings, the record, the static drop, capacitance, clock pin slew and the other checks pass.
 - Congestion: the router's violations left on tops 50 to 52 (159, 297, 276) sit at the intake's `beat_data` fan-out into the lanes near x = 249 um, y = 132 um; the setup misses are on the same nets.
 - Clock tree: top 52's tree holds the port registers within 33.3 ps of the mean arrival in the flow's estimate; routed, 15 of them stand up to 58.0 ps from it at SS, the worst `u_rob/head[4]` (top 50: 67, 102.5 ps). `make check-clocks` on the tree's database counts each slice's clock pin as a port register at its pin arrival, which the tree sets a slice's insertion ahead of the top's registers, so it fails on the eight slices as the tree is built (251.3 ps at SS); that weakness of the check is listed, not mended.
@@ -73,13 +74,14 @@ Open:
 
 ## Running
 
-    make ci            # the CI checks: reference model, bench, coverage and mutants, four-state simulation, slice through placement with its scan shift, early sign-off of both levels
+    make ci            # the CI checks: reference model, bench, coverage and mutants, four-state simulation, slice through placement with its scan shift, the gap deck's case, early sign-off of both levels
     make model         # the two Murphi models (Debian package rumur), outside CI
     make test-rays4    # the bench at RAYS_PER_READ = 4
     make place         # both levels through placement
     make signoff       # every level to GDS, sign-off of each and the project's checks
     make checks        # the targets that sign-off does not measure
     make check-scan-chains check-scan-chains-case   # the chains of the final databases: synchronisers whole, none at a chain's end
+    make check-gap-deck-case   # the own deck of metal gaps, which sign-off's drc check runs, on a layout with two gaps at short edges (in CI)
     make test-formal-mutants    # formal checks of the mutation check's survivors, outside CI
     make kit-update check-kit-update eco-kit-slice check-banned   # the kit update and the slice's ECO
     make test-scan test-xprop   # scan shift and four-state simulations
@@ -90,4 +92,4 @@ Open:
 
 `.ci/run` installs what these use and runs `make ci`.
 
-The project needs the machine's `signoff` command, which is its sign-off: only a `SIGNOFF PASS` from it counts as signed off. It also needs OpenROAD, the OpenROAD flow scripts (`$FLOW_HOME`) with their ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog and Python 3 with pytest.
+The project needs the machine's `signoff` command, which is its sign-off: only a `SIGNOFF PASS` from it counts as signed off. It also needs OpenROAD, the OpenROAD flow scripts (`$FLOW_HOME`) with their ASAP7 platform, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout with its Python module, and Python 3 with pytest.
