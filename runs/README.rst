@@ -483,6 +483,15 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - 276 router violations
      - not read
      - ``omm_eval_route_7.rst``
+   * - top 53, commit d7a9db0, main build from synthesis
+     - detailed route, three rounds ended (67,808, 19,218, 17,169 violations); not finished or signed off
+     - -21.4 (flow, tree, after repair and SLVT swap)
+     - not read
+     - +15.0 fast (flow, after repair, 2,857 hold buffers)
+     - 0 after the tree
+     - 17,169 router violations after round 2
+     - not read
+     - ``omm_eval_route_8.rst``
 
 
 Top 8 is top 7 placed again. Tops 9 and 10 take the grouper of commit 45cf583 with the port registers held above their pins and a placement density of 0.40, and top 10 also the fill path's region at the east end (``omm_eval_place_4.rst``). Their overflow is that of the report's global route with the platform's layer reserve and ten rounds. Top 7 was built from the grouper of commit 02f9471 and timed without the global route. Top 6 was 72,992 cells placed, 31.5% of the band's rows at the floorplan and 35.5% after placement, eight core chains of 1,291 to 1,299 flops and a fill chain of 1,109. Slice 4 is the slice that the top reads: 18,856 cells placed, 54.1% utilization at the floorplan and 54.7% after placement, four chains of 982 to 983 flops. Its wall-clock times on four threads were 41 s for synthesis, 56 s for the floorplan and about 3 min for placement, 7 min in all with its report and views. On eight threads the top took 3 min 38 s to synthesize, about 1 min for the floorplan and 6 min to place, and its report's global route 13 min.

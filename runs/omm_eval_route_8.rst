@@ -54,6 +54,21 @@ Top 53 is ``make THREADS=12 final-top`` from synthesis on the routed slice's vie
      - no overflow, 20.31% (1,573,484 um)
    * - detailed route
      - 70,817, 21,901, 18,973, 1,840, 443, 276 violations (six rounds)
-     - running when this record was first committed: its first round had 45,678 violations at 70% after 31 minutes on twelve threads (top 52's first round ended at 70,817)
+     - 67,808, 19,218 and 17,169 violations in rounds 0 to 2 (top 52: 70,817, 21,901, 18,973); round 0 took about 43 minutes and round 1 about 45 on twelve threads, at up to 24.7 GB. Round 3 was running when the session's time ran out, and the route did not end
 
-The route, the final stage and the top's sign-off had not ended when this record was first committed; what they give is added below as it comes.
+Pictures: ``omm_eval_53_place.png`` and ``omm_eval_53_congestion.png``, drawn from top 53's placed database by ``flow/picture.tcl`` with the commands of ``make pictures-top``.
+
+What was not run
+----------------
+
+* Top 53's detailed route did not end within the session, so its final stage, GDS and sign-off were not run, and nothing here says whether its layout is free of the gaps. Its first three rounds left 4 to 12% fewer violations than top 52's; where they stand was not read, since the router writes its report only at its end.
+* The own deck of metal gaps was not run on top 52's GDS, which was not rebuilt; the gaps reported on it are listed in ``signoff/pending`` with their places, not as a figure of this project's own.
+* ``signoff run --only drc --seed 1``, which draws windows over the first reported place, was not run on any top GDS.
+* ``.ci/run`` as a whole was not rehearsed after its new step (``make check-gap-deck-case``, which passed alone with an empty ``HOME``).
+
+What is open
+------------
+
+* The top's M2 and M3 gaps under 18 nm and the router's violations: open until a top route ends with none and sign-off's ``drc`` (with its own deck) and ``routing`` pass on its GDS. The next step is top 53's route from its global-route stage (``make THREADS=12 final-top`` restarts from the stage whose inputs changed).
+* The tree stage's setup: -21.4 ps at SS in the flow's figure after its SLVT swaps (top 52: 0.0 ps), at the rob's result clock gate enable; not read further.
+* Every item that top 52's sign-off left open (``omm_eval_route_7.rst``) stays open.
