@@ -484,12 +484,12 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - ``omm_eval_route_7.rst``
    * - top 53, commit d7a9db0, main build from synthesis
-     - detailed route, three rounds ended (67,808, 19,218, 17,169 violations); not finished or signed off
+     - detailed route, four rounds ended (67,808, 19,218, 17,169, 45 violations); not finished or signed off
      - -21.4 (flow, tree, after repair and SLVT swap)
      - not read
      - +15.0 fast (flow, after repair, 2,857 hold buffers)
      - 0 after the tree
-     - 17,169 router violations after round 2
+     - 45 router violations after round 3
      - not read
      - ``omm_eval_route_8.rst``
 

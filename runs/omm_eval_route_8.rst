@@ -54,14 +54,14 @@ Top 53 is ``make THREADS=12 final-top`` from synthesis on the routed slice's vie
      - no overflow, 20.31% (1,573,484 um)
    * - detailed route
      - 70,817, 21,901, 18,973, 1,840, 443, 276 violations (six rounds)
-     - 67,808, 19,218 and 17,169 violations in rounds 0 to 2 (top 52: 70,817, 21,901, 18,973); round 0 took about 43 minutes and round 1 about 45 on twelve threads, at up to 24.7 GB. Round 3 was running when the session's time ran out, and the route did not end
+     - 67,808, 19,218, 17,169 and 45 violations in rounds 0 to 3 (top 52: 70,817, 21,901, 18,973, 1,840); round 0 took about 43 minutes, round 1 about 45 and round 3 about 15 on twelve threads, at up to 24.7 GB. Round 4 was running when the session's time ran out, and the route did not end
 
 Pictures: ``omm_eval_53_place.png`` and ``omm_eval_53_congestion.png``, drawn from top 53's placed database by ``flow/picture.tcl`` with the commands of ``make pictures-top``.
 
 What was not run
 ----------------
 
-* Top 53's detailed route did not end within the session, so its final stage, GDS and sign-off were not run, and nothing here says whether its layout is free of the gaps. Its first three rounds left 4 to 12% fewer violations than top 52's; where they stand was not read, since the router writes its report only at its end.
+* Top 53's detailed route did not end within the session, so its final stage, GDS and sign-off were not run, and nothing here says whether its layout is free of the gaps. Its first three rounds left 4 to 12% fewer violations than top 52's, and its round 3 left 45 against top 52's 1,840; where those 45 stand was not read, since the router writes its report only at its end.
 * The own deck of metal gaps was not run on top 52's GDS, which was not rebuilt; the gaps reported on it are listed in ``signoff/pending`` with their places, not as a figure of this project's own.
 * ``signoff run --only drc --seed 1``, which draws windows over the first reported place, was not run on any top GDS.
 * ``.ci/run`` as a whole was not rehearsed after its new step (``make check-gap-deck-case``, which passed alone with an empty ``HOME``).

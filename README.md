@@ -42,7 +42,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Top clock tree: port registers from the mean arrival | 45.5 ps | 33.3 ps in the flow's estimate after the tree; 251.3 ps at SS in `make check-clocks` on the tree's database, which counts the eight slices' clock pins at their pin arrival (a weakness of the check, listed in `signoff/pending`) | top 52's tree stage; `make check-clocks` on top 52 |
 | Top clock pin slew, TT | 60 ps | 47.8 ps on the tree's database | `make check-clocks` on top 52 |
 | Top global route overflow | 0 | 0 after the tree (top 52, 21.20% of the resources used; top 51, 21.15%; top 50, 21.21%; top 48, 22.6%); 92 for top 47, 763 for top 38 | top 52, `runs/omm_eval_route_7.rst` |
-| Top detailed route | no violation | top 53: 67,808, 19,218, 17,169 violations after rounds 0 to 2, not ended (`runs/omm_eval_route_8.rst`); top 52: 276 violations after six rounds, 214 of them within 5 um of x = 249, y = 132 um on the intake's `beat_data` fan-out into the lanes (top 51: 297; top 50: 159; top 48: 6,660) | top 52, `runs/omm_eval_route_7.rst` |
+| Top detailed route | no violation | top 53: 67,808, 19,218, 17,169, 45 violations after rounds 0 to 3, not ended (`runs/omm_eval_route_8.rst`); top 52: 276 violations after six rounds, 214 of them within 5 um of x = 249, y = 132 um on the intake's `beat_data` fan-out into the lanes (top 51: 297; top 50: 159; top 48: 6,660) | top 52, `runs/omm_eval_route_7.rst` |
 | Top setup and hold after the tree (flow, placement parasitics) | 0 | setup 0.0 ps at SS after 85 SLVT swaps, hold +15.0 ps with 2,889 hold buffers (top 51's tree the same) | top 52, `runs/omm_eval_route_7.rst` |
 | Static IR drop, top | 1.5% | passes on top 52 (sign-off `ir`); 1.19% VDD, 1.24% VSS, the worst at the slices' pins | top 52's sign-off, `make check-ir` |
 | Static IR drop, summed over the levels | 2.5% | 1.855% VDD, 1.857% VSS (top 52 with the slice's own drop; top 50: 1.86% on each) | `make check-ir` on top 52's and slice sign-off 4's files |
@@ -62,7 +62,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (41 chains on top 52's and slice route 6's final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated from empty build folders by slice route 4 and by slice route 6 with slice sign-off 4). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. The top's tree stage keeps each of its 15 synchronisers' stages together and in order in the scan chains, with no chain ending on a first stage, on the placed and the final database (`make check-scan-chains`), and top 52's crossing check passes. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's global route after the tree has no overflow (tops 48 to 52). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 47f0029 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 23 minutes, at low priority beside the slice's route; commit 69b5a33 adds the step `gap-deck-case` (`make check-gap-deck-case`), which passed when run alone with an empty `HOME` and that path; the whole of `.ci/run` was not rehearsed again. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
-- M2 and M3 gaps under 18 nm in the top's GDS: top 52's stand at the router's violations left, where the intake's `beat_data` nets all ran through a 13.2 um square (its inverters were held in the intake-control square). Top 53 (commit d7a9db0) leaves those inverters out of the square and lets detailed routing run to round 20. Its route left 67,808, 19,218 and 17,169 violations after rounds 0 to 2 (top 52: 70,817, 21,901, 18,973) and had not ended when the session's time ran out, so its GDS and sign-off were not made: whether the gaps are gone is not known (`runs/omm_eval_route_8.rst`). The gaps reported on top 52's GDS are listed in `signoff/pending`.
+- M2 and M3 gaps under 18 nm in the top's GDS: top 52's stand at the router's violations left, where the intake's `beat_data` nets all ran through a 13.2 um square (its inverters were held in the intake-control square). Top 53 (commit d7a9db0) leaves those inverters out of the square and lets detailed routing run to round 20. Its route left 67,808, 19,218, 17,169 and 45 violations after rounds 0 to 3 (top 52: 70,817, 21,901, 18,973, 1,840) and had not ended when the session's time ran out, so its GDS and sign-off were not made: whether the gaps are gone is not known (`runs/omm_eval_route_8.rst`). The gaps reported on top 52's GDS are listed in `signoff/pending`.
 - The top is not signed off. Top 52's sign-off (`runs/omm_eval_route_7.rst`) is SIGNOFF OPEN, read on the route stage's database with no repair round on routed wires. Open in `signoff/pending`, each row keyed to the items that fail: routing (277 rule violations and 65 shorts, most on the intake's `beat_data` fan-out near x = 249 um, y = 132 um), DRC (32 markers in the windows sampled), LVS (33 shorts), setup (-193.5 ps at SS), hold (-28.1 / -25.3 / -25.0 ps at SS / TT / FF), slew (2,295 pins at SS, the worst on the scan outputs), the core clock's port registers (58.0 ps at SS and 48.1 ps at TT against 45.5 ps). Crossings, the record, the static drop, capacitance, clock pin slew and the other checks pass.
 - Congestion: the router's violations left on tops 50 to 52 (159, 297, 276) sit at the intake's `beat_data` fan-out into the lanes near x = 249 um, y = 132 um; the setup misses are on the same nets.
 - Clock tree: top 52's tree holds the port registers within 33.3 ps of the mean arrival in the flow's estimate; routed, 15 of them stand up to 58.0 ps from it at SS, the worst `u_rob/head[4]` (top 50: 67, 102.5 ps). `make check-clocks` on the tree's database counts each slice's clock pin as a port register at its pin arrival, which the tree sets a slice's insertion ahead of the top's registers, so it fails on the eight slices as the tree is built (251.3 ps at SS); that weakness of the check is listed, not mended.
