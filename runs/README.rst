@@ -484,12 +484,12 @@ Each row is one run of the flow through placement. Timing is read by ``make repo
      - not read
      - ``omm_eval_route_7.rst``
    * - top 53, commit d7a9db0, main build from synthesis
-     - detailed route, four rounds ended (67,808, 19,218, 17,169, 45 violations); not finished or signed off
-     - -21.4 (flow, tree, after repair and SLVT swap)
-     - not read
-     - +15.0 fast (flow, after repair, 2,857 hold buffers)
+     - routed, eight rounds, no violation left; finished without a repair round on routed wires; SIGNOFF FAIL as run, open under ``signoff/pending`` after its stale rows were taken out
+     - -83.0 (sign-off, SS)
+     - -5,605
+     - -2.6 SS / -26.1 FF (sign-off, func)
      - 0 after the tree
-     - 45 router violations after round 3
+     - 0 router violations
      - not read
      - ``omm_eval_route_8.rst``
 
@@ -502,7 +502,7 @@ Tops 39 to 42 (``omm_eval_place_8.rst``, ``omm_eval_cts_4.rst``) are placement a
 
 Tops 44 to 49 take the narrowed grouper of commit 649f2e5 (``omm_eval_grouper_1.rst``). Tops 44 to 47 (``omm_eval_grouper_2.rst``) placed it free, west of the intake and in a region at the band's west end, and top 47 was routed. Top 48 (``omm_eval_grouper_3.rst``) drops the write-stage move and is the first with no global-route overflow; its placement variants e1 to e5 ran in work trees of their own, and its detailed route and sign-off, without the repair round on routed wires, are in ``omm_eval_route_5.rst`` (pictures ``omm_eval_48_*``). Its hold buffers are traced in ``omm_eval_hold_1.rst``. Top 49's tree (``omm_eval_cts_5.rst``) and placement (``omm_eval_grouper_4.rst``) were built in work trees from top 48's floorplan and taken through global routing only. The kit-update ECO of the slice is in ``omm_slice_eco_1.rst`` to ``omm_slice_eco_6.rst``.
 
-Tops 50 and 51 take top 49's placement. Top 50's tree orders each chain's skewed leaves apart, and top 51's holds the port registers to the mean arrival (``omm_eval_cts_6.rst``). Top 50 was routed in the main build folder and signed off without the repair round on routed wires (``omm_eval_route_6.rst``, pictures ``omm_eval_50_*``, drawn by ``make pictures-top``). Top 51's tree and global route were made in a worktree and taken into the main build folder with their stamps recomputed by hand. Top 52 is the whole top built again from synthesis by ``make final-top`` with the tree stage that keeps each synchroniser's stages together in the chains (commit 47f0029), and signed off (``omm_eval_route_7.rst``, pictures ``omm_eval_52_*``, drawn by ``make pictures-top``). Top 53 is the whole top built again from synthesis with the ``beat_data`` inverters out of the intake-control square and detailed routing up to round 20 (commit d7a9db0, ``omm_eval_route_8.rst``).
+Tops 50 and 51 take top 49's placement. Top 50's tree orders each chain's skewed leaves apart, and top 51's holds the port registers to the mean arrival (``omm_eval_cts_6.rst``). Top 50 was routed in the main build folder and signed off without the repair round on routed wires (``omm_eval_route_6.rst``, pictures ``omm_eval_50_*``, drawn by ``make pictures-top``). Top 51's tree and global route were made in a worktree and taken into the main build folder with their stamps recomputed by hand. Top 52 is the whole top built again from synthesis by ``make final-top`` with the tree stage that keeps each synchroniser's stages together in the chains (commit 47f0029), and signed off (``omm_eval_route_7.rst``, pictures ``omm_eval_52_*``, drawn by ``make pictures-top``). Top 53 is the whole top built again from synthesis with the ``beat_data`` inverters out of the intake-control square and detailed routing up to round 20 (commit d7a9db0), routed with no violation left and signed off (``omm_eval_route_8.rst``, pictures ``omm_eval_53_*``, drawn by ``make pictures-top``).
 
 The pictures ``omm_slice_place.png`` and ``omm_eval_place.png`` are made by ``make pictures`` from the placed databases; the top's pictures show top 36, drawn by ``flow/picture.tcl`` from its placed database with the commands of ``make pictures-top``; the routed top's pictures are named in ``omm_eval_route_2.rst`` (top 36) and ``omm_eval_route_4.rst`` (tops 37 and 38: ``omm_eval_37_*`` and ``omm_eval_38_*``).
 

@@ -24,7 +24,7 @@ Trials
 Runs
 ----
 
-The build folder was empty at the start of this session. ``make THREADS=8 final-slice views-slice`` on commit 69b5a33 (slice route 7) took 3 h 47 min beside the trials, and repeated slice route 6: the final report and sign-off give the same setup and hold. ``signoff run signoff/omm_slice.toml -j 3 -v`` on it (slice sign-off 5) gave SIGNOFF PASS with 29 checks passed; its ``drc`` passed 4 of 4 items, ``own/metal_gaps`` among them (2 rules ran, no marker on the whole slice), and the flow's deck on 36 of the slice's 144 windows.
+The build folder was empty at the start of the session that built slice route 7. ``make THREADS=8 final-slice views-slice`` on commit 69b5a33 (slice route 7) took 3 h 47 min beside the trials, and repeated slice route 6: the final report and sign-off give the same setup and hold. ``signoff run signoff/omm_slice.toml -j 3 -v`` on it (slice sign-off 5) gave SIGNOFF PASS with 29 checks passed; its ``drc`` passed 4 of 4 items, ``own/metal_gaps`` among them (2 rules ran, no marker on the whole slice), and the flow's deck on 36 of the slice's 144 windows.
 
 Top 53 is ``make THREADS=12 final-top`` from synthesis on the routed slice's views, with the changes of commit d7a9db0:
 
@@ -54,21 +54,73 @@ Top 53 is ``make THREADS=12 final-top`` from synthesis on the routed slice's vie
      - no overflow, 20.31% (1,573,484 um)
    * - detailed route
      - 70,817, 21,901, 18,973, 1,840, 443, 276 violations (six rounds)
-     - 67,808, 19,218, 17,169 and 45 violations in rounds 0 to 3 (top 52: 70,817, 21,901, 18,973, 1,840); round 0 took about 43 minutes, round 1 about 45 and round 3 about 15 on twelve threads, at up to 24.7 GB. Round 4 was running when the session's time ran out, and the route did not end
+     - 67,808, 19,218, 17,169, 836, 45, 6, 6 and 0 violations after rounds 0 to 7; 2 h 29 min on twelve threads, peak 26.6 GB
+   * - routed wire (sign-off)
+     - 1,467,990 um
+     - 1,406,310 um, 1,308,000 vias
+   * - sign-off ``routing``
+     - 277 rule violations in 24 items, 65 shorts
+     - 0 violations, 0 shorts, 0 of 86,708 signal nets open
+   * - sign-off ``drc``: flow's deck in its 344 windows
+     - 32 markers in 7 rules
+     - 0 (and 0 in the 344 windows of ``--seed 1``)
+   * - sign-off ``drc``: own deck of metal gaps, whole GDS
+     - not run (came after it)
+     - no M2 or M3 gap under 18 nm
+   * - sign-off ``lvs`` (traced metal)
+     - 33 shorts
+     - no short
+   * - setup at SS / TT / FF (sign-off, func)
+     - -193.5 ps (469 endpoints) / met / met
+     - -83.0 ps (329 of 35,009 endpoints, 5.605 ns in all; the worst ``u_fill_fifo/beat_word[99]`` to ``u_slice_0/fill_word[99]``) / +112.2 / +167.9 ps
+   * - output setup at SS (sign-off, func)
+     - met
+     - -15.8 ps on 2 of 134 outputs, the worst ``u_rob/result_data[10]`` to ``result_data[10]``
+   * - hold at SS / TT / FF (sign-off)
+     - -28.1 / -25.3 / -25.0 ps
+     - func -2.6 / -17.6 / -26.1 ps (5, 121 and 306 endpoints, all from ``hit_data`` into ``u_intake/beat_data``); shift -17.3 ps at SS (6 endpoints, the worst ``scan_in[3]`` into ``u_fill_fifo/beat_word[115]/SI``), -17.6 / -26.1 ps at TT / FF
+   * - core clock port registers from the mean arrival (sign-off, func)
+     - 58.0 ps at SS (15 of 714 over), 48.1 ps at TT (1 over)
+     - 53.0 ps at SS (13 of 714 over, the worst ``u_rob/result_data[65]``), 43.9 ps at TT and 38.9 ps at FF, none over
+   * - clock pin slew at TT (sign-off)
+     - 59.8 ps, none over 60
+     - 63.8 ps, 5 of 15,544 clock pins over 60 ps, the worst ``u_grouper/table_slice[27]``
+   * - slew over 320 ps at SS / TT / FF (sign-off)
+     - 2,295 / 187 / 127 pins, the worst 2.606 ns at ``scan_out[29]``
+     - 1,627 / 115 / 112 pins, the worst 3.358 ns at ``scan_out[31]``
+   * - capacitance (sign-off)
+     - none over
+     - one pin over at every corner: ``g_lane[5].u_lane/_1052_/Y``, 23.82 fF at SS against 23.04 fF
+   * - static drop (sign-off ``ir``; ``make check-ir`` summed over the levels)
+     - 1.19% VDD, 1.24% VSS; summed 1.855% / 1.857%
+     - 1.244% at the top (sign-off figure); summed 1.855% VDD, 1.857% VSS with slice sign-off 5's files
+   * - power (sign-off)
+     - 325.4 mW
+     - 324.8 mW, 295.2 mW of it in the macros
+   * - ``make check-clocks`` on the tree's database
+     - 251.3 ps at SS, 12 of 740 over
+     - 251.6 ps at SS (10 of 739 over), 191.7 at TT and 159.9 at FF (8 over each), the worst a slice's clock pin; clock pin slew 57.6 ps at TT
 
-Pictures: ``omm_eval_53_place.png`` and ``omm_eval_53_congestion.png``, drawn from top 53's placed database by ``flow/picture.tcl`` with the commands of ``make pictures-top``.
+Pictures: ``omm_eval_53_place.png`` and ``omm_eval_53_congestion.png``, drawn from top 53's placed database, and ``omm_eval_53_layout.png``, drawn from its final database, each by ``flow/picture.tcl`` with the commands of ``make pictures-top``.
+
+The route was started in one session and stopped by the session's end in a later round; the build folder kept top 53's stages through global routing, and ``make THREADS=12 final-top`` in the next session, on the same commit, found every stage through global routing unchanged by its inputs' contents and ran the route stage again from its start. Its rounds 0 to 2 repeated the stopped run's counts exactly (67,808, 19,218, 17,169).
+
+Sign-off
+--------
+
+``signoff run signoff/omm_eval.toml -j 8 -v --record --out build/signoff/omm_eval`` on top 53's final database and GDS took about 1 h 51 min, nearly all of it in the ``drc`` check (6,665 s). It gave SIGNOFF FAIL with 23 checks passed. ``routing``, ``drc`` and ``lvs`` failed only on rows of ``signoff/pending`` that had nothing failing under them (every item of those checks passed, ``own/metal_gaps`` among them), and ``slack``, ``clocks`` and ``electrical`` failed on the items in the table above. The ``--record`` run wrote top 53's figures into ``runs/signoff.csv``. The rows with nothing under them were then taken out of ``signoff/pending``, the remaining rows were rewritten with top 53's figures, and rows were added for the output setup, the one pin over its load limit and the clock pin slew at TT.
+
+Beside it, ``signoff run signoff/omm_eval.toml --only drc --seed 1 -v --out build/signoff/omm_eval_drc_seed1`` drew the windows that cover the first reported place. It gave SIGNOFF PARTIAL with ``drc`` passed: the flow's deck found no marker in its 344 windows, outside the 20 rules that stock blocks break too, and the own deck none on the whole GDS.
 
 What was not run
 ----------------
 
-* Top 53's detailed route did not end within the session, so its final stage, GDS and sign-off were not run, and nothing here says whether its layout is free of the gaps. Its first three rounds left 4 to 12% fewer violations than top 52's, and its round 3 left 45 against top 52's 1,840; where those 45 stand was not read, since the router writes its report only at its end.
-* The own deck of metal gaps was not run on top 52's GDS, which was not rebuilt; the gaps reported on it are listed in ``signoff/pending`` with their places, not as a figure of this project's own.
-* ``signoff run --only drc --seed 1``, which draws windows over the first reported place, was not run on any top GDS.
-* ``.ci/run`` as a whole was not rehearsed after its new step (``make check-gap-deck-case``, which passed alone with an empty ``HOME``).
+* The new misses were not traced: the setup paths from the fill fifo into the slices' fill ports, the two result outputs, the one pin over its load limit and the five clock pins over 60 ps at TT. No repair round on routed wires was run on top 53 (``make eco-top`` is outside the build; ``omm_eval_route_6.rst``).
+* The own deck of metal gaps was not run on top 52's GDS, which was not rebuilt; the gaps reported on it were not measured as a figure of this project's own. Top 53's GDS, which replaces it, has none.
+* ``make check-flat`` on top 53's and slice sign-off 5's files: see the README for whether it ended.
 
 What is open
 ------------
 
-* The top's M2 and M3 gaps under 18 nm and the router's violations: open until a top route ends with none and sign-off's ``drc`` (with its own deck) and ``routing`` pass on its GDS. The next step is top 53's route from its global-route stage (``make THREADS=12 final-top`` restarts from the stage whose inputs changed).
+* The top is not signed off: setup (-83.0 ps at SS), output setup (-15.8 ps at SS), hold at every corner, slew at every corner, one pin over its load limit, the core clock's port registers at SS (53.0 ps against 45.5) and clock pin slew at TT (63.8 ps against 60) are open in ``signoff/pending``, each row keyed to the items that fail.
 * The tree stage's setup: -21.4 ps at SS in the flow's figure after its SLVT swaps (top 52: 0.0 ps), at the rob's result clock gate enable; not read further.
-* Every item that top 52's sign-off left open (``omm_eval_route_7.rst``) stays open.

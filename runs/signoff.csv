@@ -5,19 +5,19 @@ omm_eval,bench_column_batch_cycles,4
 omm_eval,bench_latency_cycles,20
 omm_eval,bench_quad_batch_cycles,6.64
 omm_eval,bench_same_block_batch_cycles,4
-omm_eval,cell_area_um2,13526.1
+omm_eval,cell_area_um2,13547.1
 omm_eval,core_area_um2,163374
 omm_eval,die_area_um2,165174
 omm_eval,excepted_endpoints,714
 omm_eval,exceptions,12
-omm_eval,hold_slack_ns,-0.028069
+omm_eval,hold_slack_ns,-0.026125
 omm_eval,max_delays_ns,0.909
 omm_eval,period_ns,0.909
-omm_eval,power_mw,325.428
-omm_eval,setup_slack_ns,-0.19349
+omm_eval,power_mw,324.754
+omm_eval,setup_slack_ns,-0.083032
 omm_eval,synth_cells,71955
-omm_eval,timed_endpoints,70347
-omm_eval,wire_length_um,1.46799e+06
+omm_eval,timed_endpoints,70359
+omm_eval,wire_length_um,1.40631e+06
 omm_slice,bench_batch_cycles,4
 omm_slice,bench_cold_batch_cycles,4
 omm_slice,bench_column_batch_cycles,4

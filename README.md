@@ -2,13 +2,13 @@
 
 `omm_eval` answers alpha-tested hits from a GPU ray-tracing core's traversal unit with the 2-bit opacity state of the micro-triangle that each hit falls in, eight hits a cycle, from a cache of micromap blocks held in eight bank slices (`omm_slice`, hardened once and placed eight times, 40 SRAM macros in all). It is built on ASAP7 at 1.1 GHz, with an 800 MHz fill port from the L1 on its own clock.
 
-![routed top, top 52](runs/omm_eval_52_layout.png)
+![routed top, top 53](runs/omm_eval_53_layout.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the port contract in [doc/interface.rst](doc/interface.rst), the floorplan and its derivation in [doc/floorplan.rst](doc/floorplan.rst), the design review in [doc/design_review.rst](doc/design_review.rst), the protocol models in [doc/model_checking.rst](doc/model_checking.rst), the test plan in [doc/verification.rst](doc/verification.rst) and the notes for integration in [doc/integration.rst](doc/integration.rst). Runs and their records are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). Slice route 6, built by `make THREADS=8 final-slice views-slice` in an empty build folder on commit 47f0029, repeated its figures exactly and passed sign-off again (slice sign-off 4, SIGNOFF PASS with 29 checks, `runs/omm_eval_route_7.rst`). The top's figures come from top 52 (`runs/omm_eval_route_7.rst`): `make THREADS=12 final-top` on commit 47f0029 in the same build folder, from synthesis on the routed slice's views, whose tree stage keeps each synchroniser's stages together in the scan chains; it is routed and finished from the route stage's database, with no repair round on routed wires, and its sign-off is SIGNOFF OPEN (23 checks passed; routing, DRC, LVS, slack, clocks and electrical open under `signoff/pending`, each row keyed to the items that fail), run with `--record`, which wrote the top's row of `runs/signoff.csv`. Top 50's figures are in `runs/omm_eval_route_6.rst` and top 48's in `runs/omm_eval_route_5.rst`. Slice route 7, built the same way on commit 69b5a33, repeated them again, and slice sign-off 5 on it, whose `drc` check also runs the project's deck of metal gaps (`signoff/decks/metal_gaps.drc`) on the whole GDS, gave SIGNOFF PASS with 29 checks (`runs/omm_eval_route_8.rst`). Top 52's GDS breaks the kit's 18 nm M2 and M3 spacing at the router's violations left (M3 at x = 249.928, y = 134.214 um and at three more places, M2 at 249.363, 132.759 um), which sign-off did not show: the flow's deck drops such a gap where a short edge touches it, and its windows missed those places. Top 53 (commit d7a9db0) takes out the intake's funnel that held them and routes up to round 20; its route did not end within the session (`runs/omm_eval_route_8.rst`), so the top's sign-off figures below are still top 52's, from before the own deck. The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit d7a9db0 and the records committed after it.
+Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). Slice route 6, built by `make THREADS=8 final-slice views-slice` in an empty build folder on commit 47f0029, repeated its figures exactly and passed sign-off again (slice sign-off 4, SIGNOFF PASS with 29 checks, `runs/omm_eval_route_7.rst`). The top's figures come from top 53 (`runs/omm_eval_route_8.rst`): `make THREADS=12 final-top` on commit d7a9db0 in the same build folder as slice route 7, from synthesis on the routed slice's views, with the intake's `beat_data` inverters out of the intake-control square and detailed routing up to round 20; it is routed with no router violation left (eight rounds) and finished from the route stage's database, with no repair round on routed wires. Its sign-off, run with `--record` (which wrote the top's row of `runs/signoff.csv`), gave SIGNOFF FAIL with 23 checks passed: routing, DRC (the own deck of metal gaps among its items) and LVS failed only on rows of `signoff/pending` that had nothing failing under them, which were then taken out, and slack, clocks and electrical failed on the items now listed there. Top 52's figures are in `runs/omm_eval_route_7.rst`, top 50's in `runs/omm_eval_route_6.rst` and top 48's in `runs/omm_eval_route_5.rst`. Slice route 7, built the same way on commit 69b5a33, repeated slice route 6, and slice sign-off 5 on it, whose `drc` check also runs the project's deck of metal gaps (`signoff/decks/metal_gaps.drc`) on the whole GDS, gave SIGNOFF PASS with 29 checks (`runs/omm_eval_route_8.rst`). The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit d7a9db0 (the design and flow that built top 53) and the records committed after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -39,19 +39,19 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Slice utilization at the start | 54% | 54.00% | `make check-utilization` |
 | Top outline | 1.6:1 | 514.08 by 321.3 um (1.600) | `make check-outline` on top 38 |
 | Plain channels | 12 um | 11.856 to 12.000 um, edges included | `make check-channels` on top 38 |
-| Top clock tree: port registers from the mean arrival | 45.5 ps | 33.3 ps in the flow's estimate after the tree; 251.3 ps at SS in `make check-clocks` on the tree's database, which counts the eight slices' clock pins at their pin arrival (a weakness of the check, listed in `signoff/pending`) | top 52's tree stage; `make check-clocks` on top 52 |
-| Top clock pin slew, TT | 60 ps | 47.8 ps on the tree's database | `make check-clocks` on top 52 |
-| Top global route overflow | 0 | 0 after the tree (top 52, 21.20% of the resources used; top 51, 21.15%; top 50, 21.21%; top 48, 22.6%); 92 for top 47, 763 for top 38 | top 52, `runs/omm_eval_route_7.rst` |
-| Top detailed route | no violation | top 53: 67,808, 19,218, 17,169, 45 violations after rounds 0 to 3, not ended (`runs/omm_eval_route_8.rst`); top 52: 276 violations after six rounds, 214 of them within 5 um of x = 249, y = 132 um on the intake's `beat_data` fan-out into the lanes (top 51: 297; top 50: 159; top 48: 6,660) | top 52, `runs/omm_eval_route_7.rst` |
-| Top setup and hold after the tree (flow, placement parasitics) | 0 | setup 0.0 ps at SS after 85 SLVT swaps, hold +15.0 ps with 2,889 hold buffers (top 51's tree the same) | top 52, `runs/omm_eval_route_7.rst` |
-| Static IR drop, top | 1.5% | passes on top 52 (sign-off `ir`); 1.19% VDD, 1.24% VSS, the worst at the slices' pins | top 52's sign-off, `make check-ir` |
-| Static IR drop, summed over the levels | 2.5% | 1.855% VDD, 1.857% VSS (top 52 with the slice's own drop; top 50: 1.86% on each) | `make check-ir` on top 52's and slice sign-off 4's files |
-| Top DRC (kit's deck) and router violations | clean | 32 markers of 7 rules in the 344 of 1,716 windows that the deck sampled (18 M4 horizontal spacing, 6 V4, 2 M4 vertical, 2 M5, 2 M4 bends, 1 V5, 1 V6), all at the router's violations left (top 50: 13); 277 router violations in 24 rule and layer items and 65 shorts in sign-off's `routing` check. The GDS also has M2 and M3 gaps under 18 nm at those violations (M3 at x = 249.928, y = 134.214 um; 120.233, 136.637; 248.121, 136.830; 249.833, 128.536; M2 at 249.363, 132.759), outside the sampled windows and at short edges, which the flow's deck drops; the own deck of metal gaps now measures them on the whole die, and was not run on top 52 | top 52's sign-off |
-| Top setup slack, routed, SS / TT | 0 | -193.5 ps at SS (469 of 35,003 endpoints, `u_intake/beat_data` into the lanes), met at TT and FF, with no repair on the routed wires (top 50: -210.5 ps) | top 52's sign-off |
-| Top hold slack, routed, SS / TT / FF | 0 | -28.1 / -25.3 / -25.0 ps in both modes (23, 120 and 202 endpoints), the worst from `hit_data` into `u_intake/beat_data` (top 50: -32.2 / -29.1 / -26.7 ps) | top 52's sign-off |
-| Top clock tree, routed | 60 ps clock pin slew at TT; 45.5 ps port registers from the mean | clock pin slew 59.8 ps at TT, none over; port registers up to 58.0 ps at SS (15 of 714 over) and 48.1 ps at TT (1 over), the worst `u_rob/head[4]`, met at FF (top 50: 102.5 ps, 67 over, and 1 clock pin at 60.9 ps) | top 52's sign-off |
-| Top slew and capacitance | 320 ps | 2,295 pins over at SS, 187 at TT, 127 at FF (worst 2.606 ns, `scan_out[29]`), none over its capacitance, before any repair on the routed wires (top 50: 2,321 and 1) | top 52's sign-off |
-| Top LVS (traced metal) | clean | 33 shorts at the router's violations left, VDD among them (top 50: 19) | top 52's sign-off |
+| Top clock tree: port registers from the mean arrival | 45.5 ps | 31.2 ps in the flow's estimate after the tree; 251.6 ps at SS in `make check-clocks` on the tree's database (10 of 739 over), which counts the eight slices' clock pins at their pin arrival (a weakness of the check, listed in `signoff/pending`) | top 53's tree stage; `make check-clocks` on top 53 |
+| Top clock pin slew, TT | 60 ps | 57.6 ps on the tree's database | `make check-clocks` on top 53 |
+| Top global route overflow | 0 | 0 after the tree (top 53, 20.31% of the resources used; top 52, 21.20%; top 50, 21.21%; top 48, 22.6%); 92 for top 47, 763 for top 38 | top 53, `runs/omm_eval_route_8.rst` |
+| Top detailed route | no violation | 0 after eight rounds (67,808, 19,218, 17,169, 836, 45, 6, 6, 0), 2 h 29 min on twelve threads; top 52: 276 after six rounds, 214 of them within 5 um of x = 249, y = 132 um on the intake's `beat_data` fan-out into the lanes | top 53, `runs/omm_eval_route_8.rst` |
+| Top setup and hold after the tree (flow, placement parasitics) | 0 | setup -21.4 ps at SS after 232 SLVT swaps (-43.6 ps before them, at the rob's result clock gate enable; not read further), hold +15.0 ps with 2,857 hold buffers (top 52: 0.0 ps, 2,889) | top 53, `runs/omm_eval_route_8.rst` |
+| Static IR drop, top | 1.5% | passes on top 53 (sign-off `ir`, 1.244%); 1.19% VDD, 1.24% VSS, the worst at the slices' pins | top 53's sign-off, `make check-ir` |
+| Static IR drop, summed over the levels | 2.5% | 1.855% VDD, 1.857% VSS (top 53 with the slice's own drop; top 52 the same) | `make check-ir` on top 53's and slice sign-off 5's files |
+| Top DRC (kit's deck and own deck of metal gaps) and router violations | clean | no marker of the kit's deck in the 344 of 1,716 windows that it sampled, nor in the 344 of `--seed 1`, which cover the first place reported on top 52; no M2 or M3 gap under 18 nm on the whole GDS (own deck); no router violation, short or open in sign-off's `routing` check (top 52: 32 markers, 277 violations, 65 shorts, and M2 and M3 gaps under 18 nm at its router's violations left) | top 53's sign-off and `--only drc --seed 1` |
+| Top setup slack, routed, SS / TT | 0 | -83.0 ps at SS (329 of 35,009 endpoints, the worst `u_fill_fifo/beat_word[99]` into `u_slice_0/fill_word[99]`), +112.2 ps at TT, +167.9 ps at FF; output setup -15.8 ps at SS on 2 of 134 outputs (`result_data[10]`); no repair on the routed wires (top 52: -193.5 ps) | top 53's sign-off |
+| Top hold slack, routed, SS / TT / FF | 0 | func -2.6 / -17.6 / -26.1 ps (5, 121 and 306 endpoints), all from `hit_data` into `u_intake/beat_data`; shift -17.3 ps at SS (`scan_in[3]` into the fill fifo), -17.6 / -26.1 ps at TT / FF (top 52: -28.1 / -25.3 / -25.0 ps) | top 53's sign-off |
+| Top clock tree, routed | 60 ps clock pin slew at TT; 45.5 ps port registers from the mean | clock pin slew 63.8 ps at TT on 5 of 15,544 pins, the worst `u_grouper/table_slice[27]`; port registers up to 53.0 ps at SS (13 of 714 over, the worst `u_rob/result_data[65]`), 43.9 ps at TT and 38.9 ps at FF (top 52: 58.0 ps, 15 over, and 59.8 ps clock pin slew) | top 53's sign-off |
+| Top slew and capacitance | 320 ps; the cells' load limits | 1,627 pins over 320 ps at SS, 115 at TT, 112 at FF (worst 3.358 ns, `scan_out[31]`); one pin over its load limit, `g_lane[5].u_lane/_1052_/Y` at 23.82 fF against 23.04; before any repair on the routed wires (top 52: 2,295 pins, none over its load) | top 53's sign-off |
+| Top LVS (traced metal) | clean | passes, no short (top 52: 33 shorts at its router's violations left) | top 53's sign-off |
 | Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -193.5 ps at SS; hold -31.7 ps at SS and -29.5 ps at FF; no path within a slice misses; at the slices' pins -114.4 ps setup into them (110 endpoints) and -99.9 ps out of them (1) at SS, -26.4 ps hold out of them at FF (49); 0 drivers unannotated (top 50: setup -210.5 ps, hold -36.7 ps) | `make check-flat` on top 52's and slice sign-off 4's files |
 | Top repair on routed wires (`eco-top`) | 0 | outside the build and CI; run at commit bc6324b on top 50's route: setup -210.5 to -4.7 ps at SS, hold -31.8 to +5.0 ps, slew misses 2,327 to 161 on the flow's extraction, but its route did not converge (68,871, 41,058, 70,331 violations), since the route stage's wrapper skips the round's incremental global route | top 50, `runs/omm_eval_route_6.rst` |
 | Kit update: derived kit differs from the kit in exactly the banned cells and the capacitance factors | check passes, fails on bad derivations | passes; fails on a missed flop and on a wrong M5 factor | `make check-kit-update check-kit-update-case` |
@@ -59,13 +59,12 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 
 ## Status
 
-Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (41 chains on top 52's and slice route 6's final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated from empty build folders by slice route 4 and by slice route 6 with slice sign-off 4). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. The top's tree stage keeps each of its 15 synchronisers' stages together and in order in the scan chains, with no chain ending on a first stage, on the placed and the final database (`make check-scan-chains`), and top 52's crossing check passes. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's global route after the tree has no overflow (tops 48 to 52). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 47f0029 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 23 minutes, at low priority beside the slice's route; commit 69b5a33 adds the step `gap-deck-case` (`make check-gap-deck-case`), which passed when run alone with an empty `HOME` and that path; the whole of `.ci/run` was not rehearsed again. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
+Closed: the specification and interface, the design review table, both Murphi models, the reference model, the full RTL at 8 rays per read (40 macros), the testbench with every review finding and model counterexample as a case, coverage at 100% and mutants above their bars at both levels with a formal check for each survivor, the scan shift (41 chains on top 52's and slice route 6's final databases) and four-state simulations, constraints by mode for both levels with the scan ports' func-mode exception proven, the checks of the targets that sign-off does not measure (each seen to fail on a bad case), and the slice, signed off with SIGNOFF PASS in both modes at the three corners (slice route 3 and sign-off 3, repeated from empty build folders by slice route 4 and by slice route 6 with slice sign-off 4). The top's synthesized size passes sign-off's size check at the planned 68,000 cells. The top's tree stage keeps each of its 15 synchronisers' stages together and in order in the scan chains, with no chain ending on a first stage, on the placed and the final database (`make check-scan-chains`), and top 52's crossing check passes. `make signoff` ran from end to end on commit 53b38ca (top 38, `runs/omm_eval_route_4.rst`). The top's global route after the tree has no overflow (tops 48 to 53). Top 53 routes with no router violation, and its sign-off passes `routing`, `lvs` and `drc`, whose own deck finds no M2 or M3 gap under 18 nm on the whole GDS; `--only drc --seed 1`, whose windows cover the first place reported on top 52, passes too (`runs/omm_eval_route_8.rst`). The kit-update derivation and its check pass. `.ci/run` was rehearsed on commit 47f0029 in a fresh clone with an empty `HOME` and only `/usr/local/bin`, `/usr/bin` and `/bin` on the path: `ci: 10 passed, 0 failed` in about 23 minutes, at low priority beside the slice's route; commit 69b5a33 adds the step `gap-deck-case` (`make check-gap-deck-case`), and `.ci/run` with it passed in CI on commit 84bda18 in about 29 minutes; it was not rehearsed again by hand. RTL freeze was declared at commit 216c5b1; commits ca8ebd4, 57416e3 and d388705 changed the RTL after it, each citing the placed report that called for it (`runs/omm_eval_place_6.rst`), and commit 649f2e5 narrowed the grouper on the tree stage's paths and the congestion reading (`runs/omm_eval_grouper_1.rst`).
 
 Open:
-- M2 and M3 gaps under 18 nm in the top's GDS: top 52's stand at the router's violations left, where the intake's `beat_data` nets all ran through a 13.2 um square (its inverters were held in the intake-control square). Top 53 (commit d7a9db0) leaves those inverters out of the square and lets detailed routing run to round 20. Its route left 67,808, 19,218, 17,169 and 45 violations after rounds 0 to 3 (top 52: 70,817, 21,901, 18,973, 1,840) and had not ended when the session's time ran out, so its GDS and sign-off were not made: whether the gaps are gone is not known (`runs/omm_eval_route_8.rst`). The gaps reported on top 52's GDS are listed in `signoff/pending`.
-- The top is not signed off. Top 52's sign-off (`runs/omm_eval_route_7.rst`) is SIGNOFF OPEN, read on the route stage's database with no repair round on routed wires. Open in `signoff/pending`, each row keyed to the items that fail: routing (277 rule violations and 65 shorts, most on the intake's `beat_data` fan-out near x = 249 um, y = 132 um), DRC (32 markers in the windows sampled), LVS (33 shorts), setup (-193.5 ps at SS), hold (-28.1 / -25.3 / -25.0 ps at SS / TT / FF), slew (2,295 pins at SS, the worst on the scan outputs), the core clock's port registers (58.0 ps at SS and 48.1 ps at TT against 45.5 ps). Crossings, the record, the static drop, capacitance, clock pin slew and the other checks pass.
-- Congestion: the router's violations left on tops 50 to 52 (159, 297, 276) sit at the intake's `beat_data` fan-out into the lanes near x = 249 um, y = 132 um; the setup misses are on the same nets.
-- Clock tree: top 52's tree holds the port registers within 33.3 ps of the mean arrival in the flow's estimate; routed, 15 of them stand up to 58.0 ps from it at SS, the worst `u_rob/head[4]` (top 50: 67, 102.5 ps). `make check-clocks` on the tree's database counts each slice's clock pin as a port register at its pin arrival, which the tree sets a slice's insertion ahead of the top's registers, so it fails on the eight slices as the tree is built (251.3 ps at SS); that weakness of the check is listed, not mended.
+- The top is not signed off. Top 53's sign-off (`runs/omm_eval_route_8.rst`) is SIGNOFF FAIL as run, read on the route stage's database with no repair round on routed wires: routing, DRC and LVS failed only on rows of `signoff/pending` with nothing under them, since taken out, and these stay open in `signoff/pending`, each row keyed to the items that fail: setup (-83.0 ps at SS, the fill fifo into the slices' fill ports), output setup (-15.8 ps at SS on 2 outputs), hold (func -2.6 / -17.6 / -26.1 ps at SS / TT / FF, shift -17.3 ps at SS), slew (1,627 pins at SS, the worst on the scan outputs), one pin over its load limit (23.82 fF against 23.04), the core clock's port registers at SS (53.0 ps against 45.5 ps) and clock pin slew at TT (63.8 ps on 5 pins against 60). Crossings, the record, the static drop and the other checks pass. None of these was traced on top 53.
+- Congestion: the router's violations left on tops 50 to 52 (159, 297, 276) sat at the intake's `beat_data` fan-out into the lanes near x = 249 um, y = 132 um, where every `beat_data` inverter had been held in the intake-control square; top 53 leaves those inverters out of it and routes clean in eight rounds.
+- Clock tree: top 53's tree holds the port registers within 31.2 ps of the mean arrival in the flow's estimate; routed, 13 of them stand up to 53.0 ps from it at SS, the worst `u_rob/result_data[65]` (top 52: 15, 58.0 ps). `make check-clocks` on the tree's database counts each slice's clock pin as a port register at its pin arrival, which the tree sets a slice's insertion ahead of the top's registers, so it fails on the slices as the tree is built (251.6 ps at SS); that weakness of the check is listed, not mended.
 - The repair round on routed wires (`make eco-top`, `flow/eco_top.tcl`) is outside the build and CI, and `final-top` reads the route stage's database. It was run at commit bc6324b on top 50 (`runs/omm_eval_route_6.rst`): it reached -4.7 ps setup and +5.0 ps hold on the extracted wires before its route, but its route did not converge, since the route stage's wrapper also skips the round's incremental global route, so the cleared nets keep the first route's guides and the repair's new nets get none; restoring it made the round's legalization too slow to finish in a trial. Each repair on routed wires still costs a detailed route of the top.
 - Hold: top 48's 3,487 hold buffers were traced (`runs/omm_eval_hold_1.rst`): 2,225 on scan links between clock gates and about 810 on `hit_data`, from the minimum input delay taken at a reference pin. Chains dealt by whole leaves and ordered by latency take the count to 2,889 on tops 51 and 52. The `hit_data` minimum input delay, a figure of the interface, and lockup latches are not changed or written.
 - Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). Their cause is the incremental global route, which sends a touched net round the macros where the south pin strip is congested. Commit 1b46dff gives such nets a direct guide tree; slice ECO 6 with it reached 12 router violations after eight rounds of its first route and was not finished (`runs/omm_slice_eco_6.rst`). The slice ECO was not run in this build folder. The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
