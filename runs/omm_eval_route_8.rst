@@ -97,6 +97,9 @@ Top 53 is ``make THREADS=12 final-top`` from synthesis on the routed slice's vie
    * - power (sign-off)
      - 325.4 mW
      - 324.8 mW, 295.2 mW of it in the macros
+   * - ``make check-flat`` on top 53's (52's) and slice sign-off 5's (4's) files, SS / FF
+     - setup -193.5 ps; hold -31.7 / -29.5 ps
+     - setup -104.0 ps at SS, the worst into the slices (83 endpoints), the top's own -46.6 ps (280), out of the slices -3.3 ps (1); hold -15.7 ps at SS (93, the top's own), -36.8 ps at FF (434 of the top's own, 14 out of the slices at -26.8 ps); met at FF for setup; nothing within a slice misses; 0 drivers unannotated
    * - ``make check-clocks`` on the tree's database
      - 251.3 ps at SS, 12 of 740 over
      - 251.6 ps at SS (10 of 739 over), 191.7 at TT and 159.9 at FF (8 over each), the worst a slice's clock pin; clock pin slew 57.6 ps at TT
@@ -110,6 +113,8 @@ Sign-off
 
 ``signoff run signoff/omm_eval.toml -j 8 -v --record --out build/signoff/omm_eval`` on top 53's final database and GDS took about 1 h 51 min, nearly all of it in the ``drc`` check (6,665 s). It gave SIGNOFF FAIL with 23 checks passed. ``routing``, ``drc`` and ``lvs`` failed only on rows of ``signoff/pending`` that had nothing failing under them (every item of those checks passed, ``own/metal_gaps`` among them), and ``slack``, ``clocks`` and ``electrical`` failed on the items in the table above. The ``--record`` run wrote top 53's figures into ``runs/signoff.csv``. The rows with nothing under them were then taken out of ``signoff/pending``, the remaining rows were rewritten with top 53's figures, and rows were added for the output setup, the one pin over its load limit and the clock pin slew at TT.
 
+With the rows rewritten, ``signoff run signoff/omm_eval.toml --only slack,clocks,electrical,lvs -j 6 -v --out build/signoff/omm_eval_pending`` gave SIGNOFF PARTIAL with ``lvs`` passed and ``slack``, ``clocks`` and ``electrical`` OPEN, every failing item under a row. ``routing`` and ``drc`` (about 1 h and 1 h 51 min) were not run again after their rows were taken out; in the full run every item of theirs other than those rows passed.
+
 Beside it, ``signoff run signoff/omm_eval.toml --only drc --seed 1 -v --out build/signoff/omm_eval_drc_seed1`` drew the windows that cover the first reported place. It gave SIGNOFF PARTIAL with ``drc`` passed: the flow's deck found no marker in its 344 windows, outside the 20 rules that stock blocks break too, and the own deck none on the whole GDS.
 
 What was not run
@@ -117,7 +122,6 @@ What was not run
 
 * The new misses were not traced: the setup paths from the fill fifo into the slices' fill ports, the two result outputs, the one pin over its load limit and the five clock pins over 60 ps at TT. No repair round on routed wires was run on top 53 (``make eco-top`` is outside the build; ``omm_eval_route_6.rst``).
 * The own deck of metal gaps was not run on top 52's GDS, which was not rebuilt; the gaps reported on it were not measured as a figure of this project's own. Top 53's GDS, which replaces it, has none.
-* ``make check-flat`` on top 53's and slice sign-off 5's files: see the README for whether it ended.
 
 What is open
 ------------

@@ -8,7 +8,7 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 
 ## Targets and results
 
-Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). Slice route 6, built by `make THREADS=8 final-slice views-slice` in an empty build folder on commit 47f0029, repeated its figures exactly and passed sign-off again (slice sign-off 4, SIGNOFF PASS with 29 checks, `runs/omm_eval_route_7.rst`). The top's figures come from top 53 (`runs/omm_eval_route_8.rst`): `make THREADS=12 final-top` on commit d7a9db0 in the same build folder as slice route 7, from synthesis on the routed slice's views, with the intake's `beat_data` inverters out of the intake-control square and detailed routing up to round 20; it is routed with no router violation left (eight rounds) and finished from the route stage's database, with no repair round on routed wires. Its sign-off, run with `--record` (which wrote the top's row of `runs/signoff.csv`), gave SIGNOFF FAIL with 23 checks passed: routing, DRC (the own deck of metal gaps among its items) and LVS failed only on rows of `signoff/pending` that had nothing failing under them, which were then taken out, and slack, clocks and electrical failed on the items now listed there. Top 52's figures are in `runs/omm_eval_route_7.rst`, top 50's in `runs/omm_eval_route_6.rst` and top 48's in `runs/omm_eval_route_5.rst`. Slice route 7, built the same way on commit 69b5a33, repeated slice route 6, and slice sign-off 5 on it, whose `drc` check also runs the project's deck of metal gaps (`signoff/decks/metal_gaps.drc`) on the whole GDS, gave SIGNOFF PASS with 29 checks (`runs/omm_eval_route_8.rst`). The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit d7a9db0 (the design and flow that built top 53) and the records committed after it.
+Figures come from the runs named in the last column. The RTL is that of commit 649f2e5, in which the grouper was narrowed after RTL freeze for the top's timing and congestion (`doc/design_review.rst`, rows 18 to 21); the bench, coverage, mutants, Murphi models and formal checks were run again on it. The slice's figures come from slice route 4, built by `make signoff` in an empty build folder on commit 2cbfc1e; it is signed off (SIGNOFF PASS). Slice route 6, built by `make THREADS=8 final-slice views-slice` in an empty build folder on commit 47f0029, repeated its figures exactly and passed sign-off again (slice sign-off 4, SIGNOFF PASS with 29 checks, `runs/omm_eval_route_7.rst`). The top's figures come from top 53 (`runs/omm_eval_route_8.rst`): `make THREADS=12 final-top` on commit d7a9db0 in the same build folder as slice route 7, from synthesis on the routed slice's views, with the intake's `beat_data` inverters out of the intake-control square and detailed routing up to round 20; it is routed with no router violation left (eight rounds) and finished from the route stage's database, with no repair round on routed wires. Its sign-off, run with `--record` (which wrote the top's row of `runs/signoff.csv`), gave SIGNOFF FAIL with 23 checks passed: routing, DRC (the own deck of metal gaps among its items) and LVS failed only on rows of `signoff/pending` that had nothing failing under them, which were then taken out, and slack, clocks and electrical failed on the items now listed there; `--only slack,clocks,electrical,lvs` after that change gives those three OPEN and LVS passed (routing and DRC were not run again). Top 52's figures are in `runs/omm_eval_route_7.rst`, top 50's in `runs/omm_eval_route_6.rst` and top 48's in `runs/omm_eval_route_5.rst`. Slice route 7, built the same way on commit 69b5a33, repeated slice route 6, and slice sign-off 5 on it, whose `drc` check also runs the project's deck of metal gaps (`signoff/decks/metal_gaps.drc`) on the whole GDS, gave SIGNOFF PASS with 29 checks (`runs/omm_eval_route_8.rst`). The slice's kit-update ECO figures come from slice ECO 5 (`runs/omm_slice_eco_5.rst`). The tables and this README are as of commit d7a9db0 (the design and flow that built top 53) and the records committed after it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -52,7 +52,7 @@ Figures come from the runs named in the last column. The RTL is that of commit 6
 | Top clock tree, routed | 60 ps clock pin slew at TT; 45.5 ps port registers from the mean | clock pin slew 63.8 ps at TT on 5 of 15,544 pins, the worst `u_grouper/table_slice[27]`; port registers up to 53.0 ps at SS (13 of 714 over, the worst `u_rob/result_data[65]`), 43.9 ps at TT and 38.9 ps at FF (top 52: 58.0 ps, 15 over, and 59.8 ps clock pin slew) | top 53's sign-off |
 | Top slew and capacitance | 320 ps; the cells' load limits | 1,627 pins over 320 ps at SS, 115 at TT, 112 at FF (worst 3.358 ns, `scan_out[31]`); one pin over its load limit, `g_lane[5].u_lane/_1052_/Y` at 23.82 fF against 23.04; before any repair on the routed wires (top 52: 2,295 pins, none over its load) | top 53's sign-off |
 | Top LVS (traced metal) | clean | passes, no short (top 52: 33 shorts at its router's violations left) | top 53's sign-off |
-| Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -193.5 ps at SS; hold -31.7 ps at SS and -29.5 ps at FF; no path within a slice misses; at the slices' pins -114.4 ps setup into them (110 endpoints) and -99.9 ps out of them (1) at SS, -26.4 ps hold out of them at FF (49); 0 drivers unannotated (top 50: setup -210.5 ps, hold -36.7 ps) | `make check-flat` on top 52's and slice sign-off 4's files |
+| Flat timing of the hierarchy, SS / FF | 0, every driver annotated | setup -104.0 ps at SS, the worst into the slices (83 endpoints), the top's own -46.6 ps (280); hold -15.7 ps at SS and -36.8 ps at FF (434 of the top's own endpoints and 14 out of the slices); no path within a slice misses; 0 drivers unannotated (top 52: setup -193.5 ps, hold -31.7 / -29.5 ps) | `make check-flat` on top 53's and slice sign-off 5's files |
 | Top repair on routed wires (`eco-top`) | 0 | outside the build and CI; run at commit bc6324b on top 50's route: setup -210.5 to -4.7 ps at SS, hold -31.8 to +5.0 ps, slew misses 2,327 to 161 on the flow's extraction, but its route did not converge (68,871, 41,058, 70,331 violations), since the route stage's wrapper skips the round's incremental global route | top 50, `runs/omm_eval_route_6.rst` |
 | Kit update: derived kit differs from the kit in exactly the banned cells and the capacitance factors | check passes, fails on bad derivations | passes; fails on a missed flop and on a wrong M5 factor | `make check-kit-update check-kit-update-case` |
 | Slice ECO on the derived kit | SIGNOFF PASS, no banned instance | 2,621 banned instances swapped, none left; both rounds route clean; DRC, LVS, hold, load, port-register skew and the frozen items pass; setup -129.9 ps at SS (-599.9 in ECO 3), 113 slew misses, 29 clock pins over 60 ps at TT, so SIGNOFF FAIL | slice ECO 5, `runs/omm_slice_eco_5.rst` |
@@ -68,7 +68,7 @@ Open:
 - The repair round on routed wires (`make eco-top`, `flow/eco_top.tcl`) is outside the build and CI, and `final-top` reads the route stage's database. It was run at commit bc6324b on top 50 (`runs/omm_eval_route_6.rst`): it reached -4.7 ps setup and +5.0 ps hold on the extracted wires before its route, but its route did not converge, since the route stage's wrapper also skips the round's incremental global route, so the cleared nets keep the first route's guides and the repair's new nets get none; restoring it made the round's legalization too slow to finish in a trial. Each repair on routed wires still costs a detailed route of the top.
 - Hold: top 48's 3,487 hold buffers were traced (`runs/omm_eval_hold_1.rst`): 2,225 on scan links between clock gates and about 810 on `hit_data`, from the minimum input delay taken at a reference pin. Chains dealt by whole leaves and ordered by latency take the count to 2,889 on tops 51 and 52. The `hit_data` minimum input delay, a figure of the interface, and lockup latches are not changed or written.
 - Kit update: the slice's ECO now keeps each swapped cell near its place by pushing its neighbours, leaves clock drivers in place, and repairs a second time on its routed wires (`eco-kit-post`). Slice ECO 5 routes clean in both rounds and passes DRC, LVS, hold and load, but misses setup by 129.9 ps at SS, slew on 113 pins (the worst 1.6 ns on scan-enable inputs, not traced) and clock pin slew on 29 pins, all on nets that it routed again among the routed nets (`runs/omm_slice_eco_5.rst`). Their cause is the incremental global route, which sends a touched net round the macros where the south pin strip is congested. Commit 1b46dff gives such nets a direct guide tree; slice ECO 6 with it reached 12 router violations after eight rounds of its first route and was not finished (`runs/omm_slice_eco_6.rst`). The slice ECO was not run in this build folder. The top's ECO has its stages (`make eco-kit-top`) and configuration (`signoff/omm_eval_eco.toml`), not yet run. `make views` has been run on the signed-off slice only. The release is not started. The banned list takes the smallest drive of each family by its name (`INVxp33`, `BUFx2`, `CKINVDCx5p33`, the `HB` hold buffers), so `INVx1` stays allowed and the `BUFx*f` cells are counted as a family of their own; that reading is listed here for review.
-- The flat timing check fails on top 52's and slice sign-off 4's files, on the top's own misses and at the slices' pins (`make check-flat`); the summed drop passes (1.855% VDD, 1.857% VSS, `make check-ir`).
+- The flat timing check fails on top 53's and slice sign-off 5's files, on the top's own misses and at the slices' pins (`make check-flat`); the summed drop passes (1.855% VDD, 1.857% VSS, `make check-ir`).
 - The global placer's outcome without its routability mode depends on the views and the thread count (tops 21 to 25); tops 32, 36 to 38 and 41 converged.
 
 ## Running
